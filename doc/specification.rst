@@ -1,0 +1,238 @@
+Specification of uwb_acq
+========================
+
+``uwb_acq`` searches the preamble of a UWB burst over a grid of code delays by
+eight carrier-offset bins. Samples from the receive sequencer are derotated
+once per bin and summed, symbol over symbol, into one bank of a ping-pong
+coherent buffer. When a block of N symbols is complete the banks exchange
+roles, and the closed bank is correlated against the ternary preamble code by
+16 correlator lanes while the next block fills the other bank. A detector
+turns each lane result into an energy, keeps a sequential likelihood
+statistic for each of the 1,016 cells of the grid, prunes cells that fall
+below a lower threshold and reports when exactly one cell remains above an
+upper threshold.
+
+The block is hardened flat in ASAP7 on one clock, ``clk``, at 889 ps. What is
+seen at the ports, with every latency, is in the interface page. This page
+gives the arithmetic, the structure, the floorplan and the budgets.
+
+Datapath
+--------
+
+All values are two's complement. A right shift is arithmetic and truncates
+toward minus infinity. Saturation to W bits clamps to the range
+-2^(W-1) to 2^(W-1) - 1. Every stored sum saturates.
+
+Derotator
+~~~~~~~~~
+
+Each bin b (0 to 7) has a 24-bit phase step
+
+   step_b = (seed + (2b - 7) * half_spacing) mod 2^24
+
+so that the bins sit at (b - 3.5) bin spacings from the seed. The seed and
+half_spacing are those of the active context at the block's first sample.
+The sample with number n in its block (n = sL + p) is derotated by the phase
+
+   phase_b(n) = (n * step_b) mod 2^24
+
+so the phase starts at 0 with every block. The table index is
+k = phase_b(n) >> 18 (six bits), and
+
+   C = cos_table[k],  S = sin_table[k]
+
+with sin_table[k] = round(127 sin(2 pi k / 64)) and
+cos_table[k] = sin_table[(k + 16) mod 64]. The quarter wave, k = 0 to 16, is
+
+   0, 12, 25, 37, 49, 60, 71, 81, 90, 98, 106, 112, 117, 122, 125, 126, 127
+
+and the rest follows from sin(pi - x) = sin(x) and sin(x + pi) = -sin(x). The
+derotated sample is (I + jQ)(C - jS), shifted right by 3:
+
+   dI = (I*C + Q*S) >> 3
+   dQ = (Q*C - I*S) >> 3
+
+Each lies in -4064 to 4063.
+
+Coherent buffer
+~~~~~~~~~~~~~~~
+
+A bank holds 128 rows (chip positions) by 8 bins of 16-bit I and Q. For a
+block of N symbols the row p < L of bin b holds
+
+   acc(p, b) = sat16( ... sat16(sat16(d(0)) + d(1)) ... + d(N - 1))
+
+where d(s) is the derotated sample of symbol s at position p. Symbol 0 is
+written without a read, so a bank is never cleared. Rows at or above L are
+never written by this block and may hold anything.
+
+Macro m (0 to 3) of a bank holds bins 2m and 2m + 1 at address p: bits 15:0
+I of bin 2m, 31:16 Q of bin 2m, 47:32 I of bin 2m + 1, 63:48 Q of bin 2m + 1.
+
+Correlation
+~~~~~~~~~~~
+
+The search reads row p of the closed bank for p = 0 to 127. The broadcast
+operand of each bin is 12 bits:
+
+   opI(p, b) = acc_I(p, b) >> 4,  opQ(p, b) = acc_Q(p, b) >> 4   for p < L
+   opI(p, b) = opQ(p, b) = 0                                    for p >= L
+
+With the chip c(i) in {-1, 0, +1} from the code, the lane working on delay d
+forms for each bin
+
+   A(d, b) = sum over p = 0..127 of c((p - d) mod L) * op(p, b)
+
+in I and Q, with a 19-bit accumulator that saturates at every step. The first
+position loads c * op, whatever the chip. With L at most 127 and 12-bit
+operands the sum stays within 19 bits, so the saturation never acts for legal
+inputs; it is kept so that the stored value is defined in every case.
+
+Statistic
+~~~~~~~~~
+
+For cell (d, b) the energy is
+
+   E = A_I^2 + A_Q^2          (up to 38 bits, unsigned)
+   u = (E >> shift) - bias
+
+Let x be the stored statistic, or 0 when the pass is fresh. If the pass is not
+fresh and x < lower, the cell is pruned: it keeps x and is not written. Else
+
+   x' = sat32(x + u)
+
+computed without overflow before the saturation. The cell is alive when its
+statistic is at or above lower. Cells with d >= L are not valid: they are not
+read, written or counted.
+
+Cell (d, b) is stored at word 2d + (b >> 2) of the statistic memory, in bits
+32(b mod 4) + 31 down to 32(b mod 4). The 127 delays use 254 of the 256 words.
+
+Structure
+---------
+
+============================  =================================================
+Unit                          Job
+============================  =================================================
+rx front end                  input register, word decode, spacing and framing,
+                              chip and symbol counts, error counter
+contexts                      shadow and active sets, write decode, commit lock,
+                              swap at the flagged sample, search identifier
+derotator                     eight phase accumulators, sine table, complex
+                              multiply and shift, two cycles per sample
+coherent buffer               banks A and B of four fakeram7_128x64 each,
+                              read-modify-write on the open bank, search read
+                              on the search bank, bank roles, field sets
+search controller             grid and pass timeline, pass choice, preload,
+                              code feed, the ``advance`` register
+correlator lanes (16)         operand, chip, eight complex accumulators,
+                              result registers
+detector                      drain, energy, statistic read-modify-write on
+                              fakeram_256x128, flags, decision
+report queue                  two entries, registered report_ready
+feedthrough                   two stages of 160 flops
+============================  =================================================
+
+Search pipeline
+~~~~~~~~~~~~~~~
+
+=====  =====================================  =================================
+Cycle  Stage                                  Placed
+=====  =====================================  =================================
+0      address register (bank, position)      search controller
+1      macro read                             bank B column
+2      read register, 256 bits                channel beside the banks
+3      broadcast register, 192 bits           west edge of the lane array
+4      lane operand register                  each lane
+5      accumulator                            each lane
+=====  =====================================  =================================
+
+From buffer address to accumulator is 5 cycles, as the requirements bound
+it, so no register can be added between stages 3 and 4. The broadcast crosses
+the lane array in one hop. All stages move only in advancing cycles.
+
+Lane l at position p needs chip c((p - d) mod L), which lane l - 1 held one
+cycle earlier. The chips therefore step from lane to lane through a 2-bit
+register in each lane, and lane 0 takes them from the code feed. At each pass
+start the chain is loaded in parallel from a 16-entry preload chain that the
+controller fills in the 16 cycles before the pass.
+
+On the last position of a pass each lane copies its eight accumulators into a
+result register. The detector drains the 128 cells of a pass, one per cycle,
+before the next pass's copy.
+
+The accumulators hold through a clock gate when the chip is 0, except at the
+first position, where the gate is open and the load is c times the operand.
+
+Pass choice and overlap
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A grid over L chips has P = ceil(L / 16) passes, 8 at L = 127. A pass whose
+cells were all pruned in an earlier grid of the same search is skipped. The
+alive flag of a pass is not known until its drain ends, 288 advancing cycles
+after the pass started, and the next grid can start before that. Such a pass
+is pending and is run. Running a pass whose cells are all pruned changes no
+statistic, so the choice changes only the time the grid takes.
+
+Throughput
+~~~~~~~~~~
+
+A grid busies its bank for 2 + 16 + 128 P cycles after the block's last
+sample. Samples arrive at 499.2 Mchip/s, 1125/499.2 = 2.2536 cycles apart on
+average, so a block of N symbols spans at least floor(2.2536 N L) cycles
+between its last sample and the next block's. A block length is safe when
+that is at least 18 + 128 P:
+
+=============================  =============================================
+Shortest safe N                Code lengths L
+=============================  =============================================
+4                              31-32, 45-48, 59-64, 73-80, 88-96, 102-112,
+                               116-127
+5                              13-16, 25-30, 36-44, 49-58, 65-72, 81-87,
+                               97-101, 113-115
+6                              11-12, 21-24, 33-35
+7                              10, 18-20
+8                              9, 17
+9, 10, 11, 13, 17, 22, 33, 65  8, 7, 6, 5, 4, 3, 2, 1
+=============================  =============================================
+
+At L = 127 four symbols take at least 1,144 cycles against 1,042, and at
+L = 31 at least 279 against 274. At L = 113 four symbols take 1,018 cycles
+against 1,042, so every other block is discarded.
+
+The report of a grid comes 178 + 128 P_run cycles after its block's last
+sample, plus stalls, 1,202 cycles at L = 127 with all passes run.
+
+Clocks, reset and test
+----------------------
+
+There is one clock. The reset input passes a two-flop synchronizer and resets
+the control state synchronously. Datapath registers have no reset.
+
+Clock gates are ICG cells of the kit behind the ``acq_clock_gate`` wrapper,
+with the test enable on ``scan_en``. They gate each lane's accumulators and
+result registers, each bank's macros and registers, and the statistic macro.
+Scan is full, with mux-D flops, 32 chains stitched by placement. The macros
+are in no chain.
+
+Floorplan
+---------
+
+The core is a rectangle 1.2 times as wide as it is tall, at 52% utilization
+from the synthesized area, fixed at RTL freeze. From west to east: bank A,
+four macros stacked against the west core edge, pins facing east; a channel
+with the derotator, the read-modify-write logic and the read registers; bank
+B, pins facing west into the same channel; the search controller and
+broadcast register; the lane array in delay order; the detector; and the
+statistic macro against the east edge, pins facing west. The rx pins and
+contexts sit north of bank A. The report queue and its pins are on the east
+edge.
+
+The feedthrough pins are on the south and north edges over bank B's column,
+bit i at the same x on both. Stage-1 flops sit at the south end of that
+column and stage-2 flops at the north end, and the wires run on M5 and M7
+over the macros, which block M1 to M4 only. The broadcast keeps the vertical
+tracks of the lane array.
+
+Power straps run on M8 and M9 with the block's supply pins on M9. Each macro
+has an M5 grid over its M4 supply stripes.
