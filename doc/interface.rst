@@ -40,15 +40,21 @@ stitched after placement.
 Reset
 -----
 
-``rst_n`` passes a two-flop synchronizer. The internal reset is active from
-the third rising edge after ``rst_n`` falls (the edge that ends cycle t + 2
-when ``rst_n`` is first low in cycle t) until the third edge after it rises.
-While the internal reset is active:
+``rst_n`` passes a two-flop synchronizer. If ``rst_n`` is first low in cycle t
+and first high again in cycle u, the internal reset acts at the edges that end
+cycles t + 2 to u + 1. At those edges:
 
-- rx words are ignored, and count as nothing;
-- ``report_valid`` is 0, and the report queue is emptied;
+- the rx input register is cleared, so words in cycles t + 1 to u + 1 count as
+  nothing;
+- the report queue is emptied, and no report is taken (``report_valid`` is 0
+  from cycle t + 3 to cycle u + 2);
 - both contexts are cleared to zero, no search is active, and no block is open;
-- the search controller, detector flags and counters return to idle.
+- the search controller, detector flags, ended state and counters return to
+  idle, and ``advance`` to 0.
+
+The first word that counts is the one in cycle u + 2. Before the synchronizer
+has seen ``rst_n`` (cycles 0 and 1 after power-up) the state is unknown, so
+``rst_n`` must be held low for some cycles at start.
 
 The engine has one clock domain, so this is the only reset. The statistic
 memory and the coherent buffer are not cleared; nothing reads them before it
@@ -124,10 +130,13 @@ Samples and blocks
 
 A sample is accepted if no other sample was accepted in the previous cycle.
 A sample in the cycle right after an accepted sample is dropped and counted
-as a protocol error (spacing). Configuration words have no spacing rule.
+as a protocol error (spacing), and has no other effect, even if it carries the
+first-chip flag. Configuration words have no spacing rule. Bits 28:16 of a
+sample are ignored.
 
 While no search is active (after reset, before the first swap) samples are
-ignored without counting. Once a search is active:
+ignored without counting, and an ignored sample is not accepted for the
+spacing rule. Once a search is active:
 
 - a flagged sample starts a block at chip position 0 of symbol 0. If a block
   was open it is abandoned and counted as a protocol error (framing); a
@@ -259,9 +268,11 @@ At the grid's end, in this order:
 Drain order is pass, then lane, then bin, in increasing order.
 
 When a search ends, any other grid of the same search identifier that has
-closed and not finished is cancelled at the same edge: it issues no address
+closed and not finished is cancelled at the same edge, including one whose
+close is decided in the cycle that this edge ends: it issues no address
 after that edge, its bank is free from the next cycle, and
-none of its passes updates the statistic, the flags or the decision.
+none of its passes updates the statistic, the flags or the decision. Its passes
+stop being pending. (Whether they stay pending can't be seen at the ports.)
 
 Report
 ------

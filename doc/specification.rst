@@ -177,11 +177,11 @@ statistic, so the choice changes only the time the grid takes.
 Throughput
 ~~~~~~~~~~
 
-A grid busies its bank for 2 + 16 + 128 P cycles after the block's last
+A grid busies its bank up to cycle 17 + 128 P after the block's last
 sample. Samples arrive at 499.2 Mchip/s, 1125/499.2 = 2.2536 cycles apart on
 average, so a block of N symbols spans at least floor(2.2536 N L) cycles
 between its last sample and the next block's. A block length is safe when
-that is at least 18 + 128 P:
+that is at least 18 + 128 P, which leaves one cycle to spare:
 
 =============================  =============================================
 Shortest safe N                Code lengths L

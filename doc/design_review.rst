@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading and arithmetic, and a
+second set of cases was worked through it later. Each row gives the failing
+case, its severity, the fix that is now in the specification (or why there is
+none), and the test or run that covers it. Test names are the testbench runs
+(``+test=NAME``) and their vectors in ``tests/cases/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-1
+     - A zero chip at the first position of a pass shut the lane gate, so
+       the accumulators kept the previous pass's sums (L = 127, pass 1,
+       lane 0 needs c[111]).
+     - serious
+     - The gate is open at the first position whatever the chip, and the
+       first accumulate loads chip times operand.
+     - ``rows`` (zero chips at (-d) mod L for several lanes of every pass),
+       also on the netlists
+   * - DR-2
+     - Rows at or above L reached lanes 1 to 15 with real chips and added
+       an earlier search's sums.
+     - serious
+     - A row-valid bit travels with the read and clears the broadcast
+       register for rows at or above L.
+     - ``rows`` (L = 31 right after L = 127)
+   * - DR-3
+     - A grid and its drain took the next search's code, L and thresholds
+       after a commit.
+     - serious
+     - Each bank gets a copy of the search fields at block close with a
+       first-of-search mark. The detector latches them per pass. The
+       shadow context is locked from commit to swap.
+     - ``contexts``
+   * - DR-4
+     - The first pass of a new search was preloaded with the old code, and
+       with random chips after reset.
+     - serious
+     - The first preload of a grid comes from its bank's own field set,
+       within the grid's fixed 16-cycle preload.
+     - ``contexts``, ``reset`` (search on the first block after reset)
+   * - DR-5
+     - An overrun discarded the block that started a new search, so the
+       next block ran with the old statistics.
+     - serious
+     - A discarded or abandoned block passes its first-of-search mark to
+       the next block.
+     - ``overrun``
+   * - DR-6
+     - Waiting for the drain before the next grid lost every third block at
+       L = 31.
+     - serious
+     - A grid starts at a fixed time after its block's last sample,
+       overlapping the previous drain. ``advance`` drops only when nothing
+       is in flight.
+     - ``workload``, ``small`` (L = 31, four symbols, no overrun)
+   * - DR-7
+     - With one report per search, stalls never landed inside a pass.
+     - serious
+     - The report side stalls whenever the queue holds a report and the
+       registered ready is low, and a context can ask for a report after
+       every grid with the passes run.
+     - ``stalls``, FIGURE pass_cycles in every run
+   * - DR-8
+     - Four-symbol blocks back up at 61 code lengths (L = 113: 1,018
+       against 1,024 cycles).
+     - minor
+     - None in the architecture. The specification lists the shortest
+       safe coherent length for each L.
+     - ``overrun`` (L = 113, four symbols, discard and mark)
+   * - DR-9
+     - rst_n had no crossing entry.
+     - minor
+     - The sign-off configuration lists rst_n under a reset crossing.
+     - crossings check of the first full sign-off run
+   * - DR-10
+     - The locked cell ceiling is twice the estimate.
+     - serious as reported
+     - None in the lock. The synthesized count is reported against 50,000
+       and LANES is set by the sizing rule.
+     - cell count of the first synthesis
+   * - DR-11
+     - The 80 ps skew target is not in the locked limits.
+     - minor
+     - None in the lock. An own script measures skew over every register
+       and macro clock pin.
+     - skew script after the clock tree and after routing
+   * - DR-12
+     - report_ready's first register was about 180 um from its pin.
+     - minor
+     - report_ready is registered beside the report queue at the east edge.
+     - placed timing of the report_ready paths at SS
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R2-1
+     - The end of search A (decided at about cycle 405 at L = 31) made the
+       engine skip search B, whose first grid had already started, and a
+       running grid of A could report A again.
+     - serious
+     - Blocks carry a 2-bit search identifier. A decision ends only its own
+       identifier, cancels that identifier's running grid without a report,
+       and leaves first-of-search blocks and later searches alone.
+     - ``small``
+   * - R2-2
+     - The next grid chose its passes before the previous grid's alive flags
+       were written, and skipped a live pass.
+     - serious
+     - A pass is pending, and is run, for 288 advancing cycles from its
+       start, until its flag is written. Running a fully pruned pass
+       changes no statistic.
+     - ``small``
+   * - R2-3
+     - A block cut short by the end of a burst lost its first-of-search
+       mark, or mixed two bursts.
+     - serious
+     - A flagged sample always starts a block at position 0, is the swap
+       point, and abandons an open block (counted as a framing error),
+       whose first-of-search mark passes on.
+     - ``small``
+   * - R2-4
+     - The shadow context's contents after a swap were undefined, so a
+       commit after a partial update could search with another code.
+     - serious
+     - A swap copies the shadow into the active context and leaves the
+       shadow as written. Both are zero after reset.
+     - ``contexts`` (one field changed before a commit)
+   * - R2-5
+     - A late report of the old search could not be told from one of the
+       new search.
+     - serious
+     - report_status carries the grid's 2-bit search identifier.
+     - ``contexts``, ``small``
+   * - R2-6
+     - A block closing in the last 16 cycles of a grid was both discarded
+       and kept, and the late start hid the 16 preload cycles.
+     - serious
+     - The late start is gone. A block closing while the search bank is
+       busy is discarded, and every grid starts 2 cycles after its last
+       sample plus 16 cycles of preload, which the safe-length table counts.
+     - ``overrun``, ``stalls``
+
+Found during the specification
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - S-1
+     - With a 1-bit search identifier, a late decision of search S at small
+       L could land after the first block of search S + 2 closed and end it.
+     - serious
+     - The identifier has two bits; four searches can't start within one
+       decision latency, since each first grid runs every pass.
+     - ``small``
+   * - S-2
+     - The kit's SRAM models set the read data to X at a clock edge with the
+       enable low, so read data held through a stall would be lost.
+     - serious
+     - The search bank's macro clock is gated by ``advance``, so its output
+       holds through a stall.
+     - ``stalls`` on the netlists
+   * - S-3
+     - Without a fixed grid start the testbench could not derive pass length
+       at the ports, and the buffer-side stall could fall into the first
+       cycle of a grid.
+     - minor
+     - The cycle after a block's last sample counts as a waiting close, so
+       the buffer-side stall never falls between close and report.
+     - ``stalls``, ``workload`` (exact report cycles)

@@ -1,0 +1,38 @@
+# uwb_acq sign-off configuration; the specification's limits are in the included file
+include = "signoff/uwb_acq.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/1_synth.v"
+odb = "build/flow/final/6_final.odb"
+gds = "build/flow/final/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the kit ships an empty stub for this macro
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+# reset pin into its two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized by acq_reset_sync"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis"
