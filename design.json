@@ -10,27 +10,71 @@
     "rtl/acq_derotator.sv",
     "rtl/acq_coherent_buffer.sv",
     "rtl/acq_front.sv",
+    "rtl/acq_broadcast.sv",
+    "rtl/acq_lane.sv",
+    "rtl/acq_search_ctrl.sv",
+    "rtl/acq_detector.sv",
+    "rtl/acq_report_queue.sv",
     "rtl/acq_search.sv",
     "rtl/acq_feedthrough.sv",
     "rtl/uwb_acq.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "uwb_acq_tb",
-    "files": ["tb/uwb_acq_tb.sv"],
+    "files": [
+      "tb/uwb_acq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=feedthrough",
+      "+test=reset",
+      "+test=contexts",
+      "+test=overrun",
+      "+test=rows",
+      "+test=detect",
+      "+test=small",
+      "+test=wrap"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/uwb_acq_model.py",
-  "macros": ["fakeram7_128x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -46,8 +46,8 @@ cycles t + 2 to u + 1. At those edges:
 
 - the rx input register is cleared, so words in cycles t + 1 to u + 1 count as
   nothing;
-- the report queue is emptied, and no report is taken (``report_valid`` is 0
-  from cycle t + 3 to cycle u + 2);
+- the report queue is emptied, and no report is offered or taken
+  (``report_valid`` is 0 from cycle t + 2 to cycle u + 2);
 - both contexts are cleared to zero, no search is active, and no block is open;
 - the search controller, detector flags, ended state and counters return to
   idle, and ``advance`` to 0.
@@ -128,15 +128,14 @@ new search's first block, which is marked first-of-search.
 Samples and blocks
 ~~~~~~~~~~~~~~~~~~
 
-A sample is accepted if no other sample was accepted in the previous cycle.
-A sample in the cycle right after an accepted sample is dropped and counted
-as a protocol error (spacing), and has no other effect, even if it carries the
+A sample is accepted when it starts or continues a block. A sample in the
+cycle right after an accepted sample is dropped and counted as a protocol
+error (spacing), and has no other effect, even if it carries the
 first-chip flag. Configuration words have no spacing rule. Bits 28:16 of a
 sample are ignored.
 
 While no search is active (after reset, before the first swap) samples are
-ignored without counting, and an ignored sample is not accepted for the
-spacing rule. Once a search is active:
+ignored without counting. Once a search is active:
 
 - a flagged sample starts a block at chip position 0 of symbol 0. If a block
   was open it is abandoned and counted as a protocol error (framing); a
@@ -151,8 +150,8 @@ spacing rule. Once a search is active:
 The block's carrier settings (seed, half_spacing) are taken from the active
 context at its first sample. The search fields (code, L, lower, upper, shift,
 bias, report_every), the search identifier and the first-of-search mark are
-copied into the field set of the bank that holds the block, when the block
-completes.
+copied into the search bank's field set when the block is accepted under
+rule 3 below. A skipped or discarded block leaves the field set as it was.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
@@ -180,7 +179,9 @@ cycle t_c = t_last + 1, from the state in that cycle:
 A search ends when the detector decides it (see "Decisions"). The ended state
 holds one identifier. It is cleared when a first-of-search block of that
 identifier is accepted under rule 3, which matters only once the 2-bit
-identifier wraps.
+identifier wraps. When a decision ends identifier X at the edge that ends
+cycle t_c + 1 of an accepted first-of-search block of X, the decision wins:
+that block's grid is cancelled and X stays ended.
 
 The search bank is busy from its close to the end of its grid's last address
 cycle, or to the edge at which the grid is cancelled, and is free from the
@@ -271,8 +272,8 @@ When a search ends, any other grid of the same search identifier that has
 closed and not finished is cancelled at the same edge, including one whose
 close is decided in the cycle that this edge ends: it issues no address
 after that edge, its bank is free from the next cycle, and
-none of its passes updates the statistic, the flags or the decision. Its passes
-stop being pending. (Whether they stay pending can't be seen at the ports.)
+none of its passes updates the statistic, the flags or the decision. Whether
+its passes stay pending can't be seen at the ports.
 
 Report
 ------

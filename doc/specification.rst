@@ -211,7 +211,10 @@ the control state synchronously. Datapath registers have no reset.
 
 Clock gates are ICG cells of the kit behind the ``acq_clock_gate`` wrapper,
 with the test enable on ``scan_en``. They gate each lane's accumulators and
-result registers, each bank's macros and registers, and the statistic macro.
+result registers, each bank's macros, the stage-2 read register, the
+statistic macro, and the register groups that load rarely: each shadow
+context field, the active context, the field set, and the derotator's sample
+and operand registers.
 Scan is full, with mux-D flops, 32 chains stitched by placement. The macros
 are in no chain.
 

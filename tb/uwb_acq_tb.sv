@@ -208,8 +208,8 @@ module uwb_acq_tb;
     endfunction
 
     // reset windows from the rst_n levels
-    // The internal reset holds from the third edge after rst_n falls to the third edge after it rises, so
-    // its effect is seen in cycles t0 + 3 to t1 + 2 (rst_n first low in t0, first high again in t1).
+    // The internal reset acts at the edges ending t0 + 2 to t1 + 1 (rst_n first low in t0, first high
+    // again in t1), so report_valid is 0 in cycles t0 + 2 to t1 + 2.
     function automatic void plan_cycles();
         bit level = 1'b1;
         int low_from = -1;
@@ -232,11 +232,11 @@ module uwb_acq_tb;
                 low_from = c;
             if (!level && judge_from < 0)
                 judge_from = c + 3;
-            if (low_from >= 0 && c >= low_from + 3)
+            if (low_from >= 0 && c >= low_from + 2)
                 internal_reset[c] = 1'b1;
             if (level && c > 0 && !reset_level[c - 1]) begin
                 for (int r = c; r <= c + 2 && r <= last_cycle + 3; r++)
-                    if (r >= low_from + 3)
+                    if (r >= low_from + 2)
                         internal_reset[r] = 1'b1;
                 low_from = -1;
             end
