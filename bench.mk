@@ -1,7 +1,7 @@
-# Testbench of uwb_acq: Verilator build and the ten runs
+# Testbench of uwb_acq: Verilator build and the twelve runs
 
 BENCH_BUILD := build/bench
-BENCH_RUNS := workload stalls feedthrough reset contexts overrun rows detect small wrap
+BENCH_RUNS := workload stalls feedthrough reset contexts overrun rows detect small wrap sweep corners
 BENCH_FILES := tb/uwb_acq_tb.sv $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/models/*.sv))
 BENCH_BIN := $(BENCH_BUILD)/obj/uwb_acq_tb
 

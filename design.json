@@ -53,7 +53,9 @@
       "+test=rows",
       "+test=detect",
       "+test=small",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=sweep",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

@@ -331,9 +331,12 @@ open bank write-back and prefetch               internal, alternate per sample
 draining pass and next grid's first pass        the detector drains in order;
                                                 a drain finishes before the
                                                 next pass's results arrive
-report written while the queue holds one        queued behind it; the queue
-                                                never overflows because the
-                                                stall lands in the next cycle
+report written while the queue holds one        can't happen: a held report
+                                                stops the search within two
+                                                cycles and reports are at
+                                                least 144 advancing cycles
+                                                apart; the second entry is
+                                                kept as the plan sizes it
 sample one cycle after an accepted sample       dropped, counted
 decision of an old search during a new          only grids of the old search
 search's first grid                             identifier are cancelled

@@ -10,7 +10,8 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from uwb_acq_model import (  # noqa: E402
-    OUTCOME_DETECTED, OUTCOME_GRID_END, OUTCOME_NO_PREAMBLE, Stimulus, passes_for, simulate)
+    CHOICE, OUTCOME_DETECTED, OUTCOME_GRID_END, OUTCOME_NO_PREAMBLE, PASS_CYCLES, PENDING, PRELOAD, Stimulus,
+    correlate, passes_for, simulate)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -150,8 +151,10 @@ class Case:
         number = 0
         spans = []
         for block in blocks:
-            samples = block_samples(self.rng, block["length"], block["symbols"], block.get("noise", 8),
-                                    block.get("preamble"), block.get("count"))
+            samples = block.get("samples")
+            if samples is None:
+                samples = block_samples(self.rng, block["length"], block["symbols"], block.get("noise", 8),
+                                        block.get("preamble"), block.get("count"))
             first_cycle = None
             for index, (sample_i, sample_q) in enumerate(samples):
                 t = t0 + sample_offset(number)
@@ -727,8 +730,189 @@ def case_feedthrough():
     return case
 
 
+def low_sidelobe_code(rng, length, tries=200):
+    """Of several random codes, one with a high periodic peak and low sidelobes."""
+    best = None
+    for _ in range(tries):
+        chips = random_code(rng, length)
+        peak = int(np.dot(chips, chips))
+        sidelobe = max(abs(int(np.dot(chips, np.roll(chips, shift)))) for shift in range(1, length))
+        score = peak - 3 * sidelobe
+        if best is None or score > best[1]:
+            best = (chips, score)
+    return best[0]
+
+
+def case_sweep():
+    case = Case("sweep", 1111, "one fresh grid per block at L = 16, the reported cell on every lane and bin")
+    rng = case.rng
+    code = low_sidelobe_code(rng, 16)
+    cells = [(delay, bin_index) for delay in range(16) for bin_index in range(8)]
+    order = rng.permutation(len(cells))
+    seeds = [int(seed) for seed in rng.integers(0, 1 << 24, size=len(cells))]
+
+    # amplitudes spread evenly in log, from weak to clipped at full scale
+    amplitudes = np.exp(rng.uniform(np.log(2.0), np.log(200.0), size=len(cells)))
+    blocks = []
+    for index, cell in enumerate(order):
+        delay, bin_index = cells[cell]
+        step = step_of_bin(seeds[index], bin_index, HALF_SPACING_SHORT)
+        amplitude = float(amplitudes[index])
+        blocks.append({"length": 16, "symbols": 5, "noise": amplitude / 12,
+                       "preamble": Preamble(code, delay, step, amplitude)})
+
+    # every block starts its own search, so that every grid is fresh
+    context = dict(seed=seeds[0], half_spacing=HALF_SPACING_SHORT, length=16, symbols=5, lower=FLOOR,
+                   upper=UNREACHABLE, shift=0, bias=0, report_every=1, code=code)
+    t = case.place(RESET_END + 4, context_writes(**context))
+    case.put(t, COMMIT)
+    spans = case.burst(t + 20, blocks)
+    for index in range(1, len(blocks)):
+        case.put(case.free(spans[index - 1][0] + 1), write_word(ADDRESSES["seed"], seeds[index]))
+        case.put(spans[index][0] - 1, COMMIT)
+    case.finish()
+
+    reports = case.delivered()
+    assert len(reports) == len(cells)
+    for report, cell in zip(reports, order):
+        assert report.outcome in (OUTCOME_DETECTED, OUTCOME_GRID_END) and report.passes == 1, report.line()
+        assert (report.delay, report.bin) == cells[cell], (report.line(), cells[cell])
+    assert not case.events("discard")
+    magnitudes = []
+    for grid in case.engine.history:
+        sum_i, sum_q = correlate(grid.operand_i, grid.operand_q, grid.fields["chips"], 0)
+        magnitudes += [int(value) for value in np.abs(np.concatenate([sum_i.ravel(), sum_q.ravel()]))]
+    assert max(magnitudes) >= 1 << 13, max(magnitudes)
+    return case
+
+
+def full_scale_samples(chips, delay, symbols):
+    """Chips at full scale in I and Q with no carrier, so that bins with a zero step add up to saturation."""
+    length = len(chips)
+    samples = []
+    for number in range(length * symbols):
+        chip = int(chips[(number % length - delay) % length])
+        samples.append((127 * chip, -127 * chip))
+    return samples
+
+
+def zero_step_seed(bin_index, half_spacing=HALF_SPACING):
+    return (-(2 * bin_index - 7) * half_spacing) % (1 << 24)
+
+
+def case_corners():
+    case = Case("corners", 1212, "pass 5 at the edges of its pending window, one-sample and one-symbol blocks, "
+                "coherent buffer and statistic saturation")
+    rng = case.rng
+
+    # Two searches at L = 96, each a fresh grid and then a grid whose choice after pass 0 falls in the
+    # last pending cycle of the fresh grid's pass 5 (run), or in the first cycle after it (skipped).
+    # Only pass 0 holds alive cells, so nothing else can make pass 5 a candidate.
+    pending_codes = [random_code(rng, 96), random_code(rng, 96)]
+    pending_contexts = [
+        dict(seed=0x004400, half_spacing=HALF_SPACING, length=96, symbols=3, lower=2000000,
+             upper=UNREACHABLE, shift=4, bias=0, report_every=1, code=pending_codes[0]),
+        dict(seed=0xFFA000, half_spacing=HALF_SPACING, length=96, symbols=3, lower=2500000,
+             upper=UNREACHABLE, shift=4, bias=0, report_every=1, code=pending_codes[1]),
+    ]
+    pending_cells = [(5, 3), (11, 6)]
+    pairs = []
+    t = case.place(RESET_END + 4, context_writes(**pending_contexts[0]))
+    case.put(t, COMMIT)
+    t += 20
+    for search, (context, (delay, bin_index)) in enumerate(zip(pending_contexts, pending_cells)):
+        preamble = Preamble(context["code"], delay, step_of_bin(context["seed"], bin_index), 40)
+        fresh = case.burst(t, search_blocks(96, 3, 1, preamble, noise=4))[0]
+        if search == 0:
+            case.place(fresh[0] + 1, context_writes(**pending_contexts[1]))
+        gap = PENDING + PASS_CYCLES * 5 - CHOICE + search
+        last = fresh[1] + gap
+        timed = case.burst(last - sample_offset(96 * 3 - 1), search_blocks(96, 3, 1, preamble, noise=4))[0]
+        assert timed[1] == last
+        pairs.append((fresh[1], timed[1]))
+        t = timed[1] + 1400
+        if search == 0:
+            case.put(t - 1, COMMIT)
+
+    # L = 1 and N = 1: the block that swaps in the search closes at once with the new fields, a lone
+    # unflagged sample is a framing error, and a run of flagged samples overruns the one-pass grid
+    chip = -int(pending_codes[1][0]) or 1
+    single = dict(seed=0x123456, half_spacing=HALF_SPACING_SHORT, length=1, symbols=1, lower=-3000,
+                  upper=UNREACHABLE, shift=2, bias=1000, report_every=1, code=[chip])
+    case.place(pairs[1][0] + 1, context_writes(**single))
+    case.put(t - 1, COMMIT)
+    singles = [t, t + 250, t + 500]
+    for cycle in singles:
+        case.put(cycle, sample_word(int(rng.integers(-128, 128)), int(rng.integers(-128, 128)), True))
+    case.put(t + 40, sample_word(9, -9))
+    crowd = [t + 750 + sample_offset(number) for number in range(6)]
+    late = t + 1000
+    for cycle in crowd + [late]:
+        case.put(cycle, sample_word(int(rng.integers(-128, 128)), int(rng.integers(-128, 128)), True))
+    t += 1250
+
+    # one symbol at L = 31, with room for each grid
+    one_code = random_code(rng, 31)
+    one_symbol = dict(seed=0xFE8000, length=31, symbols=1, lower=FLOOR, shift=0, bias=50, code=one_code)
+    case.place(crowd[-1] + 3, context_writes(**one_symbol))
+    case.put(t - 1, COMMIT)
+    preamble = Preamble(one_code, 23, step_of_bin(one_symbol["seed"], 1, HALF_SPACING_SHORT), 30)
+    one_spans = [case.burst(t + 330 * index, search_blocks(31, 1, 1, preamble, noise=3))[0] for index in range(3)]
+    t = one_spans[-1][1] + 400
+
+    # full-scale chips on a bin with no carrier: 17 symbols saturate the coherent buffer, |A| reaches
+    # 2^17 and shift 7 keeps the energy visible; then 18 symbols at L = 40 with shift 0 saturate the
+    # shifted energy and the statistic
+    full_code = rng.choice([-1, 1], size=96)
+    saturating = dict(seed=zero_step_seed(5), half_spacing=HALF_SPACING, length=96, symbols=17, lower=FLOOR,
+                      upper=UNREACHABLE, shift=7, bias=12345, code=full_code)
+    case.place(one_spans[0][0] + 1, context_writes(**saturating))
+    case.put(t - 1, COMMIT)
+    big = case.burst(t, [{"length": 96, "symbols": 17, "samples": full_scale_samples(full_code, 77, 17)}])[0]
+    short_code = rng.choice([-1, 1], size=40)
+    clamped = dict(seed=zero_step_seed(2), length=40, symbols=18, shift=0, bias=0, code=short_code)
+    case.place(big[0] + 1, context_writes(**clamped))
+    t = big[1] + 1300
+    case.put(t - 1, COMMIT)
+    case.burst(t, [{"length": 40, "symbols": 18, "samples": full_scale_samples(short_code, 30, 18)}])
+    case.finish()
+
+    # pass 5 chosen in the last cycle of its window, and not in the cycle after it
+    grids = {grid.block.t_last: grid for grid in case.engine.history}
+    for search, (fresh_last, timed_last) in enumerate(pairs):
+        fresh, timed = grids[fresh_last], grids[timed_last]
+        assert [run.index for run in fresh.runs] == list(range(6)), [run.index for run in fresh.runs]
+        assert not any(run.alive for run in fresh.runs[1:]) and fresh.runs[0].alive
+        assert timed.runs[0].start + CHOICE == fresh.runs[5].start + PENDING + search
+        assert [run.index for run in timed.runs] == ([0, 5] if search == 0 else [0])
+        assert timed.runs[-1].reason == ("pending" if search == 0 else "alive")
+
+    # one-sample blocks, the first closing at its swap
+    reports = case.delivered()
+    by_block = {report.t_last: report for report in reports}
+    swaps = {event["t"]: event for event in case.events("swap")}
+    assert singles[0] in swaps and grids[singles[0]].block.first
+    assert all(cycle in by_block for cycle in singles + [crowd[0], late])
+    framing = [event for event in case.events("error") if event["error"] == "framing"]
+    assert len(framing) == 1 and by_block[singles[0]].errors == 1
+    assert [event["t_last"] for event in case.events("discard")] == crowd[1:]
+    assert by_block[singles[2]].discard and not by_block[crowd[0]].discard
+    assert all(by_block[span[1]].passes == 2 for span in one_spans)
+
+    # saturation of the coherent buffer, the shifted energy and the statistic
+    saturated = grids[big[1]]
+    assert saturated.operand_i.max() == 2047 and saturated.operand_i.min() == -2048
+    assert (by_block[big[1]].delay, by_block[big[1]].bin) == (77, 5)
+    clamped_grid = grids[reports[-1].t_last]
+    sums = [correlate(clamped_grid.operand_i, clamped_grid.operand_q, clamped_grid.fields["chips"], index)
+            for index in range(3)]
+    assert max(int(np.max(sum_i ** 2 + sum_q ** 2)) for sum_i, sum_q in sums) >= 1 << 33
+    assert reports[-1].statistic == 0x7FFFFFFF
+    return case
+
+
 CASE_FUNCTIONS = [case_workload, case_stalls, case_reset, case_contexts, case_overrun, case_rows,
-                  case_detect, case_small, case_wrap, case_feedthrough]
+                  case_detect, case_small, case_wrap, case_feedthrough, case_sweep, case_corners]
 
 
 def main():
