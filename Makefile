@@ -1,0 +1,13 @@
+# uwb_acq
+
+# testbench
+include bench.mk
+
+# synthesis, floorplan and placement
+include flow/flow.mk
+
+# the project's own checks
+include checks.mk
+
+# continuous integration
+include ci.mk
