@@ -1,11 +1,14 @@
 // Coherent buffer of uwb_acq, banks A and B of four 128x64 macros each.
-// The open bank accumulates blocks: a sample reads its row two cycles after it
-// entered, and writes the saturated sum back in the next cycle, so the single
-// port alternates one read and one write per sample. Symbol 0 writes without a
-// read. The search bank is read at the rows the search side addresses and
-// feeds the stage-2 read register. At a block's last sample the close rules
-// decide skip, discard or accept, and an accepted block swaps the bank roles
-// and captures its search fields for the grid.
+// The open bank accumulates blocks. Each sample's slot on the single port holds
+// a prefetch read of the row the next sample of the block will use, three
+// cycles after the sample entered, and the write-back of its own sum one cycle
+// later. The sum is formed from the registered prefetch and the derotated
+// value, and registered before the write, so no path runs from a macro output
+// through the adder into a macro. Symbol 0 writes without a read. The search
+// bank is read at the rows the search side addresses and feeds the stage-2 read
+// register. At a block's last sample the close rules decide skip, discard or
+// accept, and an accepted block swaps the bank roles and captures its search
+// fields for the grid.
 module acq_coherent_buffer (
     input  logic         clk,
     input  logic         reset,
@@ -14,6 +17,7 @@ module acq_coherent_buffer (
     input  logic         sample_enter,
     input  logic [6:0]   sample_row,
     input  logic         sample_symbol_zero,
+    input  logic         sample_row_wrap,
     input  logic [103:0] derotated_i,
     input  logic [103:0] derotated_q,
     output logic         derotate_first,
@@ -59,14 +63,24 @@ module acq_coherent_buffer (
     endfunction
 
     logic         derotating;
-    logic         reading;
+    logic         finishing;
+    logic         summing;
     logic         writing;
+    logic         capturing;
     logic         queued_bank_b;
     logic [6:0]   queued_row;
     logic         queued_symbol_zero;
+    logic         queued_row_wrap;
+    logic         queued_prefetch;
     logic         access_bank_b;
     logic [6:0]   access_row;
     logic         access_symbol_zero;
+    logic [6:0]   access_next_row;
+    logic         access_prefetch;
+    logic         access_forward;
+    logic         write_bank_b;
+    logic [6:0]   write_row;
+    logic         write_forward;
 
     logic         bank_b_open;
     logic         first_pending;
@@ -76,21 +90,24 @@ module acq_coherent_buffer (
     logic         discard;
 
     logic         search_read;
-    logic         access_read;
-    logic         access_busy;
+    logic         prefetch_read;
     logic         bank_a_enable;
     logic         bank_b_enable;
     logic         bank_a_clk;
     logic         bank_b_clk;
     logic         bank_a_write;
     logic         bank_b_write;
+    logic         bank_a_prefetch;
+    logic         bank_b_prefetch;
     logic [6:0]   bank_a_address;
     logic [6:0]   bank_b_address;
     logic [255:0] bank_a_data;
     logic [255:0] bank_b_data;
-    logic         use_bank_a;
-    logic         use_bank_b;
+    logic         sum_clk;
+    logic         prefetch_clk;
+    logic [255:0] prefetch_word;
     logic [255:0] stored_word;
+    logic [255:0] sum_word;
     logic [255:0] write_word;
 
     logic         read_clk;
@@ -98,60 +115,106 @@ module acq_coherent_buffer (
     logic [23:0]  field_lower_value;
     logic [23:0]  field_upper_value;
 
-    // sample pipeline: enter, derotate I, derotate Q and read, add and write back
+    // sample pipeline: enter, derotate I, derotate Q, prefetch and sum, write back
     always_ff @(posedge clk) begin
         if (reset) begin
             derotating <= 1'b0;
-            reading <= 1'b0;
+            finishing <= 1'b0;
+            summing <= 1'b0;
             writing <= 1'b0;
+            capturing <= 1'b0;
         end
         else begin
             derotating <= sample_enter;
-            reading <= derotating;
-            writing <= reading;
+            finishing <= derotating;
+            summing <= finishing;
+            writing <= summing;
+            capturing <= summing & access_prefetch;
         end
     end
 
+    // The next sample of the block needs the stored row unless it is in
+    // symbol 0 or the block ends here. At L = 1 the next row is this row, so
+    // the prefetch would read the row before this sample's write lands. We
+    // forward the registered sum instead and leave the macros idle.
     always_ff @(posedge clk) begin
         if (sample_enter) begin
             queued_bank_b <= bank_b_open;
             queued_row <= sample_row;
             queued_symbol_zero <= sample_symbol_zero;
+            queued_row_wrap <= sample_row_wrap;
+            queued_prefetch <= sample_row_wrap ? ~closing : ~sample_symbol_zero;
         end
         if (derotating) begin
             access_bank_b <= queued_bank_b;
             access_row <= queued_row;
             access_symbol_zero <= queued_symbol_zero;
+            access_next_row <= queued_row_wrap ? 7'd0 : queued_row + 7'd1;
+            access_prefetch <= queued_prefetch;
+            access_forward <= queued_row_wrap & (queued_row == 7'd0);
+        end
+        if (summing) begin
+            write_bank_b <= access_bank_b;
+            write_row <= access_row;
+            write_forward <= access_forward;
         end
     end
 
     assign derotate_first = derotating;
 
     // bank access
-    // The sample's bank is the one open when it entered. Its last accesses can
+    // The sample's bank is the one open when it entered. Its write-back can
     // fall after the close made it the search bank, which is safe because the
-    // grid's first read comes at least 16 cycles later.
+    // grid's first read comes at least 14 cycles later. Samples are at least
+    // two cycles apart, so a prefetch and a write-back never meet.
     assign search_read = read_valid & advance;
-    assign access_read = reading & ~access_symbol_zero;
-    assign access_busy = reading | writing;
+    assign prefetch_read = summing & access_prefetch & ~access_forward;
+    assign bank_a_prefetch = prefetch_read & ~access_bank_b;
+    assign bank_b_prefetch = prefetch_read & access_bank_b;
+    assign bank_a_write = writing & ~write_bank_b;
+    assign bank_b_write = writing & write_bank_b;
 
-    assign bank_a_enable = ((access_read | writing) & ~access_bank_b) | (search_read & bank_b_open);
-    assign bank_b_enable = ((access_read | writing) & access_bank_b) | (search_read & ~bank_b_open);
-    assign bank_a_write = writing & ~access_bank_b;
-    assign bank_b_write = writing & access_bank_b;
-    assign bank_a_address = (access_busy & ~access_bank_b) ? access_row : read_row;
-    assign bank_b_address = (access_busy & access_bank_b) ? access_row : read_row;
+    assign bank_a_enable = bank_a_prefetch | bank_a_write | (search_read & bank_b_open);
+    assign bank_b_enable = bank_b_prefetch | bank_b_write | (search_read & ~bank_b_open);
+    assign bank_a_address = bank_a_write ? write_row : bank_a_prefetch ? access_next_row : read_row;
+    assign bank_b_address = bank_b_write ? write_row : bank_b_prefetch ? access_next_row : read_row;
+
+    // prefetch register
+    // The macro output is unknown after an edge with the macro idle, so the
+    // prefetched row is captured in the cycle right after its read.
+    acq_clock_gate u_prefetch_gate (
+        .clk         (clk),
+        .enable      (capturing),
+        .test_enable (scan_en),
+        .gated_clk   (prefetch_clk)
+    );
+
+    always_ff @(posedge prefetch_clk) begin
+        if (write_forward)
+            prefetch_word <= write_word;
+        else
+            prefetch_word <= write_bank_b ? bank_b_data : bank_a_data;
+    end
 
     // saturating accumulate, symbol 0 starts from zero
-    assign use_bank_a = ~access_bank_b & ~access_symbol_zero;
-    assign use_bank_b = access_bank_b & ~access_symbol_zero;
-    assign stored_word = (bank_a_data & {256{use_bank_a}}) | (bank_b_data & {256{use_bank_b}});
+    assign stored_word = prefetch_word & {256{~access_symbol_zero}};
 
     for (genvar b = 0; b < 8; b++) begin : g_bin
         localparam int BASE = 32 * b;
 
-        assign write_word[BASE+15:BASE] = saturating_sum(stored_word[BASE+15:BASE], derotated_i[13*b+12:13*b]);
-        assign write_word[BASE+31:BASE+16] = saturating_sum(stored_word[BASE+31:BASE+16], derotated_q[13*b+12:13*b]);
+        assign sum_word[BASE+15:BASE] = saturating_sum(stored_word[BASE+15:BASE], derotated_i[13*b+12:13*b]);
+        assign sum_word[BASE+31:BASE+16] = saturating_sum(stored_word[BASE+31:BASE+16], derotated_q[13*b+12:13*b]);
+    end
+
+    acq_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (summing),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+        write_word <= sum_word;
     end
 
     // banks

@@ -42,6 +42,7 @@ module acq_front (
     logic [7:0]   sample_q;
     logic [6:0]   sample_row;
     logic         sample_symbol_zero;
+    logic         sample_row_wrap;
 
     logic         commit_pending;
     logic         search_active;
@@ -91,6 +92,7 @@ module acq_front (
         .sample_q           (sample_q),
         .sample_row         (sample_row),
         .sample_symbol_zero (sample_symbol_zero),
+        .sample_row_wrap    (sample_row_wrap),
         .closing            (closing),
         .error_count        (error_count)
     );
@@ -148,6 +150,7 @@ module acq_front (
         .sample_enter       (sample_enter),
         .sample_row         (sample_row),
         .sample_symbol_zero (sample_symbol_zero),
+        .sample_row_wrap    (sample_row_wrap),
         .derotated_i        (derotated_i),
         .derotated_q        (derotated_q),
         .derotate_first     (derotate_first),

@@ -33,7 +33,7 @@ module acq_lane (
     logic [191:0] operand;
     logic [1:0]   chip;
     logic         active;
-    logic         first;
+    logic [7:0]   first;
     logic         last;
     logic         copy;
 
@@ -62,18 +62,32 @@ module acq_lane (
     assign chip_out = chip;
 
     // stage 4: row flags
+    // Every lane loads the same flags, and flat synthesis would merge them
+    // into one flop that drives all sixteen lanes. Keep holds a set in each
+    // lane. First steers the base of every accumulator, so each bin has its
+    // own copy, in its own block because synthesis trims equal bits of one
+    // register.
+    (* keep *)
     always_ff @(posedge clk) begin
         if (reset) begin
             active <= 1'b0;
-            first <= 1'b0;
             last <= 1'b0;
             copy <= 1'b0;
         end
         else if (advance) begin
             active <= row_active;
-            first <= row_first;
             last <= row_last;
             copy <= last & active;
+        end
+    end
+
+    for (genvar b = 0; b < 8; b++) begin : g_first
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (reset)
+                first[b] <= 1'b0;
+            else if (advance)
+                first[b] <= row_first;
         end
     end
 
@@ -82,7 +96,7 @@ module acq_lane (
     // shut except at the first position, where the load must clear the sum.
     acq_clock_gate u_accumulate_gate (
         .clk         (clk),
-        .enable      (advance & active & (chip[0] | first)),
+        .enable      (advance & active & (chip[0] | first[0])),
         .test_enable (scan_en),
         .gated_clk   (accumulate_clk)
     );
@@ -94,7 +108,7 @@ module acq_lane (
         logic [19:0] addend;
         logic [19:0] sum;
 
-        assign base = first ? 20'd0 : {accumulator[j][18], accumulator[j]};
+        assign base = first[j / 2] ? 20'd0 : {accumulator[j][18], accumulator[j]};
         assign addend = {{8{operand[12 * j + 11]}}, operand[12 * j +: 12]};
         assign sum = base + addend + {19'd0, chip[1]};
         assign accumulator_next[j] = (sum[19] == sum[18]) ? sum[18:0] : {sum[19], {18{sum[18]}}};

@@ -31,6 +31,7 @@ module acq_rx_frontend (
     output logic [7:0]  sample_q,
     output logic [6:0]  sample_row,
     output logic        sample_symbol_zero,
+    output logic        sample_row_wrap,
     output logic        closing,
     output logic [6:0]  error_count
 );
@@ -104,6 +105,7 @@ module acq_rx_frontend (
     assign row_wrap = sample_first ? start_length_one : row_end;
     assign block_end = sample_first ? start_symbols_one : symbol_end;
     assign closing = sample_enter & row_wrap & block_end;
+    assign sample_row_wrap = row_wrap;
 
     always_ff @(posedge clk) begin
         if (reset)
