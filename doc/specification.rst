@@ -66,6 +66,16 @@ where d(s) is the derotated sample of symbol s at position p. Symbol 0 is
 written without a read, so a bank is never cleared. Rows at or above L are
 never written by this block and may hold anything.
 
+The open bank's single port serves one prefetch read and one write-back per
+sample. For a sample decoded in cycle e, the row of the next sample is read at
+the edge that ends e + 3 and held in a register, the saturated sum of this
+sample is formed from that register and the derotated value and registered,
+and the row is written back at the edge that ends e + 4. Samples are at least
+two cycles apart, so a read and a write never meet, and no path runs from a
+macro's read data through the adder into a macro in one cycle. At L = 1 the
+next row is the same row, and the registered sum is forwarded instead of
+read.
+
 Macro m (0 to 3) of a bank holds bins 2m and 2m + 1 at address p: bits 15:0
 I of bin 2m, 31:16 Q of bin 2m, 47:32 I of bin 2m + 1, 63:48 Q of bin 2m + 1.
 
@@ -213,8 +223,8 @@ Clock gates are ICG cells of the kit behind the ``acq_clock_gate`` wrapper,
 with the test enable on ``scan_en``. They gate each lane's accumulators and
 result registers, each bank's macros, the stage-2 read register, the
 statistic macro, and the register groups that load rarely: each shadow
-context field, the active context, the field set, and the derotator's sample
-and operand registers.
+context field, the active context, the field set, the derotator's sample and
+operand registers, and the buffer's prefetch and sum registers.
 Scan is full, with mux-D flops, 32 chains stitched by placement. The macros
 are in no chain.
 
