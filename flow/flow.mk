@@ -82,7 +82,7 @@ check-floorplan: $(PLACED_ODB)
 test-check-floorplan: $(PLACED_ODB)
 	! CHECK_SETTINGS=tests/cases/settings_square_core.tcl CHECK_START=$(SCAN_ODB) CHECK_PLACED=$(PLACED_ODB) \
 		$(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_bad_case.log 2>&1
-	grep -q "core_aspect" $(FLOW_BUILD)/check_bad_case.log
+	grep -q "FAIL  core_aspect" $(FLOW_BUILD)/check_bad_case.log
 
 signoff-early: $(PLACED_ODB)
 	signoff run signoff/uwb_acq.toml --early $(PLACED_ODB) --out build/signoff_early

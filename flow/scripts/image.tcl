@@ -1,6 +1,8 @@
-# Picture of the placed block, without the supply nets
+# Picture of the placed block: cells as outlines, without the supply nets
 source [file join [file dirname [info script]] load.tcl]
 
-save_image -width 600 \
+# Below about one pixel a row, the cells are not drawn at all.
+save_image -width 900 \
     -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+    -display_option {{Shape Types/Pins} false} \
     $::env(FLOW_IMAGE)

@@ -1,0 +1,47 @@
+# Global route of the signal and clock nets on M2 to M7, antennas, and repair on the routed estimates
+set ::clock_tree_built 1
+set corners {slow fast}
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] measure.tcl]
+file delete $::env(FLOW_DIR)/report.txt
+
+# The M8 and M9 straps lie above the routing layers that load.tcl sets, so the router leaves the grid alone.
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $::env(FLOW_DIR)/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_stage "after global route"
+
+# slew and capacitance, then setup and hold, each followed by legal placement and rerouting of the moved nets
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/congestion_repair_timing.rpt
+
+# antennas
+if {[check_antennas] > 0} {
+    repair_antennas -iterations 5
+    check_placement -verbose
+}
+check_antennas -report_file $::env(FLOW_DIR)/antennas.rpt
+
+set violations [check_placement -verbose]
+if {$violations > 0} {
+    error "$violations placement violations"
+}
+global_connect
+estimate_parasitics -global_routing
+report_stage "after repair"
+tee -append -file $::env(FLOW_DIR)/report.txt {report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1}
+tee -append -file $::env(FLOW_DIR)/report.txt {report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1}
+tee -append -file $::env(FLOW_DIR)/report.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+save_stage
