@@ -13,8 +13,11 @@ stopped on 1,163 cells::
     [INFO DPL-0034] Detailed placement failed on the following 1163 instances:
     [ERROR DPL-0036] Detailed placement failed.
 
-The placement settings were changed before p2, which legalized. The exact
-change was not written down at the time, so this record can't give it.
+The floorplan caps the channel between the banks at 70% density with a
+partial placement blockage, so that the channel's mouths can route. The
+legalizer took that blockage as a hard one and had no room left for 1,163
+cells of the channel's logic. The place stage now makes the blockage soft
+before legal placement, and p2 legalized.
 
 p2. Placement legalized, with a worst slack of -2,164 ps at SS. The worst
 path started at ``scan_en``. The flow constraints leave ``scan_en`` free so

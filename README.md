@@ -77,6 +77,14 @@ with `read_slang`, Verilator 5, Icarus Verilog, KLayout and Python 3.
 
 runs `signoff run signoff/uwb_acq.toml --only lock,design,bench,mutants,coverage`,
 the flow through placement, the early sign-off of the placed database and the
-floorplan check (`.ci/run` calls it). `make bench` runs the twelve bench runs
-alone, and `make signoff` rebuilds everything to GDS and runs the full
-sign-off.
+floorplan check (`.ci/run` calls it). It takes about 55 minutes, most of it
+timing-driven global placement. `make bench` runs the twelve bench runs alone
+in about 20 seconds. The stages after placement (`flow/backend.mk`) and the
+target that rebuilds everything to GDS and runs the full sign-off are not
+wired into the Makefile yet.
+
+The flow's copy of the functional constraints (`flow/func_flow.sdc`) leaves
+`scan_en` free so that shift paths get hold repair, and gives its paths a
+multicycle of 11, because `scan_en` changes only while the chains shift at
+10 ns. The sign-off constraints hold `scan_en` by case analysis in each mode
+and time it at the shift period.
