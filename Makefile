@@ -11,3 +11,6 @@ include checks.mk
 
 # continuous integration
 include ci.mk
+
+# clock tree, routing, ECO, final views, hand-off and sign-off
+include flow/backend.mk

@@ -72,5 +72,5 @@ $(FLOW_BUILD)/final/layout.png: $(FINAL_ODB) flow/scripts/layout_image.tcl
 # Sign-off of the whole block from the sources, then the project's own checks on the routed database.
 signoff: $(FLOW_BUILD)/synth/1_synth.v $(FINAL_GDS) handoff
 	signoff run signoff/uwb_acq.toml --out build/signoff_full; status=$$?; \
-	$(MAKE) --no-print-directory own-checks SKEW_INPUT=$(FINAL_ODB) SKEW_SPEF=$(FLOW_BUILD)/final/6_final.spef \
-		|| status=1; exit $$status
+	$(MAKE) --no-print-directory -k own-checks SKEW_INPUT=$(FINAL_ODB) SKEW_SPEF=$(FLOW_BUILD)/final/6_final.spef \
+		SCAN_INPUT=$(FINAL_ODB) SLVT_INPUT=$(FINAL_ODB) || status=1; exit $$status

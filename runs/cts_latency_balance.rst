@@ -28,5 +28,5 @@ delay buffers                       57 (builder's)      57 + 233
 The tree is deep: the latency is about 580 ps at SS, and the gated and
 ungated trees part at the port. With the 5% early and late derates, a path
 from an ungated flop into a lane loses about 58 ps to that latency alone.
-The builder's delay buffers make up 160 ps of it on the ungated side, and we
-found no setting that builds a shallower tree without a wider spread.
+The builder's delay buffers make up 160 ps of it on the ungated side, and no
+setting that was tried builds a shallower tree without a wider spread.

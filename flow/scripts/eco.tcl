@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 set corners {slow fast}
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] measure.tcl]
+source [file join [file dirname [info script]] clock_tools.tcl]
 file delete $::env(FLOW_DIR)/report.txt
 
 # parasitics that the route stage extracted from this database
@@ -39,9 +40,30 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# The resizer leaves clock nets alone, so a gate that drives a macro's clock pin directly gets its buffer here.
+set macro_buffers [buffer_macro_clocks BUFx12_ASAP7_75t_L]
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
+
+# Hold repair can leave a few endpoints behind (RSZ-0064). Each gets a buffer of its own in front of
+# its pin, and another in the next round while it still fails.
+set hold_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+    set report $::env(FLOW_DIR)/hold_left.txt
+    report_checks -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1 -format end > $report
+    set pins [regexp -all -inline -line {^(\S+/\S+)\s.*\(VIOLATED\)$} [exec cat $report]]
+    set pins [lmap {line pin} $pins {set pin}]
+    if {[llength $pins] == 0} {
+        break
+    }
+    foreach pin $pins {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [string map {[ \\[ ] \\]} $pin]] \
+            -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+        incr hold_buffers
+    }
+}
+tee -append -file $::env(FLOW_DIR)/report.txt [list puts "$macro_buffers macro clock buffers, $hold_buffers hold buffers by hand"]
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -80,7 +102,7 @@ foreach inst $changed {
 tee -append -file $::env(FLOW_DIR)/report.txt [list puts "[llength $changed] new or resized cells, $rerouted nets rerouted"]
 global_route -end_incremental
 
-detailed_route -output_drc $::env(FLOW_DIR)/drc.rpt -verbose 1
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(FLOW_DIR)/drc.rpt -verbose 1
 if {![design_is_routed]} {
     error "some nets are not routed"
 }
