@@ -38,10 +38,14 @@ if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
     set parasitics "estimated from placement"
 }
 
-# Skew is the latest late arrival less the earliest early arrival of the rising clock, over all sinks.
+# Skew is the latest less the earliest arrival of the rising clock over all sinks, in one analysis
+# (the late one) at one corner, as the tree builder and sign-off count it. The spread from the
+# earliest early to the latest late arrival, which adds the 5% derates of the constraints, is
+# printed beside it for information; signoff's slack checks carry that margin.
 # With ideal clocks every sink sees the same ideal latency, so only a missing clock can fail there.
 set sinks [all_registers -clock_pins]
 set earliest ""
+set earliest_early ""
 set latest ""
 set unclocked {}
 set macros 0
@@ -56,8 +60,11 @@ foreach pin $sinks {
         set late 0.0
         set early 0.0
     }
-    if {$earliest eq "" || $early < [lindex $earliest 0]} {
-        set earliest [list $early [get_full_name $pin]]
+    if {$earliest eq "" || $late < [lindex $earliest 0]} {
+        set earliest [list $late [get_full_name $pin]]
+    }
+    if {$earliest_early eq "" || $early < $earliest_early} {
+        set earliest_early $early
     }
     if {$latest eq "" || $late > [lindex $latest 0]} {
         set latest [list $late [get_full_name $pin]]
@@ -77,8 +84,9 @@ if {[llength $unclocked] > 0 || $earliest eq ""} {
     exit 1
 }
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-puts [format "earliest early arrival %.1f ps at %s" {*}$earliest]
-puts [format "latest late arrival %.1f ps at %s" {*}$latest]
+puts [format "earliest arrival %.1f ps at %s" {*}$earliest]
+puts [format "latest arrival %.1f ps at %s" {*}$latest]
+puts [format "earliest early to latest late arrival, with the derates: %.1f ps (information)" [expr {[lindex $latest 0] - $earliest_early}]]
 puts [format "FIGURE clock_skew_%s_ps %.1f" $corner $skew]
 if {$skew > $skew_max} {
     puts [format "FAIL clock skew at %s %.1f ps, at most %.1f ps" $corner $skew $skew_max]

@@ -102,7 +102,7 @@ foreach inst $changed {
 tee -append -file $::env(FLOW_DIR)/report.txt [list puts "[llength $changed] new or resized cells, $rerouted nets rerouted"]
 global_route -end_incremental
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(FLOW_DIR)/drc.rpt -verbose 1
+detailed_route -output_drc $::env(FLOW_DIR)/drc.rpt -verbose 1
 if {![design_is_routed]} {
     error "some nets are not routed"
 }

@@ -11,14 +11,14 @@ if {![grt::have_routes]} {
 
 # The router's result depends on its thread count, so the count is fixed by the flow and not left to the machine.
 set drc_report $::env(FLOW_DIR)/drc.rpt
-set route_layers {-bottom_routing_layer M2 -top_routing_layer M7}
-detailed_route {*}$route_layers -output_drc $drc_report -output_maze $::env(FLOW_DIR)/maze.log \
+# The routing layers are those that load.tcl sets (set_routing_layers).
+detailed_route -output_drc $drc_report -output_maze $::env(FLOW_DIR)/maze.log \
     -drc_report_iter_step 5 -verbose 1
 
 # antennas, rerouting what the repair touched
 for {set round 0} {$round < 5 && [check_antennas] > 0} {incr round} {
     repair_antennas
-    detailed_route {*}$route_layers -output_drc $drc_report -verbose 1
+    detailed_route -output_drc $drc_report -verbose 1
 }
 check_antennas -report_file $::env(FLOW_DIR)/antennas.rpt
 
