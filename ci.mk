@@ -1,9 +1,9 @@
-# CI: the bench with mutants and coverage, the flow through placement, the
-# early sign-off on the placed database and the floorplan check
+# CI: the bench with mutants and coverage, the four-state run, the flow through
+# placement, the early sign-off on the placed database and the floorplan check
 
 .PHONY: ci ci-signoff ci-flow
 
-ci: ci-signoff ci-flow
+ci: ci-signoff fourstate ci-flow
 
 ci-signoff:
 	signoff run signoff/uwb_acq.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci

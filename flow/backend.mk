@@ -70,7 +70,9 @@ $(FLOW_BUILD)/final/layout.png: $(FINAL_ODB) flow/scripts/layout_image.tcl
 		$(OPENROAD) flow/scripts/layout_image.tcl > $(FLOW_BUILD)/final/image.log 2>&1
 
 # Sign-off of the whole block from the sources, then the project's own checks on the routed database.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed.
+SIGNOFF_ARGS ?=
 signoff: $(FLOW_BUILD)/synth/1_synth.v $(FINAL_GDS) handoff
-	signoff run signoff/uwb_acq.toml --out build/signoff_full; status=$$?; \
+	signoff run signoff/uwb_acq.toml --out build/signoff_full $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks SKEW_INPUT=$(FINAL_ODB) SKEW_SPEF=$(FLOW_BUILD)/final/6_final.spef \
 		SCAN_INPUT=$(FINAL_ODB) SLVT_INPUT=$(FINAL_ODB) || status=1; exit $$status
