@@ -22,6 +22,8 @@ set channel_width 24.0
 # share of the free core height that lies south of the bank stacks
 set bank_south_share 0.4
 set macro_halo 2.0
+# gap between the macros of a bank stack: a multiple of the M4 pitch (0.048) and of the row (0.27)
+set bank_gap 2.16
 # the channel is filled to at most this density, so that its mouths can route
 set channel_density 70
 set feedthrough_path u_feedthrough

@@ -88,7 +88,9 @@ foreach inst [$block getInsts] {
 check macro_count [expr {[llength $bank_a] == 4 && [llength $bank_b] == 4 && [llength $statistic] == 1}] \
     "bank A [llength $bank_a], bank B [llength $bank_b], statistic [llength $statistic]"
 
+# A stack's macros stand bank_gap apart (flow settings), one above the other at the same x.
 proc column {insts orient x} {
+    set gap [expr {round($::bank_gap * $::dbu)}]
     set ok 1
     set low {}
     set high {}
@@ -103,7 +105,7 @@ proc column {insts orient x} {
     set low [lsort -integer $low]
     set high [lsort -integer $high]
     foreach top [lrange $high 0 end-1] bottom [lrange $low 1 end] {
-        if {$top != $bottom} {
+        if {$bottom - $top != $gap} {
             set ok 0
         }
     }
@@ -144,10 +146,10 @@ if {[llength $bank_a] == 4 && [llength $bank_b] == 4 && [llength $statistic] == 
     set bank_b_x [[[lindex $bank_b 0] getBBox] xMin]
     set channel [um [expr {$bank_b_x - [$core xMin] - $bank_width}]]
     check bank_a [expr {[column $bank_a MY [$core xMin]] && [pin_face [lindex $bank_a 0]] eq "east"}] \
-        "stacked on the west core edge, MY, pins facing [pin_face [lindex $bank_a 0]]"
+        "stacked $bank_gap um apart on the west core edge, MY, pins facing [pin_face [lindex $bank_a 0]]"
     check bank_b [expr {[column $bank_b R0 $bank_b_x] && [pin_face [lindex $bank_b 0]] eq "west"
             && [near $channel $channel_width 0.1]}] \
-        [format "stacked, R0, pins facing %s, channel %.2f um" [pin_face [lindex $bank_b 0]] $channel]
+        [format "stacked %.2f um apart, R0, pins facing %s, channel %.2f um" $bank_gap [pin_face [lindex $bank_b 0]] $channel]
     set box [[lindex $statistic 0] getBBox]
     check statistic [expr {[column $statistic R0 [expr {[$core xMax] - [$box getDX]}]]
             && [pin_face [lindex $statistic 0]] eq "west"}] \

@@ -2,18 +2,20 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] measure.tcl]
+source [file join [file dirname [info script]] clock_tools.tcl]
 file delete $::env(FLOW_DIR)/report.txt
 
 estimate_parasitics -placement
 
 # tree
-# The macros stay on their gates: each gate drives macros only, so the builder gives them a
-# small tree of their own. Taken off and hung back after the tree, four macros sat on an
-# unbuffered gate output at over 1 ns. Dummy loads are off because, with two corners loaded,
-# the builder picks an inverter from the fast library that has no layout master (CTS-0118).
+# The macros stay on their gates, which drive macros only. Taken off and hung back after the
+# tree, four bank macros sat on an unbuffered gate output at over 1 ns. Dummy loads are off
+# because, with two corners loaded, the builder picks an inverter from the fast library that
+# has no layout master (CTS-0118).
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+buffer_macro_clocks $clock_buffer
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -83,22 +85,6 @@ proc group_latencies {tops} {
     return [dict map {name values} $latencies {mean $values}]
 }
 
-# one delay buffer in front of a pin of the gate or subtree top
-proc delay_clock_pin {inst pin} {
-    set load [$inst findITerm $pin]
-    set upstream [$load getNet]
-    set index [incr ::inserted]
-    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::delay_buffer] clock_delay_$index]
-    set net [odb::dbNet_create $::block clock_delay_net_$index]
-    $net setSigType CLOCK
-    $load disconnect
-    $load connect $net
-    [$buffer findITerm A] connect $upstream
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-}
-
 # Latency balance: every group that ends more than a tolerance below the latest gets a chain of
 # buffers in front of its gate's clock pin, or of its subtree's top. The chain length comes from
 # the deficit and the delay that a buffer added in the previous pass.
@@ -121,8 +107,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         set count [expr {max(1, round($deficit / $step))}]
         set inst [$block findInst $name]
         set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        lassign [$inst getLocation] x y
         for {set buffer 0} {$buffer < $count} {incr buffer} {
-            delay_clock_pin $inst $pin
+            insert_clock_buffer [list [$inst findITerm $pin]] $delay_buffer clock_delay_[incr inserted] $x $y
         }
         dict set added $name [list $mean $count]
     }

@@ -102,7 +102,7 @@ foreach inst $changed {
 tee -append -file $::env(FLOW_DIR)/report.txt [list puts "[llength $changed] new or resized cells, $rerouted nets rerouted"]
 global_route -end_incremental
 
-detailed_route -output_drc $::env(FLOW_DIR)/drc.rpt -verbose 1
+detailed_route -output_drc $::env(FLOW_DIR)/drc.rpt -droute_end_iter 20 -verbose 1
 if {![design_is_routed]} {
     error "some nets are not routed"
 }

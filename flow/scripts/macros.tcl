@@ -31,7 +31,11 @@ set statistic_width [um [[$statistic getMaster] getWidth]]
 set statistic_height [um [[$statistic getMaster] getHeight]]
 
 # stacks of four, word 0 at the top, on the M4 track pitch so that the pins sit on tracks
-set stack_height [expr {4 * $bank_height}]
+# Abutted, each macro's lowest pin (rd_out[0], 48 nm above its edge) was wired within M4 spacing of
+# the obstruction of the macro below, and the router could not mend those six markers. A gap of
+# bank_gap between the macros of a stack keeps that wire clear.
+set bank_pitch [expr {$bank_height + $bank_gap}]
+set stack_height [expr {3 * $bank_pitch + $bank_height}]
 set free_height [expr {$core_uy - $core_ly - $stack_height}]
 set stack_y [expr {round(($core_ly + $bank_south_share * $free_height) / 0.048) * 0.048}]
 set stack_top [expr {$stack_y + $stack_height}]
@@ -40,11 +44,11 @@ set bank_b_x [expr {$core_lx + $bank_width + $channel_width}]
 
 # Bank A is mirrored so that its pins face east into the channel; bank B's pins face west into it.
 foreach inst $bank_a index {0 1 2 3} {
-    set y [expr {$stack_y + (3 - $index) * $bank_height}]
+    set y [expr {$stack_y + (3 - $index) * $bank_pitch}]
     place_macro -macro_name [$inst getName] -location [list $bank_a_x $y] -orientation MY
 }
 foreach inst $bank_b index {0 1 2 3} {
-    set y [expr {$stack_y + (3 - $index) * $bank_height}]
+    set y [expr {$stack_y + (3 - $index) * $bank_pitch}]
     place_macro -macro_name [$inst getName] -location [list $bank_b_x $y] -orientation R0
 }
 

@@ -12,8 +12,10 @@ if {![grt::have_routes]} {
 # The router's result depends on its thread count, so the count is fixed by the flow and not left to the machine.
 set drc_report $::env(FLOW_DIR)/drc.rpt
 # The routing layers are those that load.tcl sets (set_routing_layers).
+# In run r1 the markers fell to six by the fifth iteration and then stayed through the router's
+# default 64, which cost an hour; twenty leave room for a harder placement.
 detailed_route -output_drc $drc_report -output_maze $::env(FLOW_DIR)/maze.log \
-    -drc_report_iter_step 5 -verbose 1
+    -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
 
 # antennas, rerouting what the repair touched
 for {set round 0} {$round < 5 && [check_antennas] > 0} {incr round} {
