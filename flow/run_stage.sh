@@ -13,6 +13,10 @@ rm -f "$FLOW_OUTPUT"
     openroad -no_init -no_splash -threads "$FLOW_THREADS" -exit "flow/scripts/$stage.tcl" \
     > "$FLOW_DIR/$stage.log" 2>&1 || {
     tail -n 30 "$FLOW_DIR/$stage.log"
+    # A database saved before the failure is kept aside, so that make does not take the stage as done.
+    if [ -f "$FLOW_OUTPUT" ]; then
+        mv "$FLOW_OUTPUT" "$FLOW_OUTPUT.failed"
+    fi
     echo "stage $stage failed, see $FLOW_DIR/$stage.log"
     exit 1
 }

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each row is one run of the flow on the full-size design. Slack is at the SS
-corner with the flow's wire estimate at placement (no tree, ideal clocks), in
-ps. Area is the standard-cell area in um2 as the run reports it. A record of
+Each row is one run of the flow on the full-size design. Slack is in ps at the
+stage reached: for p1 to p4 at the SS corner with the flow's wire estimate at
+placement (no tree, ideal clocks); for r1 setup at SS and hold at FF on the
+parasitics extracted from the routed layout. DRC is the router's marker count. Area is the standard-cell area in um2 as the run reports it. A record of
 each run that decided something is linked in the last column.
 
 =====  ==========  ========  ===============  ========  ==========  =====  ========  ===  ======  ===================
@@ -13,4 +14,5 @@ p1     2026-12-20  (local)   global place     n/a       n/a         n/a    n/a  
 p2     2026-12-20  (local)   detailed place   -2,164.1  n/a         n/a    n/a       n/a  20,931  place_p1_p3.rst
 p3     2026-12-20  f13d45b   detailed place   -182.5    -135,557.6  +7.7   n/a       n/a  20,870  place_p1_p3.rst
 p4     2026-12-20  34b55cf   detailed place   -14.0     -62.8       +7.9   n/a       n/a  20,897  place_p4.rst
+r1     2026-12-21  ab3ebc0   detailed route   -6.0      -10.7       -5.5   0         6    22,416  route_r1.rst
 =====  ==========  ========  ===============  ========  ==========  =====  ========  ===  ======  ===================

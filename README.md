@@ -9,41 +9,75 @@ the 1,016 delay and bin cells in a `fakeram_256x128`, reporting when exactly one
 cell stays above the upper threshold. It is hardened flat in ASAP7 at 1.125 GHz
 (889 ps) on one clock, with a 160-bit feedthrough bus from south to north.
 
-![placement](runs/placement.png)
+![routed layout](runs/layout_r1.png)
 
 The design is **not signed off**. The state of every target is in the table
 below, and every open item is in `signoff/pending`.
 
+## RTL freeze
+
+The RTL is frozen at the state of commit 34b55cf (`rtl/` has not changed since).
+From now on an RTL change needs a reason from a report, a review or a failing
+test, recorded in `runs/`. The outline that 52% utilization at the start of
+placement and a 1.2:1 core give, from run p4:
+
+| Figure | Value |
+|---|---|
+| synthesized cell area (Liberty) | 19,106 um2, of it 4,132 um2 of macros |
+| standard-cell area at the start of placement (scan flops) | 16,241.9 um2 |
+| macro area (LEF) | 4,293.7 um2 (eight `fakeram7_128x64`, one `fakeram_256x128`) |
+| core | 218.376 x 181.980 um (674 rows of 0.27 um, 4,044 sites of 0.054 um) |
+| die | 220.968 x 184.140 um |
+| utilization at the start of placement | 51.99% |
+
 ## Targets and results
 
-Figures come from the run named in the last column (runs/runs.rst) and the
-commit it placed. "Not run" means the stage that measures it does not exist
-yet on the current placement.
+Figures come from the run named in the last column (`runs/runs.rst`).
+r1 is the first pass to a routed layout: placement p4 (commit 34b55cf RTL),
+clock tree, global and detailed route, on the flow of commit ab3ebc0, with the
+final views written from the routed database before the ECO stage
+(`runs/route_r1.rst`, `runs/signoff_r1.rst`).
 
-| Target | Requirement | Measured | Run, commit |
+| Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS | 889 ps, WNS >= 0 after routing | -14.0 ps placed, before timing repair (TNS -62.8 ps) | p4, 34b55cf |
-| Hold at SS and FF | >= 0 after routing | +7.9 ps placed at SS, ideal clocks | p4, 34b55cf |
-| Cells | about 50,000 (estimate); locked ceiling 100,000 | 116,745 synthesized (7,339 buffers), 17,332 flops | p4, 34b55cf |
-| Utilization at the start of placement | 52% | 51.99% | p4, 34b55cf |
-| Outline | rectangle, 1.2:1 east-west | core 218.4 x 182.0 um, die 221.0 x 184.1 um | p4, 34b55cf |
-| SLVT share | at most 32% of cells | 19.0% | p4, 34b55cf |
-| Clock skew | at most 80 ps, every register and macro clock pin | not run (no clock tree on p4) | - |
-| Static IR drop | 3% per rail | not run | - |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | settings M2 to M7 for routing, supplies on M8 and M9 with pins on M9 (floorplan check) | p4, 34b55cf |
+| Clock, setup at SS | 889 ps, WNS >= 0 after routing | -6.0 ps, 4 endpoints (detector drain mux), routed and extracted, before the ECO stage | r1, signoff --only slack |
+| Hold at SS and FF | >= 0 after routing | -3.0 ps at FF, 3 endpoints (report_ready into the queue), before the ECO stage | r1, signoff --only slack |
+| Slew, capacitance | Liberty and SDC limits | 2 slew misses at SS (statistic clock gate output 437.8 ps, one net 327.5 ps) | r1, signoff --only electrical |
+| Cells | about 50,000 (estimate); locked ceiling 100,000 planned, 150,000 synthesized | 116,754 synthesized (7,339 buffers), 17,332 flops; 130,939 after tree and repair (13,084 hold buffers) | p4, r1 |
+| Utilization at the start of placement | 52% | 51.99% | p4 (`make utilization`) |
+| Outline | rectangle, 1.2:1 east-west | core 218.376 x 181.980 um, die 220.968 x 184.140 um | p4 |
+| SLVT share | at most 32% of cells | 16.91% of the routed cells | r1 (`make slvt-share`) |
+| Clock skew | at most 80 ps, every register and macro clock pin | 65.0 ps at SS, 66.4 ps at FF, 17,341 sinks with 9 macro pins, extracted | r1 (`make clock-skew`) |
+| Routing | M1 to M7 for signals, no marker | no global-route overflow; 6 router markers (M4 spacing at the lowest pin of six abutted bank macros) | r1 |
+| DRC, LVS | kit deck; every pin on its net | LVS: one VDD to VSS short in the GDS trace; DRC not finished (M8/V7/V8 classes seen) | r1, signoff --only drc,lvs |
+| Static IR drop | 3% per rail | not yet judged (run not finished) | - |
+| Power | from the workload, with the locked macro powers | power check passes | r1, signoff --only power |
+| Equivalence, gate simulation | final netlist equal to synthesis and RTL; bench on both netlists | pass (scan_en = 0); 24 of 24 gate runs | r1, signoff --only equiv,rtl,gatesim |
+| Scan | full scan, 32 chains, shift through every chain | 32 chains of 541 to 542 flops; shift simulation of the routed netlist passes | r1 (`make scan-sim`) |
+| Four-state | no control output unknown after reset | passes on `tests/cases/small` (3,814 cycles) | `make fourstate`, in CI |
 | Pass length | 128 cycles plus stalls, every run | 128 in all twelve bench runs | bench, 34b55cf |
 | Grid length | at most 1,024 cycles | 1,024 | bench, 34b55cf |
 | Feedthrough latency | exactly 2 cycles, bit for bit | 2 | bench, 34b55cf |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff --only mutants, 76c84c6 |
-| Coverage | 90% of lines and branches | 97.98% of lines, 98.78% of branches | signoff --only coverage, 76c84c6 |
-| Scan | full scan, 32 chains | 32 chains of 541 to 542 flops, all 17,332 flops | p4, 34b55cf |
-| Port budgets, constraints | as the locked limits | early sign-off of the placed database: lock, placement, exceptions, constrained and sdc pass (SIGNOFF PARTIAL) | p4, 34b55cf |
+| Mutants | 26 of 30, 14 of 20 | pass | CI, 6466bd4 |
+| Coverage | 90% of lines and branches | pass (97.98% of lines, 98.78% of branches in the 76c84c6 run) | CI, 6466bd4 |
+| Constraints | as the locked limits | early sign-off of the placed database: lock, placement, exceptions, constrained and sdc pass | CI, 6466bd4 |
 
-Closed so far: the specification, the model, the RTL at full size with its
-bench, and the flow through legal placement. Open: timing repair, the clock
-tree, routing, the ECO stage, GDS, the hand-off views and the full sign-off
-run. The clock tree and routing stages are being written and are not part of
-the flow that `make` runs yet.
+Closed so far: the specification, the model, the RTL (frozen, above) with its
+bench, and a first routed layout of the full-size block (r1) with its GDS,
+on which placement, grid, macros, parasitics, corners, power, the logic
+checks and gate simulation pass, and the project's own skew, SLVT and scan
+scripts pass. Open: the ECO stage has not run on r1, so setup, hold and two
+slews miss by small margins; LVS finds one supply short and DRC finds
+classes from the M8/M9 grid; the router left six markers that the new macro
+gap removes; IR drop, clocks and the rest of the r1 run were not finished;
+the hand-off views were not written; and `make signoff` has not yet run
+from a clean checkout. A clean checkout built through the clock tree gave
+databases equal to those of r1 (synthesis netlist, scan, global placement,
+stitch and placement byte for byte; the tree stage's report line for line),
+and was stopped before routing, since two detailed routes (about 40 GB each)
+do not fit the machine side by side. The flow changed after r1 (commit
+6466bd4: macro gap, macro clock buffers at the tree stage, router iterations
+capped), so the next `make` reruns from the floorplan.
 
 The synthesized count is more than twice the plan's estimate. The lanes cause
 it: each holds 806 flops and 16 saturating 19-bit adders, which the fast
@@ -59,7 +93,7 @@ carry map of the flow builds from about 3,800 cells. The lane count stays at
 | `model/` | bit-exact, cycle-accurate reference model in Python and the generator of the bench vectors |
 | `tests/cases/` | the bench vectors (generated) and the bad inputs of the own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
+| `flow/` | ORFS synthesis settings and the project's own OpenROAD stages (`flow.mk` to placement, `backend.mk` after it) |
 | `scripts/` | own checks: floorplan, scan chains, utilization, clock skew, SLVT share |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review |
@@ -75,16 +109,38 @@ with `read_slang`, Verilator 5, Icarus Verilog, KLayout and Python 3.
 
     make ci
 
-runs `signoff run signoff/uwb_acq.toml --only lock,design,bench,mutants,coverage`,
-the flow through placement, the early sign-off of the placed database and the
+runs `signoff run signoff/uwb_acq.toml --only lock,design,bench,mutants,coverage`
+(coverage is held to 90% of lines and branches there), the four-state run, the
+flow through placement, the early sign-off of the placed database and the
 floorplan check (`.ci/run` calls it). It takes about 55 minutes, most of it
 timing-driven global placement. `make bench` runs the twelve bench runs alone
-in about 20 seconds. The stages after placement (`flow/backend.mk`) and the
-target that rebuilds everything to GDS and runs the full sign-off are not
-wired into the Makefile yet.
+in about 20 seconds.
+
+## Build to GDS and sign-off
+
+    make signoff
+
+builds everything from the sources: synthesis, floorplan, scan, placement,
+clock tree, global route, detailed route, the ECO stage, the final database
+with its DEF, netlist, parasitics and GDS, and the hand-off views in
+`build/handoff` (GDS, abstract LEF, netlist, SPEF, constraints, and Liberty
+models at SS and FF, each written in a session with only its corner loaded).
+It then runs `signoff run signoff/uwb_acq.toml` (every check, both modes, SS,
+TT and FF) into `build/signoff_full`, and the project's own checks on the
+final database: the scan shift through every chain, the four-state run, the
+utilization at the start of placement, the clock skew at SS and FF over every
+register and macro clock pin, and the SLVT share. `SIGNOFF_ARGS=--record`
+renews `runs/signoff.csv`. Each stage saves its database under `build/flow`
+and runs again only when the content of its inputs changes; the thread count
+is pinned at eight (`FLOW_THREADS`), at which the stages repeat exactly. It
+runs outside CI. In run r1 the stages took: synthesis 7 minutes, floorplan
+to legal placement about 45, tree 17, global route 45, detailed route about
+4 hours 45 (of it about 100 minutes in iterations that changed nothing,
+now capped), final views 5, and the sign-off checks well over an hour.
 
 The flow's copy of the functional constraints (`flow/func_flow.sdc`) leaves
 `scan_en` free so that shift paths get hold repair, and gives its paths a
 multicycle of 11, because `scan_en` changes only while the chains shift at
-10 ns. The sign-off constraints hold `scan_en` by case analysis in each mode
-and time it at the shift period.
+10 ns. It is a flow setting only: the sign-off constraints hold `scan_en` by
+case analysis in the functional mode and time its paths in one 10 ns cycle in
+the shift mode, with no exception.
