@@ -45,22 +45,29 @@ slack          FAIL    setup func SS -6.0 ps, 4 endpoints (drain mux); hold func
                        shift FF -3.0 ps, 3 endpoints (report_ready into second_valid)
 electrical     FAIL    slew at SS: statistic gate output 437.8 ps, place10593/A 327.5 ps
 lvs            FAIL    one VDD to VSS short in the GDS trace; 6 of 7 items pass
+ir             pass    2 of 2: static drop within 3% on VDD and VSS
+sdc            pass    20 of 20
+constrained    pass    19 of 19
+exceptions     pass    3 of 3
+clocks         FAIL    clock slew at TT 77.5 ps against 60 ps at 2 of 17,332 pins
+                       (``u_search.u_detector.hold_report`` and one more)
+drc            FAIL    3 of 7 items pass; four classes that stock blocks lack:
+                       V8.W.1 1,044, V8.S.1-2 788, M8.L.1 536, M6.W.2 7
 routing        --      not finished when written
-drc            --      not finished when written; see below
-ir, clocks,    --      not finished when written
-sdc, constr.,
-exceptions
 =============  ======  ================================================================
 
-The decks run checks the GDS in windows. Of the 50 windows read when this
-was written, the markers fall into classes of the cell rows (LIG, GATE,
-GCUT, M1 and V1 corner rules) and of the M8/M9 grid and its via stacks:
-V7.M8.AUX.2 (4,034, a V7 must be as wide as the M8 above it), V2.M3.AUX.2
-(4,028), V5.M6.AUX.2 (2,432), M8.W.2 (2,616), V8.W.1 (812), V8.S.1-2 (606),
-M8.L.1 (406), M8.S.8 (197). The grid's stacked vias from the rails to the
-M8 and M9 straps are the first suspects for the V, M8 and V8 classes; that
-reading is not yet checked against the stock block's classes that the drc
-check allows.
+The drc check allows the classes that stock blocks also show, and fails
+four others. V8.W.1 and V8.S.1-2 lie in the via arrays between the M8 and M9
+straps, M8.L.1 in short M8 pieces at the stacks, and M6.W.2 (M6 wider than
+640 nm) at seven M6 pads of the macro grid's M5-to-M8 stacks over bank A,
+under the 1.6 um M8 straps. The grid's via settings (cut pitch and array
+size of the M8-M9 and M5-M8 connections) are the next thing to mend; no fix
+has been tried yet.
+
+The LVS short is reported without a place; the database itself keeps VDD
+and VSS apart (the grid check passes), so the short is in a shape that only
+the GDS holds or in the macros' pins, which the trace takes from their LEF.
+It has not been located yet.
 
 The project's own scripts on the same database: scan shift through all 32
 chains of the final netlist passed (17,332 flops, longest chain 542, 1,116

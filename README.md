@@ -49,8 +49,9 @@ final views written from the routed database before the ECO stage
 | SLVT share | at most 32% of cells | 16.91% of the routed cells | r1 (`make slvt-share`) |
 | Clock skew | at most 80 ps, every register and macro clock pin | 65.0 ps at SS, 66.4 ps at FF, 17,341 sinks with 9 macro pins, extracted | r1 (`make clock-skew`) |
 | Routing | M1 to M7 for signals, no marker | no global-route overflow; 6 router markers (M4 spacing at the lowest pin of six abutted bank macros) | r1 |
-| DRC, LVS | kit deck; every pin on its net | LVS: one VDD to VSS short in the GDS trace; DRC not finished (M8/V7/V8 classes seen) | r1, signoff --only drc,lvs |
-| Static IR drop | 3% per rail | not yet judged (run not finished) | - |
+| DRC, LVS | kit deck, no class beyond a stock block's; every pin on its net | DRC: four classes beyond stock (V8.W.1, V8.S.1-2, M8.L.1 in the M8/M9 grid, M6.W.2 at seven macro-grid pads); LVS: one VDD to VSS short, not yet located | r1, signoff --only drc,lvs |
+| Static IR drop | 3% per rail | within 3% on VDD and VSS (ir check passes) | r1, signoff --only ir |
+| Clock slew | 60 ps at TT | 77.5 ps at 2 of 17,332 clock pins | r1, signoff --only clocks |
 | Power | from the workload, with the locked macro powers | power check passes | r1, signoff --only power |
 | Equivalence, gate simulation | final netlist equal to synthesis and RTL; bench on both netlists | pass (scan_en = 0); 24 of 24 gate runs | r1, signoff --only equiv,rtl,gatesim |
 | Scan | full scan, 32 chains, shift through every chain | 32 chains of 541 to 542 flops; shift simulation of the routed netlist passes | r1 (`make scan-sim`) |
@@ -64,12 +65,13 @@ final views written from the routed database before the ECO stage
 
 Closed so far: the specification, the model, the RTL (frozen, above) with its
 bench, and a first routed layout of the full-size block (r1) with its GDS,
-on which placement, grid, macros, parasitics, corners, power, the logic
-checks and gate simulation pass, and the project's own skew, SLVT and scan
-scripts pass. Open: the ECO stage has not run on r1, so setup, hold and two
-slews miss by small margins; LVS finds one supply short and DRC finds
-classes from the M8/M9 grid; the router left six markers that the new macro
-gap removes; IR drop, clocks and the rest of the r1 run were not finished;
+on which placement, grid, macros, parasitics, corners, power, IR drop, the
+constraint checks, the logic checks and gate simulation pass, and the
+project's own skew, SLVT and scan scripts pass. Open: the ECO stage has not run on r1, so setup, hold and two
+slews miss by small margins, and two clock pins have 77.5 ps of slew at TT;
+LVS finds one supply short and DRC four rule classes from the M8/M9 grid
+and the macro grid; the router left six markers that the new macro gap
+removes, and the sign-off routing check on r1 had not finished;
 the hand-off views were not written; and `make signoff` has not yet run
 from a clean checkout. A clean checkout built through the clock tree gave
 databases equal to those of r1 (synthesis netlist, scan, global placement,
