@@ -61,7 +61,7 @@ final views written from the routed database before the ECO stage
 | Feedthrough latency | exactly 2 cycles, bit for bit | 2 | bench, 34b55cf |
 | Mutants | 26 of 30, 14 of 20 | pass | CI, 6466bd4 |
 | Coverage | 90% of lines and branches | pass (97.98% of lines, 98.78% of branches in the 76c84c6 run) | CI, 6466bd4 |
-| Constraints | as the locked limits | early sign-off of the placed database: lock, placement, exceptions, constrained and sdc pass | CI, 6466bd4 |
+| Constraints | as the locked limits | early sign-off of the placed database: placement, exceptions, constrained and sdc pass (lock is N/A in a checkout without the lock folder); on r1 sdc, constrained and exceptions pass | CI, 6466bd4; r1 |
 
 Closed so far: the specification, the model, the RTL (frozen, above) with its
 bench, and a first routed layout of the full-size block (r1) with its GDS,
