@@ -53,7 +53,8 @@ clocks         FAIL    clock slew at TT 77.5 ps against 60 ps at 2 of 17,332 pin
                        (``u_search.u_detector.hold_report`` and one more)
 drc            FAIL    3 of 7 items pass; four classes that stock blocks lack:
                        V8.W.1 1,044, V8.S.1-2 788, M8.L.1 536, M6.W.2 7
-routing        --      not finished when written
+routing        FAIL    4 of 6 items pass; the six M4 spacing markers of the macro
+                       stacks, and one VDD to VSS short on M8 at (9.396, 2.985) um
 =============  ======  ================================================================
 
 The drc check allows the classes that stock blocks also show, and fails
@@ -64,10 +65,13 @@ under the 1.6 um M8 straps. The grid's via settings (cut pitch and array
 size of the M8-M9 and M5-M8 connections) are the next thing to mend; no fix
 has been tried yet.
 
-The LVS short is reported without a place; the database itself keeps VDD
-and VSS apart (the grid check passes), so the short is in a shape that only
-the GDS holds or in the macros' pins, which the trace takes from their LEF.
-It has not been located yet.
+The LVS short is reported without a place. The routing check's trace of the
+database finds one VDD to VSS short on M8 at (9.396, 2.985) um, near the
+south-west corner of the core, most likely the same. The M8 straps are a
+grid of their own in ``flow/scripts/pdn.tcl``, and the rail-to-M9 via stacks
+of the core grid have M8 pads; pdngen does not check one grid's shapes
+against another's, so a pad of one net can land on a strap of the other.
+That reading has not been checked on the layout yet.
 
 The project's own scripts on the same database: scan shift through all 32
 chains of the final netlist passed (17,332 flops, longest chain 542, 1,116

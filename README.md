@@ -48,8 +48,8 @@ final views written from the routed database before the ECO stage
 | Outline | rectangle, 1.2:1 east-west | core 218.376 x 181.980 um, die 220.968 x 184.140 um | p4 |
 | SLVT share | at most 32% of cells | 16.91% of the routed cells | r1 (`make slvt-share`) |
 | Clock skew | at most 80 ps, every register and macro clock pin | 65.0 ps at SS, 66.4 ps at FF, 17,341 sinks with 9 macro pins, extracted | r1 (`make clock-skew`) |
-| Routing | M1 to M7 for signals, no marker | no global-route overflow; 6 router markers (M4 spacing at the lowest pin of six abutted bank macros) | r1 |
-| DRC, LVS | kit deck, no class beyond a stock block's; every pin on its net | DRC: four classes beyond stock (V8.W.1, V8.S.1-2, M8.L.1 in the M8/M9 grid, M6.W.2 at seven macro-grid pads); LVS: one VDD to VSS short, not yet located | r1, signoff --only drc,lvs |
+| Routing | M1 to M7 for signals, no marker | no global-route overflow; 6 M4 spacing markers at the lowest pin of six abutted bank macros; one VDD to VSS short on M8 | r1, signoff --only routing |
+| DRC, LVS | kit deck, no class beyond a stock block's; every pin on its net | DRC: four classes beyond stock (V8.W.1, V8.S.1-2, M8.L.1 in the M8/M9 grid, M6.W.2 at seven macro-grid pads); LVS: one VDD to VSS short, likely the M8 short that the routing check places | r1, signoff --only drc,lvs |
 | Static IR drop | 3% per rail | within 3% on VDD and VSS (ir check passes) | r1, signoff --only ir |
 | Clock slew | 60 ps at TT | 77.5 ps at 2 of 17,332 clock pins | r1, signoff --only clocks |
 | Power | from the workload, with the locked macro powers | power check passes | r1, signoff --only power |
@@ -71,7 +71,8 @@ project's own skew, SLVT and scan scripts pass. Open: the ECO stage has not run 
 slews miss by small margins, and two clock pins have 77.5 ps of slew at TT;
 LVS finds one supply short and DRC four rule classes from the M8/M9 grid
 and the macro grid; the router left six markers that the new macro gap
-removes, and the sign-off routing check on r1 had not finished;
+removes, and a VDD to VSS short on M8 where the separate M8 strap grid
+meets a via stack;
 the hand-off views were not written; and `make signoff` has not yet run
 from a clean checkout. A clean checkout built through the clock tree gave
 databases equal to those of r1 (synthesis netlist, scan, global placement,
