@@ -54,6 +54,11 @@ set via_cut_pitch 0.114
 # since its pads on M3 to M7 block the vertical signal tracks.
 set stack_columns 2
 set v6_cut_pitch {0.34 0.08}
+# rows of cuts in a macro strap's stack from M5 to M8
+set macro_stack_rows 4
+
+# clock tree: the longest distance from a clock driver to its sink pin before a buffer is put near the sink
+set clock_reach 50.0
 
 # scan
 set scan_chains 32

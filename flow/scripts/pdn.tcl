@@ -1,4 +1,4 @@
-# Taps and power grid: rails on M1 and M2, straps on M8 and M9, M5 over the macros
+# Taps and power grid: rails on M1 and M2, straps on M9 over the whole core, M5 and M8 over the macros
 source [file join [file dirname [info script]] load.tcl]
 
 # taps
@@ -13,6 +13,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cells: the rails reach the M9 straps through stacked vias, so M3 to M7 carry no straps.
+# M8 carries no strap over the rows. An M8 strap runs along the rails and lies over rails of both
+# nets: the rails of the other net under it could then reach no M9 strap, since their via stacks
+# would pass through it. Built as a grid of its own in run r1, such straps shorted VDD to VSS
+# wherever a stack of one net met a strap of the other (pdngen checks one grid's vias only against
+# that grid's shapes), and their via arrays to M9 overlapped the stacks' cuts.
 set pair_spacing [expr {$strap_pitch / 2 - $strap_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
@@ -22,21 +27,19 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $pair_spacing \
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $via_cut_pitch -max_columns $stack_columns
 
-# The M8 straps are a grid of their own: pdngen would take M8, the next layer above the rails,
-# for the one that the rails must reach, and fail to repair the gaps between its straps.
-define_pdn_grid -name upper -voltage_domains CORE
-add_pdn_stripe -grid upper -layer M8 -width $strap_width -spacing $pair_spacing \
-    -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
-add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch $via_cut_pitch
-
-# Macros: M5 straps across their M4 supply stripes, joined to the M8 straps above.
+# Macros: M5 straps across their M4 supply stripes, M8 straps across the M5 straps, and the M8 straps
+# joined to the M9 straps above. Over a macro there are no rails, so M8 straps there meet no stack.
 define_pdn_grid -name macros -macro -voltage_domains CORE \
     -cells [list $bank_master $statistic_master] -halo [lrepeat 4 $macro_halo]
 add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width \
     -spacing [expr {$macro_strap_pitch / 2 - $macro_strap_width}] -pitch $macro_strap_pitch \
     -offset [expr {$macro_strap_pitch / 4}]
+add_pdn_stripe -grid macros -layer M8 -width $strap_width -spacing $pair_spacing \
+    -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $v6_cut_pitch
+# A stack spans the height of an M8 strap; fewer rows keep its M6 pads within the deck's 640 nm.
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $v6_cut_pitch -max_rows $macro_stack_rows
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $via_cut_pitch
 
 pdngen
 

@@ -1,4 +1,7 @@
-# Scan chains stitched by location: chain i runs west to east through band i of the placed flops
+# Scan chains stitched by clock group and location. A chain hop between two clock gates' groups
+# crosses up to 55 ps of arrival difference and needs hold buffers, so the flops are taken group by
+# group, the groups in a snake over the die by their centres and each group's flops in a snake of
+# their own; the sequence is then cut into chains of equal length.
 source [file join [file dirname [info script]] load.tcl]
 
 set flops {}
@@ -17,17 +20,52 @@ foreach entry $flops {
 }
 set flops [lsearch -all -inline -not -index 0 $flops $sync_second_inst]
 
-# bands of equal count from the south, each ordered from the west
-set flops [lsort -integer -index 2 $flops]
-set count [llength $flops]
+# points {item x y} in bands from the south, west to east in even bands and east to west in odd ones
+proc snake {points bands} {
+    set points [lsort -integer -index 2 $points]
+    set count [llength $points]
+    set order {}
+    for {set band 0} {$band < $bands} {incr band} {
+        set slice [lrange $points [expr {$band * $count / $bands}] [expr {($band + 1) * $count / $bands - 1}]]
+        if {$band % 2 == 0} {
+            lappend order {*}[lsort -integer -increasing -index 1 $slice]
+        } else {
+            lappend order {*}[lsort -integer -decreasing -index 1 $slice]
+        }
+    }
+    return $order
+}
+
+# clock groups: the flops on one clock net before the tree, that is on one gate or on the port
+foreach entry $flops {
+    dict lappend groups [[[lindex $entry 0] findITerm CLK] getNet] $entry
+}
+set centres {}
+dict for {net members} $groups {
+    set x 0
+    set y 0
+    foreach entry $members {
+        incr x [lindex $entry 1]
+        incr y [lindex $entry 2]
+    }
+    lappend centres [list $net [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+}
+set sequence {}
+foreach centre [snake $centres [expr {max(1, round(sqrt([llength $centres] / 2.0)))}]] {
+    set members [dict get $groups [lindex $centre 0]]
+    # a group of n flops in about sqrt(n / 4) bands
+    set bands [expr {max(1, round(sqrt([llength $members] / 4.0)))}]
+    lappend sequence {*}[lmap entry [snake $members $bands] {lindex $entry 0}]
+}
+puts "[dict size $groups] clock groups"
+
+set count [llength $sequence]
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $count / $scan_chains}]
     set last [expr {($chain + 1) * $count / $scan_chains - 1}]
-    set band [lsort -integer -index 1 [lrange $flops $first $last]]
     set order {}
-    foreach entry $band {
-        set inst [lindex $entry 0]
+    foreach inst [lrange $sequence $first $last] {
         lappend order $inst
         if {[string match $sync_first [$inst getName]]} {
             lappend order $sync_second_inst
