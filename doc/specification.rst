@@ -225,7 +225,10 @@ result registers, each bank's macros, the stage-2 read register, the
 statistic macro, and the register groups that load rarely: each shadow
 context field, the active context, the field set, the derotator's sample and
 operand registers, and the buffer's prefetch and sum registers.
-Scan is full, with mux-D flops, 32 chains stitched by placement. The macros
+Scan is full, with mux-D flops, 32 chains stitched after global placement:
+the flops are taken clock-gate group by group, each group in a snake over
+its placed flops, and the sequence is cut into 32 chains of equal length, so
+that few chain hops join two groups whose clock arrivals differ. The macros
 are in no chain.
 
 Floorplan
@@ -247,5 +250,10 @@ column and stage-2 flops at the north end, and the wires run on M5 and M7
 over the macros, which block M1 to M4 only. The broadcast keeps the vertical
 tracks of the lane array.
 
-Power straps run on M8 and M9 with the block's supply pins on M9. Each macro
-has an M5 grid over its M4 supply stripes.
+The supply uses M8 and M9 above the signal layers, with the block's supply
+pins on M9. Over the rows, the M1 and M2 rails reach pairs of 1.6 um M9
+straps (10.8 um pitch) through stacked vias, two cuts wide. M8 carries no
+strap over the rows: an M8 strap lies along the rails of both nets, so the
+rails of the other net under it could reach no M9 strap. Each macro has an
+M5 grid over its M4 supply stripes, with M8 straps across it that join the
+M9 straps.

@@ -13,15 +13,18 @@ global_route -congestion_iterations 30 -congestion_report_file $::env(FLOW_DIR)/
 estimate_parasitics -global_routing
 report_stage "after global route"
 
-# slew and capacitance, then setup and hold, each followed by legal placement and rerouting of the moved nets
-repair_design
+# slew and capacitance, then setup and hold, each followed by legal placement and rerouting of the moved nets.
+# The repairs aim past the limits, since run r1 lost up to 13 ps of hold (an input port into the queue),
+# 1.3 ps of setup and 2% of slew between this stage's estimate and the extracted routed layout;
+# a routed block that meets its limits lets the ECO stage pass it on unchanged.
+repair_design -slew_margin 5 -cap_margin 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/congestion_repair_timing.rpt
