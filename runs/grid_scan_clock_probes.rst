@@ -80,8 +80,28 @@ Far clock sinks
 The tree builder's H-tree stops at a count of sinks, not at a distance. In r1,
 twelve leaf nets spanned 60 to 135 um (half-perimeter of driver and sinks),
 and the detector's decision gate net had 77.5 ps of clock slew at TT at two
-register clock pins (limit 60 ps). ea8bf1d gives every sink more than 50 um
-from its driver a buffer at the mean position of such sinks. In B this put 27
-buffers; the long nets then end in one buffer input instead of register clock
-pins. One of them still spans 135 um, a buffer for two sinks at opposite ends;
-the slew at its sinks is judged by sign-off on r2.
+register clock pins (limit 60 ps). Commit ea8bf1d gave the sinks more than
+50 um from their driver a buffer of their own. The tree stage ran with three
+placements of that buffer; C and D on the placement of the clean checkout of
+ea8bf1d (eight threads), B on r1's global placement as above. Arrival of all
+register and macro clock pins at SS after balancing, before repair (placement
+parasitics):
+
+======  ====================================================  ========  ==========
+run     far-sink buffer                                       buffers   SS spread
+======  ====================================================  ========  ==========
+A       none                                                  0         50.7 ps
+B       at the far sinks' mean position                       27        88.4 ps
+r2 cts  at the far sinks' mean position                       34        85.2 ps
+C       halfway between driver and far sinks                  34        77.5 ps
+D       as C, and one beside the driver for the near sinks    68        111.7 ps
+======  ====================================================  ========  ==========
+
+The extra stage makes the far sinks arrive 55 to 70 ps after their group's
+mean, and the latency balance works on each group's mean, not on single sinks;
+in D the near sinks of one leaf net pass a stage that their sibling nets do
+not. The far-sink buffers were therefore taken out again (commit after
+3cf646e) and the tree stage is that of r1; the clock slew at TT is judged by
+sign-off on r2. The setting ``clock_reach`` in ``flow/settings.tcl`` is left
+unused, since every stage reads that file and a change to it would rerun the
+flow from the floorplan.

@@ -16,8 +16,6 @@ set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 buffer_macro_clocks $clock_buffer
-set split_buffers [split_long_clock_nets $clock_buffer $clock_reach]
-tee -append -file $::env(FLOW_DIR)/report.txt [list puts "$split_buffers buffers for far clock sinks"]
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
