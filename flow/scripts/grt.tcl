@@ -6,7 +6,12 @@ source [file join [file dirname [info script]] measure.tcl]
 file delete $::env(FLOW_DIR)/report.txt
 
 # The M8 and M9 straps lie above the routing layers that load.tcl sets, so the router leaves the grid alone.
-set_global_routing_layer_adjustment M2-M7 0.25
+# With 0.25 on every layer, the router of run r2's first try used 39% of M2 and 40% of M3 but 2% of M6
+# and 0.7% of M7, and r1's detailed route spent its first three hours on the crowded lower layers.
+# Less room on M2 and M3 moves the long wires up.
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4-M7 0.15
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $::env(FLOW_DIR)/congestion.rpt -verbose
 
