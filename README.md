@@ -36,19 +36,22 @@ Figures come from the run named in the last column (`runs/runs.rst`).
 r1 is the first pass to a routed layout: placement p4 (commit 34b55cf RTL),
 clock tree, global and detailed route, on the flow of commit ab3ebc0, with the
 final views written from the routed database before the ECO stage
-(`runs/route_r1.rst`, `runs/signoff_r1.rst`).
+(`runs/route_r1.rst`, `runs/signoff_r1.rst`). r2 is `make signoff` from a
+clean checkout with the new grid, scan order and global-route settings; it
+reached global route in this session, and its detailed route did not finish
+(`runs/run_r2.rst`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Clock, setup at SS | 889 ps, WNS >= 0 after routing | -6.0 ps, 4 endpoints (detector drain mux), routed and extracted, before the ECO stage | r1, signoff --only slack |
 | Hold at SS and FF | >= 0 after routing | -3.0 ps at FF, 3 endpoints (report_ready into the queue), before the ECO stage | r1, signoff --only slack |
 | Slew, capacitance | Liberty and SDC limits | 2 slew misses at SS (statistic clock gate output 437.8 ps, one net 327.5 ps) | r1, signoff --only electrical |
-| Cells | about 50,000 (estimate); locked ceiling 100,000 planned, 150,000 synthesized | 116,754 synthesized (7,339 buffers), 17,332 flops; 130,939 after tree and repair (13,084 hold buffers) | p4, r1 |
+| Cells | about 50,000 (estimate); locked ceiling 100,000 planned, 150,000 synthesized | 116,754 synthesized (7,339 buffers), 17,332 flops; r1: 130,939 after tree and repair (13,084 hold buffers); r2 (chains by clock group): 121,631 after the tree, 124,333 after global route | p4, r1, r2 |
 | Utilization at the start of placement | 52% | 51.99% | p4 (`make utilization`) |
 | Outline | rectangle, 1.2:1 east-west | core 218.376 x 181.980 um, die 220.968 x 184.140 um | p4 |
 | SLVT share | at most 32% of cells | 16.91% of the routed cells | r1 (`make slvt-share`) |
 | Clock skew | at most 80 ps, every register and macro clock pin | 65.0 ps at SS, 66.4 ps at FF, 17,341 sinks with 9 macro pins, extracted | r1 (`make clock-skew`) |
-| Routing | M1 to M7 for signals, no marker | no global-route overflow; 6 M4 spacing markers at the lowest pin of six abutted bank macros; one VDD to VSS short on M8 | r1, signoff --only routing |
+| Routing | M1 to M7 for signals, no marker | r1: no global-route overflow; 6 M4 spacing markers at the lowest pin of six abutted bank macros; one VDD to VSS short on M8 (the grid is rebuilt in ea8bf1d, the macros stacked apart in 6466bd4). r2: no global-route overflow; detailed route not finished | r1, signoff --only routing; r2 |
 | DRC, LVS | kit deck, no class beyond a stock block's; every pin on its net | DRC: four classes beyond stock (V8.W.1, V8.S.1-2, M8.L.1 in the M8/M9 grid, M6.W.2 at seven macro-grid pads); LVS: one VDD to VSS short, likely the M8 short that the routing check places | r1, signoff --only drc,lvs |
 | Static IR drop | 3% per rail | within 3% on VDD and VSS (ir check passes) | r1, signoff --only ir |
 | Clock slew | 60 ps at TT | 77.5 ps at 2 of 17,332 clock pins | r1, signoff --only clocks |
@@ -67,20 +70,26 @@ Closed so far: the specification, the model, the RTL (frozen, above) with its
 bench, and a first routed layout of the full-size block (r1) with its GDS,
 on which placement, grid, macros, parasitics, corners, power, IR drop, the
 constraint checks, the logic checks and gate simulation pass, and the
-project's own skew, SLVT and scan scripts pass. Open: the ECO stage has not run on r1, so setup, hold and two
-slews miss by small margins, and two clock pins have 77.5 ps of slew at TT;
-LVS finds one supply short and DRC four rule classes from the M8/M9 grid
-and the macro grid; the router left six markers that the new macro gap
-removes, and a VDD to VSS short on M8 where the separate M8 strap grid
-meets a via stack;
-the hand-off views were not written; and `make signoff` has not yet run
-from a clean checkout. A clean checkout built through the clock tree gave
-databases equal to those of r1 (synthesis netlist, scan, global placement,
-stitch and placement byte for byte; the tree stage's report line for line),
-and was stopped before routing, since two detailed routes (about 40 GB each)
-do not fit the machine side by side. The flow changed after r1 (commit
-6466bd4: macro gap, macro clock buffers at the tree stage, router iterations
-capped), so the next `make` reruns from the floorplan.
+project's own skew, SLVT and scan scripts pass.
+
+Open: the failures of r1 (setup -6.0 ps and hold -3.0 ps before the ECO
+stage, two slews, 77.5 ps of clock slew at TT on two clock pins, six router
+markers at abutted macros, a VDD-VSS short on M8 and four DRC classes of the
+grid) each have a fix or a cause in `signoff/pending`, but no routed run has
+yet shown them gone. The grid was rebuilt (commit ea8bf1d: no M8 strap over
+the rows; a probe of the grid database counts no VDD-VSS overlap where r1's
+script gave 5,964, and the kit's deck finds none of the four DRC classes on
+four windows of it), the scan chains now follow the clock-gate groups (the tree
+stage's repair added 4,340 cells, nearly all hold buffers, where r1's added
+13,088), and global route repairs
+past the limits and keeps M2 and M3 freer. Run r2, `make signoff` from a
+clean checkout of these commits, reached global route with setup +8.2 ps and
+hold +14.3 ps on the estimate and no overflow; its detailed route was running
+when the session ended, so the ECO stage, the hand-off views, the whole
+sign-off run and the own checks on its final database have not run. The ECO
+stage ran once by hand on r1's routed database: its repair made 655 cell
+changes, and its detailed route took 43 minutes and 42 GB for the first pass
+(1,532 markers left) and was stopped for memory while r2 ran beside it.
 
 The synthesized count is more than twice the plan's estimate. The lanes cause
 it: each holds 806 flops and 16 saturating 19-bit adders, which the fast
@@ -139,11 +148,18 @@ is pinned at eight (`FLOW_THREADS`), at which the stages repeat exactly. It
 runs outside CI. In run r1 the stages took: synthesis 7 minutes, floorplan
 to legal placement about 45, tree 17, global route 45, detailed route about
 4 hours 45 (of it about 100 minutes in iterations that changed nothing,
-now capped), final views 5, and the sign-off checks well over an hour.
+now capped), final views 5, and the sign-off checks well over an hour. In r2:
+synthesis 9 minutes, floorplan to legal placement 50 (global placement 45),
+tree 12, global route 73 (its hold repair to a 15 ps margin about 30); the
+detailed route's first pass took about 42 minutes against r1's 55. The
+detailed route needs about 40 GB at eight threads, so nothing else large can
+run beside it on this machine.
 
 The flow's copy of the functional constraints (`flow/func_flow.sdc`) leaves
 `scan_en` free so that shift paths get hold repair, and gives its paths a
 multicycle of 11, because `scan_en` changes only while the chains shift at
 10 ns. It is a flow setting only: the sign-off constraints hold `scan_en` by
-case analysis in the functional mode and time its paths in one 10 ns cycle in
-the shift mode, with no exception.
+case analysis in both modes (0 in `func`, 1 in `shift`), so sign-off times no
+path from `scan_en` itself. The flow's hold check on those paths, at the
+launching edge, costs buffers: in a tree-stage probe 2,984 of 4,810 hold
+buffers ended at scan flops' SE pins (`runs/grid_scan_clock_probes.rst`).
