@@ -94,5 +94,19 @@ arrival 508.4 to 578.2 ps at SS (spread 69.8 ps), 251.1 to 291.2 ps at FF.
 Detailed route
 --------------
 
-Pin access took 12.7 minutes. Iteration 0 reached 70% of the die in 29.7
-minutes at 31.6 GB (r1: 55 minutes for the whole of iteration 0).
+From ``build/flow/route/route.log`` of the clone, as far as the run got:
+
+==============  ===========  ==========  =============  ==================
+Step            Markers      Minutes     Memory (GB)    r1 markers, min
+==============  ===========  ==========  =============  ==================
+pin access                   12.7        2.7            10.4
+iteration 0     26,167       48.1        36.7 peak      34,334, 54.7
+iteration 1     2,258        61.6        39.7 peak      3,411, 67.5
+iteration 2     (running)
+==============  ===========  ==========  =============  ==================
+
+Iteration 0's markers were again mostly on M2 (eolKeepOut 8,490, recheck
+6,390, shorts 1,458, end of line 1,094; r1 had 12,066 eolKeepOut there) and
+M3 (recheck 3,743). The run was stopped in iteration 2 when the session ended;
+its databases through global route stay in the clone's ``build/flow``, from
+which ``make signoff`` starts the detailed route again.

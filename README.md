@@ -151,7 +151,8 @@ to legal placement about 45, tree 17, global route 45, detailed route about
 now capped), final views 5, and the sign-off checks well over an hour. In r2:
 synthesis 9 minutes, floorplan to legal placement 50 (global placement 45),
 tree 12, global route 73 (its hold repair to a 15 ps margin about 30); the
-detailed route's first pass took about 42 minutes against r1's 55. The
+detailed route's first two passes took 48 and 62 minutes (26,167 and 2,258
+markers) against r1's 55 and 68 (34,334 and 3,411). The
 detailed route needs about 40 GB at eight threads, so nothing else large can
 run beside it on this machine.
 
