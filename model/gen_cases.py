@@ -802,7 +802,7 @@ def zero_step_seed(bin_index, half_spacing=HALF_SPACING):
 
 def case_corners():
     case = Case("corners", 1212, "pass 5 at the edges of its pending window, one-sample and one-symbol blocks, "
-                "coherent buffer and statistic saturation")
+                "coherent buffer and statistic saturation, several symbols at L = 1, 2, 3 and 17")
     rng = case.rng
 
     # Two searches at L = 96, each a fresh grid and then a grid whose choice after pass 0 falls in the
@@ -874,7 +874,51 @@ def case_corners():
     case.place(big[0] + 1, context_writes(**clamped))
     t = big[1] + 1300
     case.put(t - 1, COMMIT)
-    case.burst(t, [{"length": 40, "symbols": 18, "samples": full_scale_samples(short_code, 30, 18)}])
+    clamp = case.burst(t, [{"length": 40, "symbols": 18, "samples": full_scale_samples(short_code, 30, 18)}])[0]
+
+    # Several symbols at L = 1, 2, 3 and 17, each block reported. The bins lie closer together than a short
+    # block can resolve, so the reported bin is checked only at L = 1, N = 255 and at L = 17.
+    short_common = dict(half_spacing=HALF_SPACING_SHORT, report_every=1)
+    short_searches = [
+        dict(context=dict(seed=0x00B000, length=1, symbols=2, lower=FLOOR, upper=UNREACHABLE, shift=0, bias=0,
+                          code=[1]),
+             cell=(0, 4), amplitude=40, outcomes=[OUTCOME_GRID_END] * 2),
+        dict(context=dict(seed=0xFF6000, length=1, symbols=4, lower=FLOOR, upper=UNREACHABLE, shift=0, bias=0,
+                          code=[-1]),
+             cell=(0, 0), amplitude=30, outcomes=[OUTCOME_GRID_END]),
+        dict(context=dict(seed=0x002000, length=1, symbols=255, lower=0, upper=40000, shift=4, bias=0,
+                          code=[1]),
+             cell=(0, 6), amplitude=6, outcomes=[OUTCOME_DETECTED], bin_resolved=True),
+        dict(context=dict(seed=0xFFE800, length=2, symbols=3, lower=FLOOR, upper=UNREACHABLE, shift=0, bias=0,
+                          code=[0, -1]),
+             cell=(1, 3), amplitude=30, outcomes=[OUTCOME_GRID_END] * 2),
+        dict(context=dict(seed=0x004800, length=3, symbols=5, lower=FLOOR, upper=UNREACHABLE, shift=2, bias=0,
+                          code=[1, 1, -1]),
+             cell=(2, 5), amplitude=25, outcomes=[OUTCOME_GRID_END]),
+        dict(context=dict(seed=0xFFC800, length=17, symbols=4, lower=0, upper=33000, shift=4, bias=2000,
+                          code=low_sidelobe_code(rng, 17)),
+             cell=(16, 1), amplitude=12, outcomes=[OUTCOME_GRID_END, OUTCOME_DETECTED], bin_resolved=True),
+    ]
+    previous_flag, previous_last, previous_passes = clamp[0], clamp[1], passes_for(40)
+    for search in short_searches:
+        context = dict(search["context"], **short_common)
+        length, symbols = context["length"], context["symbols"]
+        written = case.place(previous_flag + 1, context_writes(**context))
+        delay, bin_index = search["cell"]
+        preamble = Preamble(context["code"], delay, step_of_bin(context["seed"], bin_index, HALF_SPACING_SHORT),
+                            search["amplitude"])
+        duration = sample_offset(length * symbols - 1)
+        search["spans"] = []
+        for block in range(len(search["outcomes"])):
+            # close three cycles after the previous grid frees its bank
+            start = max(previous_last + 2, previous_last + 20 + PASS_CYCLES * previous_passes - duration)
+            if block == 0:
+                start = max(start, written + 1)
+                case.put(start - 1, COMMIT)
+            span = case.burst(start, search_blocks(length, symbols, 1, preamble, noise=3))[0]
+            search["spans"].append(span)
+            previous_last, previous_passes = span[1], passes_for(length)
+        previous_flag = search["spans"][0][0]
     case.finish()
 
     # pass 5 chosen in the last cycle of its window, and not in the cycle after it
@@ -903,11 +947,29 @@ def case_corners():
     saturated = grids[big[1]]
     assert saturated.operand_i.max() == 2047 and saturated.operand_i.min() == -2048
     assert (by_block[big[1]].delay, by_block[big[1]].bin) == (77, 5)
-    clamped_grid = grids[reports[-1].t_last]
+    clamped_grid = grids[clamp[1]]
     sums = [correlate(clamped_grid.operand_i, clamped_grid.operand_q, clamped_grid.fields["chips"], index)
             for index in range(3)]
     assert max(int(np.max(sum_i ** 2 + sum_q ** 2)) for sum_i, sum_q in sums) >= 1 << 33
-    assert reports[-1].statistic == 0x7FFFFFFF
+    assert by_block[clamp[1]].statistic == 0x7FFFFFFF
+
+    # several symbols at L = 1, 2, 3 and 17: one report per block on the preamble's delay
+    assert not [event for event in case.events("discard") if event["t"] > clamp[1]]
+    for search in short_searches:
+        length = search["context"]["length"]
+        delay, bin_index = search["cell"]
+        blocks = [by_block[span[1]] for span in search["spans"]]
+        assert [report.outcome for report in blocks] == search["outcomes"], [r.line() for r in blocks]
+        assert all(report.passes == passes_for(length) and report.delay == delay for report in blocks)
+        assert all(grids[span[1]].block.first == (index == 0) for index, span in enumerate(search["spans"]))
+        if search.get("bin_resolved"):
+            assert all(report.bin == bin_index for report in blocks), [r.line() for r in blocks]
+
+    # at L = 17 the second grid runs pass 0, which the first grid pruned, because it is still pending
+    first, second = [grids[span[1]] for span in short_searches[-1]["spans"]]
+    assert not first.runs[0].alive and first.runs[1].alive
+    assert [run.index for run in second.runs] == [0, 1]
+    assert second.runs[0].start - PRELOAD <= first.runs[0].start + PENDING
     return case
 
 
