@@ -31,20 +31,233 @@ if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
     exit
 }
 
-# Only new and resized cells may move, so everything placed is noted before the edits.
+# 1. Threshold-voltage swaps. The kit's three Vt libraries draw each cell alike and differ only in the
+# implant layers, so a swap keeps every pin shape and wire and needs no routing.
+proc vt_variant {master step} {
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base vt]} {
+        return ""
+    }
+    set order {SL L R}
+    set index [expr {[lsearch $order $vt] + $step}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    set name ${base}_ASAP7_75t_[lindex $order $index]
+    if {[[ord::get_db] findMaster $name] eq "NULL"} {
+        return ""
+    }
+    foreach pattern $::dont_use {
+        if {[string match $pattern $name]} {
+            return ""
+        }
+    }
+    return $name
+}
+
+proc footprint {master} {
+    regsub {_ASAP7_75t_(SL|L|R)$} $master {} base
+    return $base
+}
+
+# A setup miss is mended by a faster Vt on a cell of its path and a hold miss by a slower one. A swap
+# is kept only while every path through the cell keeps the margin of the other check and the
+# endpoint's slack grows. (The resizer's own Vt swap is not used: its parasitic estimate routes the
+# swapped cells' nets again in the global router, which drops their detailed wires.)
+proc path_vt_swaps {check margin rounds} {
+    if {$check eq "setup"} {
+        lassign {max min slack_max slack_min {-2 -1}} delay other slack other_slack steps
+    } else {
+        lassign {min max slack_min slack_max {1 2}} delay other slack other_slack steps
+    }
+    set swaps 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        # Paths are read to names first: a swap edits the timing graph, and path objects found
+        # before it are no longer valid after it.
+        set misses {}
+        foreach end [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+            set start [get_full_name [get_property $end startpoint]]
+            set cells {}
+            set data 0
+            foreach point [get_property $end points] {
+                set pin [get_property $point pin]
+                if {!$data} {
+                    set data [expr {[get_full_name $pin] eq $start}]
+                    if {!$data} {
+                        continue
+                    }
+                }
+                if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+                    lappend cells [list [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]]
+                }
+            }
+            lappend misses [list [get_full_name [get_property $end endpoint]] $cells]
+        }
+        if {[llength $misses] == 0} {
+            break
+        }
+        set progress 0
+        foreach miss $misses {
+            lassign $miss endpoint_name cells
+            set endpoint [get_pins -quiet $endpoint_name]
+            if {[llength $endpoint] == 0} {
+                set endpoint [get_ports $endpoint_name]
+            }
+            foreach cell $cells {
+                lassign $cell inst_name pin_name
+                set slack_before [get_property $endpoint $slack]
+                if {$slack_before >= 0} {
+                    break
+                }
+                set inst [get_cells $inst_name]
+                set master [get_property $inst ref_name]
+                set kept 0
+                foreach step $steps {
+                    set variant [vt_variant $master $step]
+                    if {$variant eq ""} {
+                        continue
+                    }
+                    replace_cell $inst $variant
+                    if {[get_property [get_pins $pin_name] $other_slack] >= $margin
+                        && [get_property $endpoint $slack] > $slack_before} {
+                        set kept 1
+                        break
+                    }
+                }
+                if {$kept} {
+                    incr swaps
+                    incr progress
+                } else {
+                    replace_cell $inst $master
+                }
+            }
+        }
+        if {$progress == 0} {
+            break
+        }
+    }
+    return $swaps
+}
+
+# A slew or capacitance miss is mended by a faster Vt on the net's driver, which drives harder, kept
+# only while the driver's paths still meet hold and the misses of its kind fall.
+proc electrical_vt_swaps {} {
+    set swaps 0
+    foreach {kind option count} {slew -max_slew max_slew_violation_count capacitance -max_capacitance max_capacitance_violation_count} {
+        # the report runs in the scope of with_output_to_variable, so it gets its option by value
+        with_output_to_variable text [list report_check_types $option -violators]
+        set drivers {}
+        foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $text] {
+            set pins [get_pins -quiet $pin]
+            if {[llength $pins] == 0} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction==output"] {
+                lappend drivers [get_full_name $driver]
+            }
+        }
+        foreach driver_name [lsort -unique $drivers] {
+            set driver [get_pins $driver_name]
+            set inst [get_cells -of_objects $driver]
+            set master [get_property $inst ref_name]
+            set before [sta::$count]
+            set kept 0
+            foreach step {-1 -2} {
+                set faster [vt_variant $master $step]
+                if {$faster eq ""} {
+                    continue
+                }
+                replace_cell $inst $faster
+                if {[sta::$count] < $before && [get_property $driver slack_min] >= 0} {
+                    set kept 1
+                    break
+                }
+            }
+            if {$kept} {
+                incr swaps
+            } else {
+                replace_cell $inst $master
+            }
+        }
+    }
+    return $swaps
+}
+
+# masters before any change
 set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
-remove_fillers
+# A cell swap marks its nets for the global router, which needs an incremental session open for that
+# (without one, swapMaster crashes in the router's callback). Ending the session would drop the
+# marked nets' wires for routing again, so it stays open unless the second part runs.
 global_route -start_incremental
+set setup_swaps 0
+if {[dict get $before setup] > 0} {
+    set setup_swaps [path_vt_swaps setup 5.0 5]
+}
+set electrical_swaps 0
+if {[dict get $before slew] + [dict get $before capacitance] > 0} {
+    set electrical_swaps [electrical_vt_swaps]
+}
+set hold_swaps 0
+if {[dict get $before hold] > 0} {
+    set hold_swaps [path_vt_swaps hold 5.0 5]
+}
+set vt_swaps 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set old [lindex [dict get $placed $name] 0]
+    set new [[$inst getMaster] getName]
+    if {$old ne $new} {
+        if {[footprint $old] eq [footprint $new]} {
+            incr vt_swaps
+        } else {
+            incr resized
+        }
+    }
+}
+set after_swaps [misses]
+report_stage "after Vt swaps"
+tee -append -file $::env(FLOW_DIR)/report.txt [list puts "$vt_swaps Vt swaps ($setup_swaps for setup, $electrical_swaps for slew or capacitance, $hold_swaps for hold), $resized cells of another size\nmisses: $after_swaps"]
+
+# The second part routes the whole die again. In run r2 that took 78 minutes for two passes, and its
+# markers fell only from 683 to 561, so it runs only when this is set, and misses that the swaps leave
+# go to sign-off as they are.
+set reroute 0
+
+set left [tcl::mathop::+ {*}[dict values $after_swaps]]
+if {$resized == 0 && ($left == 0 || !$reroute)} {
+    # Every wire stands as routed, so the database is saved with its router patches.
+    tee -append -file $::env(FLOW_DIR)/report.txt [list puts "no routing; misses left for sign-off: $left"]
+    if {![design_is_routed]} {
+        error "some nets lost their wires in the Vt swaps"
+    }
+    save_stage
+    report_stage "after the ECO"
+    tee -append -file $::env(FLOW_DIR)/report.txt [list puts "misses: [misses]"]
+    exit
+}
+
+# 2. Buffers and resized cells, which need placement and routing, in the router session opened above.
+# Only new and resized cells may move; cells of a Vt swap keep their place.
+remove_fillers
 
 # The resizer leaves clock nets alone, so a gate that drives a macro's clock pin directly gets its buffer here.
 set macro_buffers [buffer_macro_clocks BUFx12_ASAP7_75t_L]
-repair_design
-repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+
+# Each repair runs only for a kind of miss that the swaps left, and without margin, so that as few
+# nets as possible lose their wires.
+if {[dict get $after_swaps slew] + [dict get $after_swaps capacitance] > 0} {
+    repair_design -verbose
+}
+if {[sta::endpoint_violation_count max] > 0} {
+    repair_timing -setup -repair_tns 100 -verbose
+}
+if {[sta::endpoint_violation_count min] > 0} {
+    repair_timing -hold -hold_margin 0 -verbose
+}
 
 # Hold repair can leave a few endpoints behind (RSZ-0064). Each gets a buffer of its own in front of
 # its pin, and another in the next round while it still fails.
@@ -70,7 +283,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $placed $name]} {
         lappend changed $inst
-    } elseif {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+    } elseif {[footprint [lindex [dict get $placed $name] 0]] ne [footprint [[$inst getMaster] getName]]} {
         lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
