@@ -9,7 +9,7 @@ the 1,016 delay and bin cells in a `fakeram_256x128`, reporting when exactly one
 cell stays above the upper threshold. It is hardened flat in ASAP7 at 1.125 GHz
 (889 ps) on one clock, with a 160-bit feedthrough bus from south to north.
 
-![routed layout](runs/layout_r1.png)
+![routed layout](runs/layout_r2.png)
 
 The design is **not signed off**. The state of every target is in the table
 below, and every open item is in `signoff/pending`.
@@ -32,64 +32,57 @@ placement and a 1.2:1 core give, from run p4:
 
 ## Targets and results
 
-Figures come from the run named in the last column (`runs/runs.rst`).
-r1 is the first pass to a routed layout: placement p4 (commit 34b55cf RTL),
-clock tree, global and detailed route, on the flow of commit ab3ebc0, with the
-final views written from the routed database before the ECO stage
-(`runs/route_r1.rst`, `runs/signoff_r1.rst`). r2 is `make signoff` from a
-clean checkout with the new grid, scan order and global-route settings; it
-reached global route in this session, and its detailed route did not finish
-(`runs/run_r2.rst`).
+Figures come from run r2 (`runs/run_r2.rst`, `runs/runs.rst`): `make signoff`
+from a clean checkout, with the sign-off run `signoff run signoff/uwb_acq.toml
+--record` into `build/signoff_full` (every check, both modes, SS, TT and FF)
+and the project's own checks on the final database. The clone started on
+commit ea8bf1d and was brought forward as the flow changed, each stage running
+again only where its inputs had changed; the stages after the detailed route
+ran on commit 31b11d1. r1 (`runs/route_r1.rst`, `runs/signoff_r1.rst`) was
+the first routed pass, signed off by hand before an ECO stage.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS | 889 ps, WNS >= 0 after routing | -6.0 ps, 4 endpoints (detector drain mux), routed and extracted, before the ECO stage | r1, signoff --only slack |
-| Hold at SS and FF | >= 0 after routing | -3.0 ps at FF, 3 endpoints (report_ready into the queue), before the ECO stage | r1, signoff --only slack |
-| Slew, capacitance | Liberty and SDC limits | 2 slew misses at SS (statistic clock gate output 437.8 ps, one net 327.5 ps) | r1, signoff --only electrical |
-| Cells | about 50,000 (estimate); locked ceiling 100,000 planned, 150,000 synthesized | 116,754 synthesized (7,339 buffers), 17,332 flops; r1: 130,939 after tree and repair (13,084 hold buffers); r2 (chains by clock group): 121,631 after the tree, 124,333 after global route | p4, r1, r2 |
-| Utilization at the start of placement | 52% | 51.99% | p4 (`make utilization`) |
-| Outline | rectangle, 1.2:1 east-west | core 218.376 x 181.980 um, die 220.968 x 184.140 um | p4 |
-| SLVT share | at most 32% of cells | 16.91% of the routed cells | r1 (`make slvt-share`) |
-| Clock skew | at most 80 ps, every register and macro clock pin | 65.0 ps at SS, 66.4 ps at FF, 17,341 sinks with 9 macro pins, extracted | r1 (`make clock-skew`) |
-| Routing | M1 to M7 for signals, no marker | r1: no global-route overflow; 6 M4 spacing markers at the lowest pin of six abutted bank macros; one VDD to VSS short on M8 (the grid is rebuilt in ea8bf1d, the macros stacked apart in 6466bd4). r2: no global-route overflow; detailed route not finished | r1, signoff --only routing; r2 |
-| DRC, LVS | kit deck, no class beyond a stock block's; every pin on its net | DRC: four classes beyond stock (V8.W.1, V8.S.1-2, M8.L.1 in the M8/M9 grid, M6.W.2 at seven macro-grid pads); LVS: one VDD to VSS short, likely the M8 short that the routing check places | r1, signoff --only drc,lvs |
-| Static IR drop | 3% per rail | within 3% on VDD and VSS (ir check passes) | r1, signoff --only ir |
-| Clock slew | 60 ps at TT | 77.5 ps at 2 of 17,332 clock pins | r1, signoff --only clocks |
-| Power | from the workload, with the locked macro powers | power check passes | r1, signoff --only power |
-| Equivalence, gate simulation | final netlist equal to synthesis and RTL; bench on both netlists | pass (scan_en = 0); 24 of 24 gate runs | r1, signoff --only equiv,rtl,gatesim |
-| Scan | full scan, 32 chains, shift through every chain | 32 chains of 541 to 542 flops; shift simulation of the routed netlist passes | r1 (`make scan-sim`) |
-| Four-state | no control output unknown after reset | passes on `tests/cases/small` (3,814 cycles) | `make fourstate`, in CI |
-| Pass length | 128 cycles plus stalls, every run | 128 in all twelve bench runs | bench, 34b55cf |
-| Grid length | at most 1,024 cycles | 1,024 | bench, 34b55cf |
-| Feedthrough latency | exactly 2 cycles, bit for bit | 2 | bench, 34b55cf |
-| Mutants | 26 of 30, 14 of 20 | pass | CI, 6466bd4 |
-| Coverage | 90% of lines and branches | pass (97.98% of lines, 98.78% of branches in the 76c84c6 run) | CI, 6466bd4 |
-| Constraints | as the locked limits | early sign-off of the placed database: placement, exceptions, constrained and sdc pass (lock is N/A in a checkout without the lock folder); on r1 sdc, constrained and exceptions pass | CI, 6466bd4; r1 |
+| Clock, setup at SS | 889 ps, WNS >= 0 after routing | +15.1 ps (func SS); +155.0 TT, +205.0 FF; shift +844.0 | r2, signoff |
+| Hold at SS, TT and FF | >= 0 after routing | +3.5 ps (SS), +4.3 (TT), +3.7 (FF), both modes | r2, signoff |
+| Slew, capacitance | Liberty and SDC limits | 1 slew miss at SS: a scan-in pin at 342.2 ps against 320 ps (in `signoff/pending`); no capacitance miss | r2, signoff electrical |
+| Cells | about 50,000 (estimate); locked ceiling 100,000 planned, 150,000 synthesized | 116,745 synthesized, 17,332 flops; 124,333 placed and routed (27,822 buffers and inverters, 2,071 clock buffers) | r2, signoff size |
+| Utilization at the start of placement | 52% | 51.99% | r2 (`make utilization`) |
+| Outline | rectangle, 1.2:1 east-west | core 218.376 x 181.980 um, die 220.968 x 184.140 um | r2 |
+| SLVT share | at most 32% of cells | 18.13% of the routed cells | r2 (`make slvt-share`) |
+| Clock skew | at most 80 ps, every register and macro clock pin | 68.9 ps at SS, 54.3 ps at FF, extracted; 64.2 ps in sign-off's figure | r2 (`make clock-skew`), signoff |
+| Port skew | registers on port paths near the mean arrival | 31.2 ps at most (limit 44.5 ps in func) | r2, signoff clocks |
+| Routing | M1 to M7 for signals, no marker | no global-route overflow; router markers 0 after 8 iterations; no short, open or rule violation; 698,958 um | r2, signoff routing |
+| DRC, LVS | kit deck, no class beyond a stock block's; every pin on its net | DRC: no marker outside the 16 rules that stock blocks also break (88 of 437 windows); LVS trace: no short, no open, every port labelled | r2, signoff drc, lvs |
+| Static IR drop | 3% per rail | 1.92% on VDD, 1.42% on VSS | r2, signoff ir |
+| Clock slew | 60 ps at TT | 87.9 ps at 3 of 17,332 clock pins (in `signoff/pending`) | r2, signoff clocks |
+| Power | from the workload, with the locked macro powers | 100.1 mW at TT on the workload run (macros 49.8 mW) | r2, signoff power |
+| Equivalence, gate simulation | final netlist equal to synthesis and RTL; bench on both netlists | pass (scan_en = 0); 24 of 24 gate runs | r2, signoff equiv, rtl, gatesim |
+| Scan | full scan, 32 chains, shift through every chain | 32 chains of 541 to 543 flops; shift simulation of the final netlist passes (1,118 cycles) | r2 (`make scan-sim`) |
+| Four-state | no control output unknown after reset | passes on `tests/cases/small` (3,814 cycles) | r2 (`make fourstate`), CI |
+| Pass length | 128 cycles plus stalls, every run | 128 in all twelve bench runs | r2, signoff bench |
+| Grid length | at most 1,024 cycles | 1,024 | r2, signoff bench |
+| Feedthrough latency | exactly 2 cycles, bit for bit | 2 | r2, signoff bench |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r2, signoff mutants; CI |
+| Coverage | 90% of lines and branches | 98.06% of lines, 98.85% of branches | r2, signoff coverage; CI |
+| Constraints | as the locked limits | sdc, constrained and exceptions pass; the lock is N/A in a clone outside the project folder, and passes in the project folder (`signoff run --only lock`) | r2, signoff |
 
-Closed so far: the specification, the model, the RTL (frozen, above) with its
-bench, and a first routed layout of the full-size block (r1) with its GDS,
-on which placement, grid, macros, parasitics, corners, power, IR drop, the
-constraint checks, the logic checks and gate simulation pass, and the
-project's own skew, SLVT and scan scripts pass.
+The sign-off run ended SIGNOFF FAIL only because seven rows of the pending
+list named r1 failures that r2 no longer has (setup, hold, the LVS and routing
+shorts, the macro-stack spacing markers, the grid's DRC classes, and the
+missing record). Those rows are gone, and a second whole run on commit
+4bb7e35 ended SIGNOFF OPEN (26 checks passed, clocks and electrical open on
+their pending rows). Closed: function, logic, placement, macros, grid, parasitics, corners,
+slack in both modes at every corner, routing, DRC, LVS, IR drop, power,
+constraints and the record of the main figures (`runs/signoff.csv`, written
+by that run), and the project's own scan, four-state, utilization, skew and
+SLVT checks.
 
-Open: the failures of r1 (setup -6.0 ps and hold -3.0 ps before the ECO
-stage, two slews, 77.5 ps of clock slew at TT on two clock pins, six router
-markers at abutted macros, a VDD-VSS short on M8 and four DRC classes of the
-grid) each have a fix or a cause in `signoff/pending`, but no routed run has
-yet shown them gone. The grid was rebuilt (commit ea8bf1d: no M8 strap over
-the rows; a probe of the grid database counts no VDD-VSS overlap where r1's
-script gave 5,964, and the kit's deck finds none of the four DRC classes on
-four windows of it), the scan chains now follow the clock-gate groups (the tree
-stage's repair added 4,340 cells, nearly all hold buffers, where r1's added
-13,088), and global route repairs
-past the limits and keeps M2 and M3 freer. Run r2, `make signoff` from a
-clean checkout of these commits, reached global route with setup +8.2 ps and
-hold +14.3 ps on the estimate and no overflow; its detailed route was running
-when the session ended, so the ECO stage, the hand-off views, the whole
-sign-off run and the own checks on its final database have not run. The ECO
-stage ran once by hand on r1's routed database: its repair made 655 cell
-changes, and its detailed route took 43 minutes and 42 GB for the first pass
-(1,532 markers left) and was stopped for memory while r2 ran beside it.
+Open, in `signoff/pending`: one slew miss of 342.2 ps at a scan-in pin and
+clock slew at TT of 87.9 ps at three clock pins. The ECO stage mends what it
+can with Vt swaps, which keep every wire; a buffer for the last slew miss
+needs a detailed route of the whole die, which took 78 minutes for two passes
+and did not converge, so the stage leaves it (`runs/eco_vt_swaps.rst`).
 
 The synthesized count is more than twice the plan's estimate. The lanes cause
 it: each holds 806 flops and 16 saturating 19-bit adders, which the fast
@@ -150,11 +143,11 @@ to legal placement about 45, tree 17, global route 45, detailed route about
 4 hours 45 (of it about 100 minutes in iterations that changed nothing,
 now capped), final views 5, and the sign-off checks well over an hour. In r2:
 synthesis 9 minutes, floorplan to legal placement 50 (global placement 45),
-tree 12, global route 73 (its hold repair to a 15 ps margin about 30); the
-detailed route's first two passes took 48 and 62 minutes (26,167 and 2,258
-markers) against r1's 55 and 68 (34,334 and 3,411). The
-detailed route needs about 40 GB at eight threads, so nothing else large can
-run beside it on this machine.
+tree 12, global route 73 (its hold repair to a 15 ps margin about 30),
+detailed route 172 (eight passes, 26,167 markers to none), ECO 5, final
+views 4, hand-off views 2, sign-off 30 and the own checks 10. The detailed
+route needs about 40 GB at eight threads, so nothing else large can run
+beside it on this machine.
 
 The flow's copy of the functional constraints (`flow/func_flow.sdc`) leaves
 `scan_en` free so that shift paths get hold repair, and gives its paths a
