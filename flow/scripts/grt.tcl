@@ -22,7 +22,10 @@ report_stage "after global route"
 # The repairs aim past the limits, since run r1 lost up to 13 ps of hold (an input port into the queue),
 # 1.3 ps of setup and 2% of slew between this stage's estimate and the extracted routed layout;
 # a routed block that meets its limits lets the ECO stage pass it on unchanged.
-repair_design -slew_margin 5 -cap_margin 5
+# In r2, with a slew margin of 5%, the routed layout had 35 slew misses at SS up to 389 ps (the estimate
+# after repair stayed under 304 ps), nearly all on lane flops' QN nets that also reach the next SI pin;
+# Vt swaps mended 34 of them. A margin of 20% brings the estimate's target to 256 ps.
+repair_design -slew_margin 20 -cap_margin 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/congestion_repair_design.rpt
