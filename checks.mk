@@ -10,7 +10,8 @@ CHECK_ENV = ORFS_VARS=$(ORFS_VARS) CHECK_TARGETS=$(CHECK_TARGETS)
 CHECK_SHOW := grep -v -E '^\[(WARNING|INFO)|^(OpenROAD|Features|This program|License|Copyright)'
 
 .PHONY: fourstate scan-sim utilization clock-skew clock-skew-slow clock-skew-fast slvt-share own-checks \
-	check-scripts-fail
+	check-scripts-fail check-fail-fourstate check-fail-scan check-fail-utilization check-fail-slvt \
+	check-fail-skew
 
 # four-state run in Icarus
 FOURSTATE_RTL ?= rtl
@@ -86,26 +87,40 @@ own-checks: fourstate scan-sim utilization clock-skew slvt-share
 FAIL_BUILD := $(CHECK_BUILD)/fail
 FAIL_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) ORFS_VARS=$(ORFS_VARS)
 
-check-scripts-fail: build/flow/scan/2_5_scan.odb build/flow/stitch/3_2_stitch.odb
-	rm -rf $(FAIL_BUILD) && mkdir -p $(FAIL_BUILD)/unreset
+check-scripts-fail: check-fail-fourstate check-fail-scan check-fail-utilization check-fail-slvt check-fail-skew
+	@echo "check-scripts-fail: every check failed on its bad input"
+
+check-fail-fourstate:
+	rm -rf $(FAIL_BUILD)/unreset && mkdir -p $(FAIL_BUILD)/unreset
 	cp -r rtl $(FAIL_BUILD)/unreset/
 	patch -s -d $(FAIL_BUILD)/unreset -p1 < tests/cases/fourstate_unreset.patch
 	! $(FAIL_MAKE) fourstate FOURSTATE_RTL=$(FAIL_BUILD)/unreset/rtl \
 		FOURSTATE_BUILD=$(FAIL_BUILD)/unreset > $(FAIL_BUILD)/fourstate.log 2>&1
 	grep -q '^cycle [0-9]*: report_valid is x' $(FAIL_BUILD)/fourstate.log
+
+check-fail-scan: build/flow/stitch/3_2_stitch.odb
+	@mkdir -p $(FAIL_BUILD)
 	CHECK_INPUT=build/flow/stitch/3_2_stitch.odb CHECK_OUTPUT=$(FAIL_BUILD)/scan_enable_cut.v $(CHECK_ENV) \
 		$(CHECK_OPENROAD) tests/cases/scan_enable_cut.tcl > $(FAIL_BUILD)/scan_enable_cut.log 2>&1
 	! $(FAIL_MAKE) scan-sim SCAN_INPUT=$(FAIL_BUILD)/scan_enable_cut.v \
 		SCAN_BUILD=$(FAIL_BUILD)/scan > $(FAIL_BUILD)/scan.log 2>&1
 	test "$$(grep -c '^chain .*FAIL' $(FAIL_BUILD)/scan.log)" = 1
 	grep -q '^chain  5: .*FAIL' $(FAIL_BUILD)/scan.log
+
+check-fail-utilization: build/flow/scan/2_5_scan.odb
+	@mkdir -p $(FAIL_BUILD)
 	! $(FAIL_MAKE) utilization CHECK_TARGETS=tests/cases/targets_wrong_bars.tcl \
 		> $(FAIL_BUILD)/utilization.log 2>&1
 	grep -q '^FAIL utilization' $(FAIL_BUILD)/utilization.log
+
+check-fail-slvt: build/flow/scan/2_5_scan.odb
+	@mkdir -p $(FAIL_BUILD)
 	! $(FAIL_MAKE) slvt-share SLVT_INPUT=build/flow/scan/2_5_scan.odb \
 		CHECK_TARGETS=tests/cases/targets_wrong_bars.tcl > $(FAIL_BUILD)/slvt.log 2>&1
 	grep -q '^FAIL SLVT share' $(FAIL_BUILD)/slvt.log
+
+check-fail-skew: build/flow/stitch/3_2_stitch.odb
+	@mkdir -p $(FAIL_BUILD)
 	! $(FAIL_MAKE) clock-skew-slow SKEW_INPUT=build/flow/stitch/3_2_stitch.odb \
 		SKEW_BUILD=$(FAIL_BUILD)/skew > $(FAIL_BUILD)/skew.log 2>&1
 	grep -q '^FAIL clock skew at slow [0-9.]* ps' $(FAIL_BUILD)/skew.log
-	@echo "check-scripts-fail: every check failed on its bad input"

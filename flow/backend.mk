@@ -69,10 +69,11 @@ $(FLOW_BUILD)/final/layout.png: $(FINAL_ODB) flow/scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_INPUT=$(FINAL_ODB) FLOW_IMAGE=$@ \
 		$(OPENROAD) flow/scripts/layout_image.tcl > $(FLOW_BUILD)/final/image.log 2>&1
 
-# Sign-off of the whole block from the sources, then the project's own checks on the routed database.
+# Sign-off of the whole block from the sources, then the project's own checks on the routed database,
+# the floorplan check of the placed database, and every own check on its bad input.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_ARGS ?=
 signoff: $(FLOW_BUILD)/synth/1_synth.v $(FINAL_GDS) handoff
 	signoff run signoff/uwb_acq.toml --out build/signoff_full $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory -k own-checks SKEW_INPUT=$(FINAL_ODB) SKEW_SPEF=$(FLOW_BUILD)/final/6_final.spef \
+	$(MAKE) --no-print-directory -k own-checks check-floorplan test-check-floorplan check-scripts-fail SKEW_INPUT=$(FINAL_ODB) SKEW_SPEF=$(FLOW_BUILD)/final/6_final.spef \
 		SCAN_INPUT=$(FINAL_ODB) SLVT_INPUT=$(FINAL_ODB) || status=1; exit $$status

@@ -115,10 +115,15 @@ with `read_slang`, Verilator 5, Icarus Verilog, KLayout and Python 3.
     make ci
 
 runs `signoff run signoff/uwb_acq.toml --only lock,design,bench,mutants,coverage`
-(coverage is held to 90% of lines and branches there), the four-state run, the
-flow through placement, the early sign-off of the placed database and the
-floorplan check (`.ci/run` calls it). It takes about 55 minutes, most of it
-timing-driven global placement. `make bench` runs the twelve bench runs alone
+(coverage is held to 90% of lines and branches there), the four-state run,
+synthesis and the floorplan stages up to the start of placement with the
+utilization check there, and the four-state, utilization and SLVT checks on
+their bad inputs (`.ci/run` calls it). Placement, every later stage and the
+floorplan check of the placed database run in `make signoff` only, not in
+CI, since timing-driven global placement alone takes about 45 minutes;
+`make signoff-early` runs the early sign-off of the placed database. `make check-scripts-fail` runs all five own checks on their
+bad inputs (it needs the global placement). `.ci/run` took 388 s on five
+cores with an empty HOME, in a fresh copy of the committed files (2026-12-21). `make bench` runs the twelve bench runs alone
 in about 20 seconds.
 
 ## Build to GDS and sign-off
@@ -134,7 +139,9 @@ It then runs `signoff run signoff/uwb_acq.toml` (every check, both modes, SS,
 TT and FF) into `build/signoff_full`, and the project's own checks on the
 final database: the scan shift through every chain, the four-state run, the
 utilization at the start of placement, the clock skew at SS and FF over every
-register and macro clock pin, and the SLVT share. `SIGNOFF_ARGS=--record`
+register and macro clock pin, and the SLVT share. It also runs the floorplan check of
+the placed database (and sees it fail on a square core) and every own check on
+its bad input (`make check-scripts-fail`). `SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`. Each stage saves its database under `build/flow`
 and runs again only when the content of its inputs changes; the thread count
 is pinned at eight (`FLOW_THREADS`), at which the stages repeat exactly. It
