@@ -16,8 +16,14 @@ set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 buffer_macro_clocks $clock_buffer
-detailed_placement
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Far-apart sinks of one driver: sign-off's limit is 60 ps at TT; on this estimate SS reads 5% above TT
+# on these wire-bound nets, and in r2 the routed slews read below the estimate (87.9 against 109.8 ps).
+set clones [clone_clock_drivers 55.0]
+tee -append -file $::env(FLOW_DIR)/report.txt [list puts "$clones clock drivers cloned for far sinks"]
+detailed_placement
 estimate_parasitics -placement
 
 # register-only subtrees under the port, whose tops take delay for the ungated flops
