@@ -1,0 +1,92 @@
+Run r3: make signoff on a new machine, with clock-driver clones and a larger slew margin
+=======================================================================================
+
+The machine of run r2 was replaced, and with it every database under
+``build/``. Run r3 is ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` in
+a clean clone under ``/var/cache/uwb_acq/r3`` (its own ``build/``, empty at the
+start), started at 21:40 on 2026-12-21 on commit d369e8c. It carries two
+changes against r2, each aimed at one of r2's two open misses:
+
+===========  =============================================================  ==========================
+commit       change                                                         make
+===========  =============================================================  ==========================
+d369e8c      global route: ``repair_design -slew_margin 20`` (was 5)        started, synthesis on
+69d23a1      tree: a second driver for clock nets with far sinks            stopped in global route,
+                                                                            started again from the tree
+===========  =============================================================  ==========================
+
+Stages before the tree repeat r2's inputs (same RTL, settings and scripts);
+on this machine they took: synthesis 189 s, floorplan to grid 30 s, scan 8 s,
+global placement 1,204 s (r2: 2,718 s beside a CI run), stitch 12 s,
+placement 77 s.
+
+Clock slew at TT: the cause and the clones
+------------------------------------------
+
+r2's sign-off failed clock slew at TT at 3 of 17,332 pins (87.9 ps, limit
+60 ps). A probe script (not committed) read r3's first tree database with the
+TT Liberty of every cell, the functional constraints and the placement
+estimate, and listed the clock pins by slew with their net, sink count,
+half-perimeter and driver:
+
+==========================================================  =====  ======  =====  =====
+pin (net driver)                                            sinks  HPWL    TT     SS
+==========================================================  =====  ======  =====  =====
+g_lane[8] result[34] (leaf_11 of lane 8's result gate)      7      148.3   109.8  115.5
+g_lane[13] result[8] (1_1_0 of lane 13's result gate)       14     66.7    98.1   102.7
+detector hold_report, hold_end (2_2_0 of the decision gate) 10     125.9   71.2   77.4
+g_lane[1] accumulator[81] (leaf_27 of accumulate gate)      3      122.7   53.3   59.9
+g_lane[9] accumulator[289] (leaf_31 of accumulate gate)     4      109.3   51.7   57.7
+bank macros' clock pins (bank gate leaves)                  2      26.1    54.8   67.6
+==========================================================  =====  ======  =====  =====
+
+(TT and SS in ps, HPWL in um.) The slews are bound by the wire: SS reads only
+about 5% above TT. The tree builder clusters sinks by count, and leaves some
+buffers with sinks over 100 um apart. r1's fix, a buffer below the driver for
+the far sinks, added a stage to part of a group and raised the spread
+(runs/grid_scan_clock_probes.rst). Commit 69d23a1 instead gives each such
+net a second driver of the same master on the same input net, splits the sinks
+in two by position, and places each driver at the middle of its half, so every
+sink keeps its number of stages. Nets with macro sinks are left (r2's routed
+macro pins passed). The threshold is 55 ps at the worst corner of the stage.
+
+The tree stage ran once with the clones in a scratch folder (four threads, r3's
+placed database) before r3 was started again from the tree:
+
+======================================  ===============  ===============
+                                        r3, first tree   with clones
+======================================  ===============  ===============
+drivers cloned                          0                5
+worst register clock pin, TT estimate   109.8 ps         51.8 ps
+worst clock pin (bank macro), TT        54.8 ps          54.8 ps
+spread of all sinks after repair, SS    63.1 ps          67.2 ps
+spread of all sinks after repair, FF    44.5 ps          38.9 ps
+SS setup / SS hold after repair         -4.0 / +16.5     -4.0 / +16.3
+FF hold after repair                    +7.5             +7.5
+======================================  ===============  ===============
+
+The commit message of 69d23a1 gives the SS spread as 61.0 to 63.1 ps; those
+are the first tree's figures before and after repair. The clones' figures are
+those of this table: 4.1 ps more spread at SS, 5.6 ps less at FF, against a
+limit of 80 ps.
+
+Tree and global route
+---------------------
+
+The tree stage of r3 (282 s) repeated the scratch run's figures exactly (table
+above). The global-route stage (2,136 s, 4.1 GB; r2 4,357 s) found no
+overflow on any layer (usage M2 51.2%, M3 45.3%, M4 26.3%, M5 23.7%, M6 2.6%,
+M7 1.3%; 893,986 um) and no antenna violation. With the slew margin of 20%,
+``repair_design`` resized 67 cells and added 135 buffers (68 nets).
+
+=================================  ===========  ===========  ===========
+                                   SS setup     SS hold      FF hold
+=================================  ===========  ===========  ===========
+after global route                 -56.1        +1.8         +0.6
+after repair (r3)                  +8.8         +16.1        +6.3
+after repair (r2)                  +8.2         +14.3        (n/a)
+=================================  ===========  ===========  ===========
+
+124,474 cells after repair (27,963 buffers and inverters, 2,071 clock
+buffers), SLVT 18.1%. Clock arrival at SS 507.8 to 579.0 ps (spread 71.2 ps)
+and at FF 249.1 to 291.8 ps (42.8 ps) on the global-route estimate.
