@@ -20,11 +20,18 @@ proc misses {} {
         capacitance [sta::max_capacitance_violation_count]]
 }
 
+# Hold is mended up to a target above zero: in r3 this stage's analysis read +0.2 ps of hold at FF
+# after its swaps where sign-off read -0.4 ps on the same input-port path (scan_in[7] into lane 10).
+set hold_target 3.0
+proc hold_short {} {
+    return [expr {[sta::worst_slack -min] < $::hold_target}]
+}
+
 set before [misses]
 report_stage "routed, before the ECO"
 tee -append -file $::env(FLOW_DIR)/report.txt [list puts "misses: $before"]
 
-if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
+if {[tcl::mathop::+ {*}[dict values $before]] == 0 && ![hold_short]} {
     # Nothing fails, so the routed database goes on unchanged, with its router patches intact.
     tee -append -file $::env(FLOW_DIR)/report.txt {puts "nothing to mend"}
     file copy -force $::env(FLOW_INPUT) $::env(FLOW_OUTPUT)
@@ -63,7 +70,7 @@ proc footprint {master} {
 # is kept only while every path through the cell keeps the margin of the other check and the
 # endpoint's slack grows. (The resizer's own Vt swap is not used: its parasitic estimate routes the
 # swapped cells' nets again in the global router, which drops their detailed wires.)
-proc path_vt_swaps {check margin rounds} {
+proc path_vt_swaps {check margin rounds {target 0.0}} {
     if {$check eq "setup"} {
         lassign {max min slack_max slack_min {-2 -1}} delay other slack other_slack steps
     } else {
@@ -74,7 +81,7 @@ proc path_vt_swaps {check margin rounds} {
         # Paths are read to names first: a swap edits the timing graph, and path objects found
         # before it are no longer valid after it.
         set misses {}
-        foreach end [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+        foreach end [find_timing_paths -path_delay $delay -slack_max $target -group_path_count 100000 -endpoint_path_count 1] {
             set start [get_full_name [get_property $end startpoint]]
             set cells {}
             set data 0
@@ -90,7 +97,17 @@ proc path_vt_swaps {check margin rounds} {
                     lappend cells [list [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]]
                 }
             }
-            lappend misses [list [get_full_name [get_property $end endpoint]] $cells]
+            # For hold, the capturing register is a candidate too: its Vt sets its hold time. The
+            # other check is then read at its output.
+            set endpoint_pin [get_property $end endpoint]
+            if {$check eq "hold" && ![get_property $endpoint_pin is_port]} {
+                set register [get_cells -of_objects $endpoint_pin]
+                set outputs [get_pins -quiet -of_objects $register -filter "direction==output"]
+                if {[llength $outputs] > 0} {
+                    lappend cells [list [get_full_name $register] [get_full_name [lindex $outputs 0]]]
+                }
+            }
+            lappend misses [list [get_full_name $endpoint_pin] $cells]
         }
         if {[llength $misses] == 0} {
             break
@@ -105,7 +122,7 @@ proc path_vt_swaps {check margin rounds} {
             foreach cell $cells {
                 lassign $cell inst_name pin_name
                 set slack_before [get_property $endpoint $slack]
-                if {$slack_before >= 0} {
+                if {$slack_before >= $target} {
                     break
                 }
                 set inst [get_cells $inst_name]
@@ -201,8 +218,8 @@ if {[dict get $before slew] + [dict get $before capacitance] > 0} {
     set electrical_swaps [electrical_vt_swaps]
 }
 set hold_swaps 0
-if {[dict get $before hold] > 0} {
-    set hold_swaps [path_vt_swaps hold 5.0 5]
+if {[dict get $before hold] > 0 || [hold_short]} {
+    set hold_swaps [path_vt_swaps hold 5.0 5 $hold_target]
 }
 set vt_swaps 0
 set resized 0
