@@ -90,3 +90,53 @@ after repair (r2)                  +8.2         +14.3        (n/a)
 124,474 cells after repair (27,963 buffers and inverters, 2,071 clock
 buffers), SLVT 18.1%. Clock arrival at SS 507.8 to 579.0 ps (spread 71.2 ps)
 and at FF 249.1 to 291.8 ps (42.8 ps) on the global-route estimate.
+
+Detailed route, ECO and sign-off of the first pass
+--------------------------------------------------
+
+The detailed route (3,861 s, 39.8 GB peak; r2 10,321 s on the old machine)
+ended with no marker after eight iterations (26,329, 2,278, 1,033, 13, 3, 2,
+2, 0); wire 699,288 um, 1,205,643 vias. Routed and extracted: SS setup
++10.8 ps, SS hold +4.0 ps, FF hold -4.3 ps (one endpoint), 47 slew misses at
+SS. The ECO stage (143 s) made four Vt swaps: FF hold +0.2 ps, 44 slew misses
+left. Final 163 s.
+
+``signoff run signoff/uwb_acq.toml --out build/signoff_full --record``
+(1,031 s) ended ``SIGNOFF FAIL``: 24 passed; slack, clocks and electrical
+failed::
+
+    slew/func/SS  fail  36 pins over; worst _200448_/A 0.3566 ns (at most 0.32)
+    slew/func/FF  fail  44 pins over; worst _200448_/A 0.3825 ns (at most 0.32)
+    hold/func/FF  fail  -0.000424 ns (at least 0), scan_in[7] to u_search.g_lane[10].u_lane.accumulator[267]$_DFF_P_/SI
+    pending/slew/*/TT  fail  nothing fails under the pending row uwb_acq:clocks:slew/*/TT: remove the row
+
+(slew and hold the same in the shift mode, slew also at TT). The clock slew
+at TT is met: 43.8 ps at worst (r2 87.9 ps), so the clones mended it; clock
+skew 68.6 ps, port skew 30.0 ps. Setup +8.4 ps SS, +153.2 TT, +206.9 FF;
+hold +5.7 SS, +8.5 TT. IR drop 1.92%, power 100.1 mW, DRC and LVS pass.
+Own checks on the final database: scan shift through all 32 chains passes
+(1,118 cycles), four-state passes, utilization 51.99%, clock skew 74.3 ps at
+SS and 53.0 ps at FF, SLVT 18.13%; the floorplan check passes and fails on
+its square-core case, and every own check fails on its bad input.
+
+Every slew miss lies on one net, ``net12320``: 93 loads of the search
+control's chip selection, driven by the placement buffer ``place12321``
+(BUFx10, SLVT after the ECO). A probe read it at 122 ps of slew on the
+global-route estimate and at up to 385 ps routed, with the same total
+capacitance (79 fF, 15 fF of it wire). Its extracted resistance is 8.3 kOhm
+in 260 resistors over 94 um of wire (M2 27.6, M3 53.4, M4 12.6 um), about
+twice what the flow's layer values give (46 and 36 ohm/um on M2 and M3). Of
+the 668 nets of more than 24 loads, no other read over 250 ps routed (next
+244 ps, 82 loads). A Vt swap of the driver cannot mend it: the delay is in
+the wire. Commit 866c11d gives the global-route repair a fanout limit of 64,
+which splits the 31 largest nets, this one among them.
+
+The hold miss is an input-port path: ``scan_in[7]`` through two BUFx2 (both
+RVT already) into the first flop of a chain in lane 10, whose clock arrives
+47 ps after the budget's mean at FF. The ECO stage read +0.2 ps after its
+swap, sign-off -0.4 ps. Commit 5d1c7c8 mends hold up to a 3 ps target and
+lets the capturing register's Vt change too; on r3's routed database that
+stage then read +3.8 ps at FF with two hold swaps (setup unchanged).
+
+r3 was therefore run again from global route (r3b below); the first pass's
+sign-off is kept in ``/var/cache/uwb_acq/r3/build/signoff_full``.
