@@ -239,10 +239,11 @@ set after_swaps [misses]
 report_stage "after Vt swaps"
 tee -append -file $::env(FLOW_DIR)/report.txt [list puts "$vt_swaps Vt swaps ($setup_swaps for setup, $electrical_swaps for slew or capacitance, $hold_swaps for hold), $resized cells of another size\nmisses: $after_swaps"]
 
-# The second part routes the whole die again. In run r2 that took 78 minutes for two passes, and its
-# markers fell only from 683 to 561, so it runs only when this is set, and misses that the swaps leave
-# go to sign-off as they are.
-set reroute 0
+# The second part routes the whole die again. In run r2 that took 78 minutes for two passes on the
+# old machine, and its markers fell only from 683 to 561, so it was switched off. In r3 one net of 93
+# loads stayed 65 ps over the slew limit, which no Vt swap can mend, and a fanout limit at global route
+# made it worse (runs/run_r3.rst), so the second part runs again.
+set reroute 1
 
 set left [tcl::mathop::+ {*}[dict values $after_swaps]]
 if {$resized == 0 && ($left == 0 || !$reroute)} {
@@ -332,7 +333,7 @@ foreach inst $changed {
 tee -append -file $::env(FLOW_DIR)/report.txt [list puts "[llength $changed] new or resized cells, $rerouted nets rerouted"]
 global_route -end_incremental
 
-detailed_route -output_drc $::env(FLOW_DIR)/drc.rpt -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $::env(FLOW_DIR)/drc.rpt -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
 if {![design_is_routed]} {
     error "some nets are not routed"
 }

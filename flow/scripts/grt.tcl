@@ -25,12 +25,6 @@ report_stage "after global route"
 # In r2, with a slew margin of 5%, the routed layout had 35 slew misses at SS up to 389 ps (the estimate
 # after repair stayed under 304 ps), nearly all on lane flops' QN nets that also reach the next SI pin;
 # Vt swaps mended 34 of them. A margin of 20% brings the estimate's target to 256 ps.
-# In r3 one net of 93 loads (a placement buffer's output into the search control's chip select) read
-# 122 ps of slew here and 385 ps routed: its extracted resistance was 8.3 kOhm over 94 um of M2 to M4,
-# about twice the estimate's 46 and 36 ohm/um on M2 and M3, and a tree of many loads gathers it. No
-# other net of more than 24 loads read over 250 ps routed. A fanout limit of 64 splits the 31 largest
-# nets; it binds the repair only, not sign-off.
-set_max_fanout 64 [current_design]
 repair_design -slew_margin 20 -cap_margin 5
 global_route -start_incremental
 detailed_placement
