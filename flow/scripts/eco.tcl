@@ -333,7 +333,32 @@ foreach inst $changed {
 tee -append -file $::env(FLOW_DIR)/report.txt [list puts "[llength $changed] new or resized cells, $rerouted nets rerouted"]
 global_route -end_incremental
 
-detailed_route -output_drc $::env(FLOW_DIR)/drc.rpt -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
+# The router can stop with DRT-1231 at a pin that has no access point, on a net that the ECO did not
+# touch (r3: lane 14's accumulator[107]/SI, 6 minutes into the first pass). That net's wire is taken
+# out too and the route runs again.
+set route_command [list detailed_route -output_drc $::env(FLOW_DIR)/drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter 20 -verbose 1]
+for {set attempt 1} {1} {incr attempt} {
+    set route_log ""
+    if {![catch {tee -variable route_log $route_command} message]} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {[llength $pins] == 0 || $attempt >= 6} {
+        error "detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "detailed route failed at $pin, which the database does not hold"
+        }
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        tee -append -file $::env(FLOW_DIR)/report.txt [list puts "route attempt $attempt: no access point at $pin, its net's wire taken out"]
+    }
+}
 if {![design_is_routed]} {
     error "some nets are not routed"
 }

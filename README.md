@@ -152,7 +152,10 @@ now capped), final views 5, and the sign-off checks well over an hour. In r2:
 synthesis 9 minutes, floorplan to legal placement 50 (global placement 45),
 tree 12, global route 73 (its hold repair to a 15 ps margin about 30),
 detailed route 172 (eight passes, 26,167 markers to none), ECO 5, final
-views 4, hand-off views 2, sign-off 30 and the own checks 10. The detailed
+views 4, hand-off views 2, sign-off 30 and the own checks 10. In r3, on a
+faster machine: synthesis 3 minutes, floorplan to legal placement 22 (global
+placement 20), tree 5, global route 36, detailed route 64 (eight passes,
+26,329 markers to none), ECO 3, final views 3, sign-off 17. The detailed
 route needs about 40 GB at eight threads, so nothing else large can run
 beside it on this machine.
 
