@@ -335,7 +335,7 @@ global_route -end_incremental
 
 # The router can stop with DRT-1231 at a pin that has no access point, on a net that the ECO did not
 # touch (r3: lane 14's accumulator[107]/SI, 6 minutes into the first pass). That net's wire is taken
-# out too and the route runs again.
+# out too and the route runs again. The message names the pin as the database does, escapes and all.
 set route_command [list detailed_route -output_drc $::env(FLOW_DIR)/drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter 20 -verbose 1]
 for {set attempt 1} {1} {incr attempt} {
@@ -348,7 +348,7 @@ for {set attempt 1} {1} {incr attempt} {
         error "detailed route failed: $message"
     }
     foreach {line pin} $pins {
-        set iterm [$block findITerm [string map {\\ {}} $pin]]
+        set iterm [$block findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             error "detailed route failed at $pin, which the database does not hold"
         }
