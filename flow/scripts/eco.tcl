@@ -240,10 +240,11 @@ report_stage "after Vt swaps"
 tee -append -file $::env(FLOW_DIR)/report.txt [list puts "$vt_swaps Vt swaps ($setup_swaps for setup, $electrical_swaps for slew or capacitance, $hold_swaps for hold), $resized cells of another size\nmisses: $after_swaps"]
 
 # The second part routes the whole die again. In run r2 that took 78 minutes for two passes on the
-# old machine, and its markers fell only from 683 to 561, so it was switched off. In r3 one net of 93
-# loads stayed 65 ps over the slew limit, which no Vt swap can mend, and a fanout limit at global route
-# made it worse (runs/run_r3.rst), so the second part runs again.
-set reroute 1
+# old machine, and its markers fell only from 683 to 561. In r3 it ran for one buffer on the 93-load
+# net that no Vt swap can mend: the router stopped at a pin without access point (DRT-1231), ran again
+# without that net's wire, and had 751 markers at 80% of its first pass after 14 minutes, so it was
+# stopped (runs/run_r3.rst). It runs only when this is set; misses that the swaps leave go to sign-off.
+set reroute 0
 
 set left [tcl::mathop::+ {*}[dict values $after_swaps]]
 if {$resized == 0 && ($left == 0 || !$reroute)} {
