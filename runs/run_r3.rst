@@ -140,3 +140,37 @@ stage then read +3.8 ps at FF with two hold swaps (setup unchanged).
 
 r3 was therefore run again from global route (r3b below); the first pass's
 sign-off is kept in ``/var/cache/uwb_acq/r3/build/signoff_full``.
+
+r3b: a fanout limit at global route, stopped
+--------------------------------------------
+
+Commit 866c11d gave ``repair_design`` at global route a fanout limit of 64.
+The stage ran in a second clone (``/var/cache/uwb_acq/r3b``, the earlier
+stages copied from r3) in 2,691 s: SS setup +3.3 ps after repair (r3 +8.8),
+hold unchanged. The repair split the 32 nets over the limit with BUFx2
+drivers of 64 loads each, and checked their slew no more: the stage's own
+final report listed 820 slew misses up to 388 ps on the estimate, where r3's
+had none, and a probe on the placement estimate found 390 pins over on six
+such nets. The detailed route was stopped after a few minutes, and commit
+39bb883 took the limit out again; the global-route script is then r3's, so
+r3's databases stand for it.
+
+ECO with a buffer and a whole-die route, stopped
+------------------------------------------------
+
+The ECO stage's second part (``set reroute 1``, commit 39bb883) ran on r3's
+routed database: after the Vt swaps (5: 3 for slew, 2 for hold, FF hold
++3.8 ps), ``repair_design`` put one buffer on ``net12320``, legal placement
+moved only it, and the router started on the whole die with the split net to
+route. Pin access took about 3 minutes; 6 minutes into the first pass the
+router stopped with DRT-1231 (no access point) at
+``u_search.g_lane[14].u_lane.accumulator[107]/SI``, a pin about 90 um from
+the new buffer on a net that the ECO had not touched, as the ASAP7 notes of
+``signoff help closing`` describe. Commit d5749a5 takes such a net's wire out
+and runs the route again (the pin is looked up under the escaped name the
+router prints, 1783229). The second attempt passed that point, but its
+marker count, 233 at 20% where the first attempt had none, rose to 751 at 80%
+of the first pass after 14 minutes (40 GB). r2's try had 683 markers after
+its first pass and 561 after its second. The run was stopped, and commit
+f26d6eb switches the second part off again. Where the markers lie and why the
+second attempt started with the first one's count were not read.
