@@ -174,3 +174,51 @@ of the first pass after 14 minutes (40 GB). r2's try had 683 markers after
 its first pass and 561 after its second. The run was stopped, and commit
 f26d6eb switches the second part off again. Where the markers lie and why the
 second attempt started with the first one's count were not read.
+
+Final pass: ECO with Vt swaps only, and sign-off
+------------------------------------------------
+
+With the second part off, the ECO stage (commit f26d6eb) made five Vt swaps
+on r3's routed database: three drivers to a faster Vt for slew, and for hold
+a cell of the ``scan_in[7]`` path and the capturing register to a slower one.
+The stage then read SS setup +10.8 ps, SS hold +5.8 ps, FF hold +3.8 ps, and
+44 slew misses, all on ``net12320``. Final views, hand-off views, then
+``signoff run signoff/uwb_acq.toml --out build/signoff_full --record``
+(about 17 minutes) ended ``SIGNOFF FAIL``: 25 passed; electrical open on its
+pending row; slack failed only on the hold row that had nothing left under
+it::
+
+    pending/hold/*/FF  fail  nothing fails under the pending row uwb_acq:slack:hold/*/FF: remove the row
+
+That row was removed (commit 8e639e3), and ``signoff run signoff/uwb_acq.toml
+--only slack,electrical --out build/signoff_pruned`` (6 minutes) then read
+slack PASS (36 of 36 items) and electrical OPEN on its row. Main figures:
+
+=========================  ============================================
+Figure                     r3
+=========================  ============================================
+setup slack                +8.4 ps func SS, +153.2 TT, +206.9 FF; shift +844.1 SS
+hold slack                 +5.7 ps SS, +10.2 TT, +3.2 FF (both modes)
+clock skew, port skew      68.6 ps, 30.0 ps (limit 44.5)
+clock slew at TT           43.8 ps at worst (limit 60)
+slew                       net12320: 36 pins over at SS and TT, 44 at FF
+router markers, DRC        0; 0 outside the 16 stock rules (88 of 437 windows)
+LVS trace                  passes (7 of 7 items)
+IR drop                    1.92%
+power (workload, TT)       100.1 mW, of it 49.8 mW in the macros
+cells, utilization         124,474; 55.3% of the core
+coverage, mutants          98.06% lines, 98.85% branches; 30/30, 20/20
+=========================  ============================================
+
+Own checks on the final database (``make signoff``): scan shift through all
+32 chains passes (541 to 543 flops, 1,118 cycles); four-state run passes
+(3,814 cycles); utilization at the start of placement 51.99%; clock skew
+74.3 ps at SS and 53.0 ps at FF; SLVT share 18.13%; the floorplan check
+passes and fails on its square-core case; every own check fails on its bad
+input. The layout picture is ``runs/layout_r3.png``.
+
+Not done: the 93-load net is not mended. Its two fixes that need no wire
+model, a fanout limit that also sizes the new drivers, or a stage that
+resizes the driver and routes only the changed nets, were not tried. Why the
+flow's layer values read M2 and M3 at about half the extracted resistance was
+not traced either.

@@ -3,9 +3,9 @@ Runs
 
 Each row is one run of the flow on the full-size design. Slack is in ps at the
 stage reached: for p1 to p4 at the SS corner with the flow's wire estimate at
-placement (no tree, ideal clocks); for r1 and r2 setup at SS and the worst
+placement (no tree, ideal clocks); for r1, r2 and r3 setup at SS and the worst
 hold of SS and FF on the parasitics extracted from the routed layout, before
-the ECO stage (r2's hold miss is at SS); for r2 at sign-off, the sign-off
+the ECO stage (r2's hold miss is at SS, r3's at FF); for r2 and r3 at sign-off, the sign-off
 run's worst setup and hold over both modes and all corners. DRC is the router's marker count. Area is the standard-cell area in um2 as the run reports it. A record of
 each run that decided something is linked in the last column.
 
@@ -19,4 +19,6 @@ p4     2026-12-20  34b55cf   detailed place   -14.0     -62.8       +7.9   n/a  
 r1     2026-12-21  ab3ebc0   detailed route   -6.0      -10.7       -5.5   0         6    22,416  route_r1.rst
 r2     2026-12-21  d8dfc05   detailed route   +14.3     0.0         -3.0   0         0    21,958  run_r2.rst
 r2     2026-12-21  31b11d1   sign-off         +15.1     0.0         +3.5   0         0    21,958  run_r2.rst
+r3     2026-12-21  69d23a1   detailed route   +10.8     0.0         -4.3   0         0    21,975  run_r3.rst
+r3     2026-12-22  f26d6eb   sign-off         +8.4      0.0         +3.2   0         0    21,975  run_r3.rst
 =====  ==========  ========  ===============  ========  ==========  =====  ========  ===  ======  ===================

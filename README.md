@@ -9,7 +9,7 @@ the 1,016 delay and bin cells in a `fakeram_256x128`, reporting when exactly one
 cell stays above the upper threshold. It is hardened flat in ASAP7 at 1.125 GHz
 (889 ps) on one clock, with a 160-bit feedthrough bus from south to north.
 
-![routed layout](runs/layout_r2.png)
+![routed layout](runs/layout_r3.png)
 
 The design is **not signed off**. The state of every target is in the table
 below, and every open item is in `signoff/pending`.
@@ -32,57 +32,61 @@ placement and a 1.2:1 core give, from run p4:
 
 ## Targets and results
 
-Figures come from run r2 (`runs/run_r2.rst`, `runs/runs.rst`): `make signoff`
-from a clean checkout, with the sign-off run `signoff run signoff/uwb_acq.toml
---record` into `build/signoff_full` (every check, both modes, SS, TT and FF)
-and the project's own checks on the final database. The clone started on
-commit ea8bf1d and was brought forward as the flow changed, each stage running
-again only where its inputs had changed; the stages after the detailed route
-ran on commit 31b11d1. r1 (`runs/route_r1.rst`, `runs/signoff_r1.rst`) was
-the first routed pass, signed off by hand before an ECO stage.
+Figures come from run r3 (`runs/run_r3.rst`, `runs/runs.rst`): `make signoff`
+in a clean clone on a new machine (every database built again from the
+sources), with the sign-off run `signoff run signoff/uwb_acq.toml --record`
+into `build/signoff_full` (every check, both modes, SS, TT and FF) and the
+project's own checks on the final database. The clone started on commit
+d369e8c and was brought forward as the flow changed, each stage running again
+only where its inputs had changed: the tree from commit 69d23a1 (clock-driver
+clones), global and detailed route on the same scripts, and the ECO stage and
+everything after it on commit f26d6eb. The pending list was then pruned
+(commit 8e639e3) and `--only slack,electrical` run again into
+`build/signoff_pruned`: slack passes, electrical is open on its row. r2
+(`runs/run_r2.rst`) was the previous whole pass, r1 the first routed one.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS | 889 ps, WNS >= 0 after routing | +15.1 ps (func SS); +155.0 TT, +205.0 FF; shift +844.0 | r2, signoff |
-| Hold at SS, TT and FF | >= 0 after routing | +3.5 ps (SS), +4.3 (TT), +3.7 (FF), both modes | r2, signoff |
-| Slew, capacitance | Liberty and SDC limits | 1 slew miss at SS: a scan-in pin at 342.2 ps against 320 ps (in `signoff/pending`); no capacitance miss | r2, signoff electrical |
-| Cells | about 50,000 (estimate); locked ceiling 100,000 planned, 150,000 synthesized | 116,745 synthesized, 17,332 flops; 124,333 placed and routed (27,822 buffers and inverters, 2,071 clock buffers) | r2, signoff size |
-| Utilization at the start of placement | 52% | 51.99% | r2 (`make utilization`) |
-| Outline | rectangle, 1.2:1 east-west | core 218.376 x 181.980 um, die 220.968 x 184.140 um | r2 |
-| SLVT share | at most 32% of cells | 18.13% of the routed cells | r2 (`make slvt-share`) |
-| Clock skew | at most 80 ps, every register and macro clock pin | 68.9 ps at SS, 54.3 ps at FF, extracted; 64.2 ps in sign-off's figure | r2 (`make clock-skew`), signoff |
-| Port skew | registers on port paths near the mean arrival | 31.2 ps at most (limit 44.5 ps in func) | r2, signoff clocks |
-| Routing | M1 to M7 for signals, no marker | no global-route overflow; router markers 0 after 8 iterations; no short, open or rule violation; 698,958 um | r2, signoff routing |
-| DRC, LVS | kit deck, no class beyond a stock block's; every pin on its net | DRC: no marker outside the 16 rules that stock blocks also break (88 of 437 windows); LVS trace: no short, no open, every port labelled | r2, signoff drc, lvs |
-| Static IR drop | 3% per rail | 1.92% on VDD, 1.42% on VSS | r2, signoff ir |
-| Clock slew | 60 ps at TT | 87.9 ps at 3 of 17,332 clock pins (in `signoff/pending`) | r2, signoff clocks |
-| Power | from the workload, with the locked macro powers | 100.1 mW at TT on the workload run (macros 49.8 mW) | r2, signoff power |
-| Equivalence, gate simulation | final netlist equal to synthesis and RTL; bench on both netlists | pass (scan_en = 0); 24 of 24 gate runs | r2, signoff equiv, rtl, gatesim |
-| Scan | full scan, 32 chains, shift through every chain | 32 chains of 541 to 543 flops; shift simulation of the final netlist passes (1,118 cycles) | r2 (`make scan-sim`) |
-| Four-state | no control output unknown after reset | passes on `tests/cases/small` (3,814 cycles) | r2 (`make fourstate`), CI |
-| Pass length | 128 cycles plus stalls, every run | 128 in all twelve bench runs | r2, signoff bench |
-| Grid length | at most 1,024 cycles | 1,024 | r2, signoff bench |
-| Feedthrough latency | exactly 2 cycles, bit for bit | 2 | r2, signoff bench |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r2, signoff mutants; CI |
-| Coverage | 90% of lines and branches | 98.06% of lines, 98.85% of branches | r2, signoff coverage; CI |
-| Constraints | as the locked limits | sdc, constrained and exceptions pass; the lock is N/A in a clone outside the project folder, and passes in the project folder (`signoff run --only lock`) | r2, signoff |
+| Clock, setup at SS | 889 ps, WNS >= 0 after routing | +8.4 ps (func SS); +153.2 TT, +206.9 FF; shift +844.1 | r3, signoff |
+| Hold at SS, TT and FF | >= 0 after routing | +5.7 ps (SS), +10.2 (TT), +3.2 (FF), both modes | r3, signoff |
+| Slew, capacitance | Liberty and SDC limits | one net over the slew limit: 36 pins at SS and TT, 44 at FF, worst 356.6 ps SS and 382.5 ps FF against 320 ps (in `signoff/pending`); no capacitance miss | r3, signoff electrical |
+| Cells | about 50,000 (estimate); locked ceiling 100,000 planned, 150,000 synthesized | 116,745 synthesized, 17,332 flops; 124,474 placed and routed (27,963 buffers and inverters, 2,071 clock buffers) | r3, signoff size |
+| Utilization at the start of placement | 52% | 51.99% | r3 (`make utilization`) |
+| Outline | rectangle, 1.2:1 east-west | core 218.376 x 181.980 um, die 220.968 x 184.140 um | r3 |
+| SLVT share | at most 32% of cells | 18.13% of the routed cells | r3 (`make slvt-share`) |
+| Clock skew | at most 80 ps, every register and macro clock pin | 74.3 ps at SS, 53.0 ps at FF, extracted; 68.6 ps in sign-off's figure | r3 (`make clock-skew`), signoff |
+| Port skew | registers on port paths near the mean arrival | 30.0 ps at most (limit 44.5 ps in func) | r3, signoff clocks |
+| Routing | M1 to M7 for signals, no marker | no global-route overflow; router markers 0 after 8 iterations; no short, open or rule violation; 699,288 um, 1,205,643 vias | r3, signoff routing |
+| DRC, LVS | kit deck, no class beyond a stock block's; every pin on its net | DRC: no marker outside the 16 rules that stock blocks also break (88 of 437 windows); LVS trace: no short, no open | r3, signoff drc, lvs |
+| Static IR drop | 3% per rail | 1.92% at worst | r3, signoff ir |
+| Clock slew | 60 ps at TT | 43.8 ps at worst | r3, signoff clocks |
+| Power | from the workload, with the locked macro powers | 100.1 mW at TT on the workload run (macros 49.8 mW) | r3, signoff power |
+| Equivalence, gate simulation | final netlist equal to synthesis and RTL; bench on both netlists | pass (scan_en = 0); 24 of 24 gate runs | r3, signoff equiv, rtl, gatesim |
+| Scan | full scan, 32 chains, shift through every chain | 32 chains of 541 to 543 flops; shift simulation of the final netlist passes (1,118 cycles) | r3 (`make scan-sim`) |
+| Four-state | no control output unknown after reset | passes on `tests/cases/small` (3,814 cycles) | r3 (`make fourstate`), CI |
+| Pass length | 128 cycles plus stalls, every run | 128 in all twelve bench runs | r3, signoff bench |
+| Grid length | at most 1,024 cycles | 1,024 | r3, signoff bench |
+| Feedthrough latency | exactly 2 cycles, bit for bit | 2 | r3, signoff bench |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r3, signoff mutants; CI |
+| Coverage | 90% of lines and branches | 98.06% of lines, 98.85% of branches | r3, signoff coverage; CI |
+| Constraints | as the locked limits | sdc, constrained and exceptions pass; the lock is N/A in a clone outside the project folder, and passes in the project folder (`signoff run --only lock`) | r3, signoff |
 
-The sign-off run ended SIGNOFF FAIL only because seven rows of the pending
-list named r1 failures that r2 no longer has (setup, hold, the LVS and routing
-shorts, the macro-stack spacing markers, the grid's DRC classes, and the
-missing record). Those rows are gone, and a second whole run on commit
-4bb7e35 ended SIGNOFF OPEN (26 checks passed, clocks and electrical open on
-their pending rows). Closed: function, logic, placement, macros, grid, parasitics, corners,
-slack in both modes at every corner, routing, DRC, LVS, IR drop, power,
-constraints and the record of the main figures (`runs/signoff.csv`, written
-by that run), and the project's own scan, four-state, utilization, skew and
-SLVT checks.
+The whole run ended SIGNOFF FAIL only because the pending list still held a
+hold row that r3 no longer needs (hold at FF was -0.4 ps in r3's first pass and
+is +3.2 ps after the ECO stage's 3 ps target); that row is gone. Closed:
+function, logic, placement, macros, grid, parasitics, corners, slack in both
+modes at every corner, clock slew and skew (the tree's clock-driver clones took
+the worst clock pin at TT from r2's 87.9 ps to 43.8 ps), routing, DRC, LVS, IR
+drop, power, constraints and the record of the main figures
+(`runs/signoff.csv`, written by that run), and the project's own scan,
+four-state, utilization, skew and SLVT checks, the floorplan check and every
+own check on its bad input.
 
-Open, in `signoff/pending`: one slew miss of 342.2 ps at a scan-in pin and
-clock slew at TT of 87.9 ps at three clock pins. The ECO stage mends what it
-can with Vt swaps, which keep every wire; a buffer for the last slew miss
-needs a detailed route of the whole die, which took 78 minutes for two passes
-and did not converge, so the stage leaves it (`runs/eco_vt_swaps.rst`).
+Open, in `signoff/pending`: one net of 93 loads, `net12320`, over the slew
+limit by up to 62 ps. Its extracted resistance is twice what the flow's layer
+values give, so global route read it at 122 ps and did not repair it, and a
+Vt swap cannot mend a wire. A fanout limit at global route and a buffer with
+a whole-die ECO route were both tried in r3 and stopped (`runs/run_r3.rst`).
 
 The synthesized count is more than twice the plan's estimate. The lanes cause
 it: each holds 806 flops and 16 saturating 19-bit adders, which the fast
