@@ -92,3 +92,20 @@ max = 128
 [[goal]]
 figure = "bench_grid_cycles"
 max = 1024
+
+# Outline, fixed at RTL freeze: a 1.2:1 core at 52% utilization at the start of placement
+# (core 218.376 x 181.980 um, die 220.968 x 184.140 um)
+[[goal]]
+figure = "die_area_um2"
+min = 40689
+max = 40690
+
+[[goal]]
+figure = "die_width_um"
+min = 220.96
+max = 220.98
+
+[[goal]]
+figure = "die_height_um"
+min = 184.13
+max = 184.15
