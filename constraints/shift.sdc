@@ -14,8 +14,8 @@ if {$::clock_tree_built} {
     set_propagated_clock [get_clocks clk]
 }
 
-# The chains shift in this mode, so scan_en is held high.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free here: it is timed as a shift-rate input with the scan ports' budget,
+# so both the shift and the capture paths are checked.
 
 # on-chip variation, 5% each way
 set_timing_derate -early 0.95

@@ -231,6 +231,17 @@ its placed flops, and the sequence is cut into 32 chains of equal length, so
 that few chain hops join two groups whose clock arrivals differ. The macros
 are in no chain.
 
+In test, ``scan_en`` at 1 shifts the chains and at 0 captures. The clock
+runs at the shift rate (10 ns) for both, so a capture edge is one shift
+period after the last shift edge. The tester changes ``scan_en`` only between
+clock edges, and it must settle within one shift period before the next edge.
+We time it as a shift-mode input like ``scan_in``: its port budget is 30% of
+the 10 ns period (3 ns), setup is checked at SS and hold at FF, and the
+shift constraints leave it free rather than holding it at 1. In functional
+mode it is held at 0. The flow times ``scan_en`` at the functional period
+with the same 30% budget, which is stricter than the shift mode, and builds
+its net as a balanced buffer tree (at most 20 loads on a leaf buffer).
+
 Floorplan
 ---------
 

@@ -29,10 +29,17 @@ buffers::
     Endpoint: u_search.g_lane[3].u_lane.accumulator[169]$_DFF_P_
     ...  -2164.1   slack (VIOLATED)
 
-``scan_en`` changes only while the chains shift at 10 ns, and the shift mode
-times it at that period at sign-off. The flow copy of the constraints
-(``flow/func_flow.sdc``) therefore gives its paths a multicycle of 11 for
-setup and 10 for hold. The sign-off constraints are unchanged.
+``scan_en`` changes only while the chains shift at 10 ns. The flow copy of
+the constraints (``flow/func_flow.sdc``) therefore gave its paths a
+multicycle of 11 for setup and 10 for hold. The sign-off constraints were
+unchanged.
+
+Correction, after run r3: this record said that the shift mode timed
+``scan_en`` at 10 ns at sign-off. It did not. Both sign-off modes held
+``scan_en`` by case analysis (0 in ``func``, 1 in ``shift``), so no mode
+timed it. The shift constraints now leave ``scan_en`` free, the flow's
+multicycle is gone, and the flow builds ``scan_en`` as a buffer tree
+(``runs/scan_en.rst``).
 
 p3. The worst slack came to -182.5 ps before any timing repair:
 

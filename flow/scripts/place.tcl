@@ -1,6 +1,9 @@
 # Port buffers, electrical repair, legal placement and the placed timing report at the slow corner
 source [file join [file dirname [info script]] load.tcl]
 
+# before any parasitics, which would be estimated again on every edit of the 17,400-load net
+source [file join [file dirname [info script]] scan_en_tree.tcl]
+
 estimate_parasitics -placement
 
 # scan_en is free in the flow constraints, so it gets its buffer with the other inputs
