@@ -5,6 +5,9 @@ set core_utilization 0.52
 set core_aspect 1.2
 set row_height 0.27
 set site_width 0.054
+# outline frozen at RTL freeze: 52% and 1.2:1 on the netlist of run p4
+set core_rows 674
+set core_sites 4044
 # four rows at the south and north, and 1.2 times that at the west and east,
 # so that the die keeps the core's 1.2:1
 set core_margin_y 1.08
@@ -43,7 +46,6 @@ set supply_layers {M8 M9}
 
 # power grid
 set rail_width 0.018
-set rail_pitch 0.54
 set strap_width 1.6
 set strap_pitch 10.8
 set macro_strap_width 0.12
@@ -56,9 +58,6 @@ set stack_columns 2
 set v6_cut_pitch {0.34 0.08}
 # rows of cuts in a macro strap's stack from M5 to M8
 set macro_stack_rows 4
-
-# clock tree: the longest distance from a clock driver to its sink pin before a buffer is put near the sink
-set clock_reach 50.0
 
 # scan
 set scan_chains 32
@@ -78,5 +77,6 @@ set sync_second u_reset_sync.sync_second*
 
 # placement
 set place_density 0.62
-set timing_corner ss
+# scan_en tree, from the leaves up: fanout and buffer of each level, the last one repeated
+set scan_en_levels {{20 BUFx6f_ASAP7_75t_R} {12 BUFx12f_ASAP7_75t_R} {8 BUFx16f_ASAP7_75t_R}}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* SDFL* DFFASRHQNx1_ASAP7*}

@@ -1,4 +1,4 @@
-# Core and die of uwb_acq from the synthesized area
+# Core and die of uwb_acq, and the utilization that the synthesized area gives
 source [file join [file dirname [info script]] load.tcl]
 
 # Flops are counted at the size of their scan twins, since the swap comes before placement.
@@ -29,9 +29,13 @@ set tap_total [expr {$taps * $tap_area}]
 
 # core at the target utilization, a whole number of rows high and 1.2 times as wide
 set area [expr {($cell_area + $macro_area + $tap_total) / $core_utilization}]
-set rows [expr {round(sqrt($area / $core_aspect) / $row_height)}]
+set target_rows [expr {round(sqrt($area / $core_aspect) / $row_height)}]
+set target_sites [expr {round($core_aspect * $target_rows * $row_height / $site_width)}]
+
+# The outline was frozen with the RTL, so later netlists keep it and only the utilization moves.
+set rows $core_rows
+set sites $core_sites
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_aspect * $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
@@ -54,6 +58,7 @@ puts $report [format "cell area        %10.1f um2 (flops at scan size: %d)" $cel
 puts $report [format "macro area       %10.1f um2" $macro_area]
 puts $report [format "tap estimate     %10.1f um2 (%d taps)" $tap_total $taps]
 puts $report [format "core             %.3f x %.3f um (%d rows, %d sites)" $core_width $core_height $rows $sites]
+puts $report [format "core at target   %d rows, %d sites" $target_rows $target_sites]
 puts $report [format "die              %.3f x %.3f um" $die_width $die_height]
 puts $report [format "aspect           %.4f" [expr {$core_width / $core_height}]]
 puts $report [format "utilization      %.2f%%" \
