@@ -11,7 +11,7 @@ CHECK_SHOW := grep -v -E '^\[(WARNING|INFO)|^(OpenROAD|Features|This program|Lic
 
 .PHONY: fourstate scan-sim utilization clock-skew clock-skew-slow clock-skew-fast slvt-share own-checks \
 	check-scripts-fail check-fail-fourstate check-fail-scan check-fail-utilization check-fail-slvt \
-	check-fail-skew
+	check-fail-skew check-fail-queue
 
 # four-state run in Icarus
 FOURSTATE_RTL ?= rtl
@@ -81,13 +81,15 @@ slvt-share: $(SLVT_INPUT)
 own-checks: fourstate scan-sim utilization clock-skew slvt-share
 
 # Each check must fail on its bad input, and for the reason planted: an RTL patch that leaves the report
-# queue unreset, a netlist whose chain 5 can't shift, bars that the design misses, and a placed database
-# without a clock tree.
+# queue unreset, a netlist whose chain 5 can't shift, bars that the design misses, a placed database
+# without a clock tree, and a workload run whose report_ready is held low from the first report until
+# after the second is due, for the testbench's one-entry queue check.
 # The runs read this file alone, so that they never rebuild a flow stage.
 FAIL_BUILD := $(CHECK_BUILD)/fail
 FAIL_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) ORFS_VARS=$(ORFS_VARS)
 
-check-scripts-fail: check-fail-fourstate check-fail-scan check-fail-utilization check-fail-slvt check-fail-skew
+check-scripts-fail: check-fail-fourstate check-fail-scan check-fail-utilization check-fail-slvt check-fail-skew \
+	check-fail-queue
 	@echo "check-scripts-fail: every check failed on its bad input"
 
 check-fail-fourstate:
@@ -124,3 +126,19 @@ check-fail-skew: build/flow/stitch/3_2_stitch.odb
 	! $(FAIL_MAKE) clock-skew-slow SKEW_INPUT=build/flow/stitch/3_2_stitch.odb \
 		SKEW_BUILD=$(FAIL_BUILD)/skew > $(FAIL_BUILD)/skew.log 2>&1
 	grep -q '^FAIL clock skew at slow [0-9.]* ps' $(FAIL_BUILD)/skew.log
+
+# The held case keeps the workload's expected reports, so report 1 falls due while report 0 is offered.
+QUEUE_FAIL_BUILD := $(FAIL_BUILD)/queue
+
+check-fail-queue: $(BENCH_BIN)
+	rm -rf $(QUEUE_FAIL_BUILD) && mkdir -p $(QUEUE_FAIL_BUILD)
+	first=$$(awk '$$1 == "P" { print $$7; exit }' tests/cases/workload.out); \
+	second=$$(awk '$$1 == "P" && ++count == 2 { print $$7; exit }' tests/cases/workload.out); \
+	awk -v from=$$((first - 1)) -v to=$$((second + 1)) '!($$1 == "R" && $$2 >= from && $$2 <= to)' \
+		tests/cases/workload.in > $(QUEUE_FAIL_BUILD)/held.in; \
+	printf 'R %d 0\nR %d 1\n' $$((first - 1)) $$((second + 1)) >> $(QUEUE_FAIL_BUILD)/held.in
+	cp tests/cases/workload.out $(QUEUE_FAIL_BUILD)/held.out
+	! $(BENCH_BIN) +verilator+quiet +test=held +cases=$(QUEUE_FAIL_BUILD) +period_ns=0.889 \
+		> $(QUEUE_FAIL_BUILD)/bench.log 2>&1
+	grep -q '^FAIL: cycle [0-9]*: report 1 is written at the edge that ends this cycle while report 0 is offered' \
+		$(QUEUE_FAIL_BUILD)/bench.log

@@ -201,6 +201,8 @@ module uwb_acq_tb;
                 fail($sformatf("%s: unreadable line '%s'", path, strip(line)));
                 continue;
             end
+            if (report.t_report < 0)
+                fail($sformatf("%s: report %0d is written into a non-empty queue", path, expected.size()));
             expected.push_back(report);
         end
         $fclose(file);
@@ -447,6 +449,15 @@ module uwb_acq_tb;
             offer_held = 1'b0;
         end else if (offer_start < 0) begin
             offer_start = cycle;
+        end
+
+        // The queue has one entry, so a report may only be written at an edge where none is offered.
+        foreach (expected[i]) begin
+            if (expected[i].t_report > cycle + 1)
+                break;
+            if (expected[i].t_report == cycle + 1 && valid)
+                fail($sformatf("cycle %0d: report %0d is written at the edge that ends this cycle while report %0d is offered",
+                               cycle, reports_taken + i, reports_taken));
         end
 
         // the next report is due in this cycle
