@@ -220,12 +220,12 @@ t_last + 178 + 128 P_run, where P_run is the number of passes run. In general
 
    t_report = t_last + 178 + 128 P_run + S
 
-when the queue was empty before the write, where t_report is the first cycle
-with ``report_valid`` high for this report and S is the number of cycles in
-t_last + 2 to t_report - 1 in which ``advance`` was 0. The fixed 178 cycles
-are the close (2), the preload (16) and the tail (160). The testbench derives
-the length of a pass as (t_report - t_last - 178 - S) / P_run from reports
-written into an empty queue, which is 128.
+where t_report is the first cycle with ``report_valid`` high for this report
+and S is the number of cycles in t_last + 2 to t_report - 1 in which
+``advance`` was 0. The fixed 178 cycles are the close (2), the preload (16)
+and the tail (160). Every report is written into an empty queue (see
+"Report"), so the testbench derives the length of a pass as
+(t_report - t_last - 178 - S) / P_run from every report, which is 128.
 
 Advance
 -------
@@ -278,10 +278,21 @@ its passes stay pending can't be seen at the ports.
 Report
 ------
 
-The report queue holds two reports. ``report_valid`` is 1 while it holds one,
-and the oldest is offered. It is taken at each edge where ``report_valid`` and
-``report_ready`` are both 1. A report written into an empty queue is offered
-from the next cycle.
+The report queue holds one report. ``report_valid`` is 1 while it holds it,
+and the report is taken at the edge where ``report_valid`` and
+``report_ready`` are both 1. A report is offered from the cycle after the edge
+that writes it.
+
+One entry is enough because a report is only ever written into an empty
+queue. The next grid can't start before the cycle after the last address
+cycle g_last of the grid that reports, and it needs 16 preload cycles and at
+least one pass of 128 address cycles, so its report comes at least 144
+advancing cycles after this one. A report written at the edge that ends cycle
+w is offered from w + 1, and the report-side rule under "Advance" holds
+``advance`` at 0 from cycle w + 3 until it is taken. At most two advancing
+cycles (w + 1 and w + 2) therefore pass while a report waits, and the next
+report can't arrive. The testbench checks that ``report_valid`` is 0 in the
+cycle before every report it expects.
 
 =============  ============================================================
 Status bits    Meaning
@@ -335,8 +346,7 @@ report written while the queue holds one        can't happen: a held report
                                                 stops the search within two
                                                 cycles and reports are at
                                                 least 144 advancing cycles
-                                                apart; the second entry is
-                                                kept as the plan sizes it
+                                                apart (see "Report")
 sample one cycle after an accepted sample       dropped, counted
 decision of an old search during a new          only grids of the old search
 search's first grid                             identifier are cancelled

@@ -139,7 +139,7 @@ correlator lanes (16)         operand, chip, eight complex accumulators,
                               result registers
 detector                      drain, energy, statistic read-modify-write on
                               fakeram_256x128, flags, decision
-report queue                  two entries, registered report_ready
+report queue                  one entry, registered report_ready
 feedthrough                   two stages of 160 flops
 ============================  =================================================
 

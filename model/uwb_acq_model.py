@@ -12,7 +12,7 @@ PRELOAD = 16
 PASS_CYCLES = 128
 CHOICE = 112
 TAIL = 160
-QUEUE_DEPTH = 2
+QUEUE_DEPTH = 1
 
 # last advancing cycle of a pass's pending window, counted from its first address cycle
 PENDING = PASS_CYCLES - 1 + TAIL
