@@ -195,3 +195,37 @@ Found during the specification
      - The cycle after a block's last sample counts as a waiting close, so
        the buffer-side stall never falls between close and report.
      - ``stalls``, ``workload`` (exact report cycles)
+
+Review of run r3
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R3-1
+     - The report queue's second entry could never be filled. Reports are
+       at least 144 advancing cycles apart, and a report that is not taken
+       stops the search within two cycles, so its 59 flops and clock gate
+       served no function.
+     - minor
+     - The queue has one entry. The testbench fails a run when an expected
+       report is written in a cycle in which ``report_valid`` is 1.
+     - every run; ``make check-fail-queue`` (the workload with
+       report_ready held low past the second report) fails it
+   * - R3-2
+     - In run r3 the code feed's chip index (``feed_index[1]`` in the
+       search controller) drove about 260 pins of the 127-way chip select
+       through four placement buffers, and the net of one of them
+       (93 loads) reached 356.6 ps of slew at SS against 320 ps.
+     - serious as reported
+     - None in the RTL. The index selects one chip of the code inside the
+       controller and drives no lane. The lanes take their chips from the
+       lane-to-lane chain, so there is no lane-group register to copy. The
+       net is left to the layout flow's buffering.
+     - electrical check of the sign-off run after r3
