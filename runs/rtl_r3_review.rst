@@ -88,7 +88,9 @@ and on the pending list.
 Runs
 ----
 
-All on 336aa4c and later in this worktree, with at most four threads.
+All on 336aa4c and later in this worktree, with at most four threads. The
+sign-off run is ``signoff run signoff/uwb_acq.toml --only
+design,bench,mutants,coverage --out build/signoff_rtl``.
 
 ==============================================  ==========================================
 Run                                             Result
@@ -99,32 +101,44 @@ Run                                             Result
                                                 9 reports, no unknown control output
 ``make check-fail-fourstate``                   fails as planted
 ``make check-fail-queue``                       fails as planted (lines above)
-``signoff run signoff/uwb_acq.toml --only       design, bench, coverage and mutants pass
-design,bench,mutants,coverage``                 (SIGNOFF PARTIAL, as --only gives)
+sign-off, design, bench, mutants and coverage   all four pass (SIGNOFF PARTIAL, as
+                                                ``--only`` gives)
 coverage                                        lines 99.67% (602 of 604), branches
                                                 99.23% (258 of 260)
 mutants                                         30 of 30 caught, control 20 of 20
 ``make synth FLOW_THREADS=4``                   see the table below
 ==============================================  ==========================================
 
-Synthesis, from ``synth_stat.txt`` of r3's build and of this worktree's
-``make synth FLOW_THREADS=4`` (231 s) on 336aa4c:
+Synthesis, from ``synth_stat.txt``. The r3 column was run again here on
+3130c8d (the same RTL as r3, 215 s) and gave r3's figures exactly, so the
+synthesis is repeatable and the change below comes from the new queue:
 
 =======================  ==========  ==========
-Figure                   r3          336aa4c
+Figure                   3130c8d     336aa4c
 =======================  ==========  ==========
 cells                    116,754     120,008
 flops (DFFHQNx1)         17,332      17,273
 clock gates (ICGx1)      87          86
+SLVT share of cells      23.7%       19.5%
 chip area (um2)          19,106.18   19,382.71
 =======================  ==========  ==========
 
 The flops and clock gates drop by exactly the second entry (58 report bits,
-its valid flag and its gate). The cells and area rise instead, and the
-difference is in the mapping, not in the queue: SLVT cells fell and RVT
-cells rose across the whole design (OA21x2 SLVT 4,404 to 2,673, AO21x1 RVT
-4,823 to 6,203, MAJx2 SLVT 2,003 to 1,349). The queue itself is 61 flops and
-one gate in the new netlist.
+its valid flag and its gate), and the queue is 61 flops and one gate in the
+new netlist. The cells and area rise anyway. The edit moved ABC's mapping
+across the whole design: SLVT cells fell and RVT cells rose (OA21x2 SLVT
+4,404 to 2,673, AO21x1 RVT 4,823 to 6,203, MAJx2 SLVT 2,003 to 1,349), and
+the standard-cell area grew by 284 um2 (1.9%).
+
+This reaches the outline. ``make utilization FLOW_THREADS=4`` on 336aa4c
+passes at 52.06%, but the floorplan sizes the core from the synthesized
+area, so it drew a 219.672 x 183.060 um core and a 222.264 x 185.220 um die,
+against the outline frozen at RTL freeze (core 218.376 x 181.980 um, die
+220.968 x 184.140 um), which r3's scan database reproduces at 51.99%. The
+locked die goals would fail on this floorplan. In the frozen core the new
+netlist fills about 52.7% ((16,514.1 + 4,293.7 + 124.5) / 39,740.1 um2 for
+cells at scan size, macros and r3's tap estimate), inside the 52 +- 1% bar.
+The floorplan script was not changed here.
 
 Not run here: gate-level simulation, equivalence, and any layout stage. The
 bench's new check reads the write edge from the model's ``t_report``, so it
