@@ -163,11 +163,10 @@ placement 20), tree 5, global route 36, detailed route 64 (eight passes,
 route needs about 40 GB at eight threads, so nothing else large can run
 beside it on this machine.
 
-The flow's copy of the functional constraints (`flow/func_flow.sdc`) leaves
-`scan_en` free so that shift paths get hold repair, and gives its paths a
-multicycle of 11, because `scan_en` changes only while the chains shift at
-10 ns. It is a flow setting only: the sign-off constraints hold `scan_en` by
-case analysis in both modes (0 in `func`, 1 in `shift`), so sign-off times no
-path from `scan_en` itself. The flow's hold check on those paths, at the
-launching edge, costs buffers: in a tree-stage probe 2,984 of 4,810 hold
-buffers ended at scan flops' SE pins (`runs/grid_scan_clock_probes.rst`).
+`scan_en` is timed in the `shift` mode as a shift-rate input, with 30% of the
+10 ns period outside the block (setup at SS, hold at FF); the `func` mode
+holds it at 0. The flow's copy of the functional constraints
+(`flow/func_flow.sdc`) leaves `scan_en` free and times it at the functional
+period with the same 30% budget, which is stricter than the shift mode, so it
+needs no exception. The place stage builds `scan_en` as a balanced buffer
+tree (`flow/scripts/scan_en_tree.tcl`, `runs/scan_en.rst`).
