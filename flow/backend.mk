@@ -28,13 +28,17 @@ $(eval $(call flow_stage,final,$(ECO_ODB),$(FINAL_ODB),flow/scripts/measure.tcl)
 $(FINAL_GDS) $(FLOW_BUILD)/final/6_final.v $(FLOW_BUILD)/final/6_final.spef: $(FINAL_ODB)
 
 # hand-off views
-# The models and the constraints come from the functional constraints, with scan_en held at 0.
-# The kit has one set of extraction rules, so the SS and FF parasitics are the same file.
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,uwb_acq.gds uwb_acq.v uwb_acq_ss.spef uwb_acq_ff.spef \
-	uwb_acq.lef uwb_acq.sdc uwb_acq_ss.lib uwb_acq_ff.lib)
-HANDOFF_RUN = FLOW_INPUT=$(FINAL_ODB) FLOW_SDC=constraints/func.sdc HANDOFF_DIR=$(HANDOFF) \
+# The parasitics are sign-off's own extraction of the final database, one file for each corner that it times,
+# so the views that rest on them are built after a sign-off run. The kit has one set of extraction rules,
+# so the three files are the same. Each mode's constraints are written from a session with SS and FF loaded,
+# and each timing model from a session with its corner alone.
+HANDOFF_PARASITICS ?= build/signoff_full/parasitics
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,uwb_acq.gds uwb_acq.v uwb_acq_lvs.v uwb_acq.lef \
+	uwb_acq_ss.spef uwb_acq_tt.spef uwb_acq_ff.spef uwb_acq_func.sdc uwb_acq_shift.sdc \
+	uwb_acq_ss.lib uwb_acq_ff.lib uwb_acq_scan_chains.txt)
+HANDOFF_RUN = FLOW_INPUT=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
 	$(OPENROAD) flow/scripts/handoff.tcl
-HANDOFF_INPUTS := $(FINAL_ODB) flow/scripts/handoff.tcl flow/scripts/load.tcl constraints/func.sdc
+HANDOFF_TIMED := $(FINAL_ODB) flow/scripts/handoff.tcl $(HANDOFF_PARASITICS)/SS.spef $(HANDOFF_PARASITICS)/FF.spef
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -46,21 +50,43 @@ $(HANDOFF)/uwb_acq.v: $(FLOW_BUILD)/final/6_final.v
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/uwb_acq_ss.spef $(HANDOFF)/uwb_acq_ff.spef: $(FLOW_BUILD)/final/6_final.spef
+# Parasitics older than the final database belong to an earlier layout.
+define copy_parasitics
 	@mkdir -p $(HANDOFF)
+	@test $< -nt $(FINAL_ODB) || { echo "$< is older than $(FINAL_ODB): run the sign-off first"; exit 1; }
 	cp $< $@
+endef
 
-$(HANDOFF)/uwb_acq.lef $(HANDOFF)/uwb_acq.sdc &: $(HANDOFF_INPUTS)
+$(HANDOFF)/uwb_acq_ss.spef: $(HANDOFF_PARASITICS)/SS.spef $(FINAL_ODB)
+	$(copy_parasitics)
+
+$(HANDOFF)/uwb_acq_tt.spef: $(HANDOFF_PARASITICS)/TT.spef $(FINAL_ODB)
+	$(copy_parasitics)
+
+$(HANDOFF)/uwb_acq_ff.spef: $(HANDOFF_PARASITICS)/FF.spef $(FINAL_ODB)
+	$(copy_parasitics)
+
+$(HANDOFF)/uwb_acq.lef $(HANDOFF)/uwb_acq_lvs.v &: $(FINAL_ODB) flow/scripts/handoff.tcl
 	@mkdir -p $(HANDOFF)
 	HANDOFF_VIEW=abstract $(HANDOFF_RUN) > $(HANDOFF)/abstract.log 2>&1 || { tail -20 $(HANDOFF)/abstract.log; exit 1; }
 
-$(HANDOFF)/uwb_acq_ss.lib: $(HANDOFF_INPUTS)
+$(HANDOFF)/uwb_acq_%.sdc: constraints/%.sdc $(HANDOFF_TIMED)
+	@mkdir -p $(HANDOFF)
+	HANDOFF_VIEW=$* $(HANDOFF_RUN) > $(HANDOFF)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF)/sdc_$*.log; exit 1; }
+
+$(HANDOFF)/uwb_acq_ss.lib: constraints/func.sdc $(HANDOFF_TIMED)
 	@mkdir -p $(HANDOFF)
 	HANDOFF_VIEW=slow $(HANDOFF_RUN) > $(HANDOFF)/model_ss.log 2>&1 || { tail -20 $(HANDOFF)/model_ss.log; exit 1; }
 
-$(HANDOFF)/uwb_acq_ff.lib: $(HANDOFF_INPUTS)
+$(HANDOFF)/uwb_acq_ff.lib: constraints/func.sdc $(HANDOFF_TIMED)
 	@mkdir -p $(HANDOFF)
 	HANDOFF_VIEW=fast $(HANDOFF_RUN) > $(HANDOFF)/model_ff.log 2>&1 || { tail -20 $(HANDOFF)/model_ff.log; exit 1; }
+
+# scan chain order, traced from the final database
+$(HANDOFF)/uwb_acq_scan_chains.txt: $(FINAL_ODB) flow/scripts/scan_order.tcl
+	@mkdir -p $(HANDOFF)
+	FLOW_INPUT=$(FINAL_ODB) SCAN_ORDER=$@ $(OPENROAD) flow/scripts/scan_order.tcl \
+		> $(HANDOFF)/scan_order.log 2>&1 || { tail -20 $(HANDOFF)/scan_order.log; exit 1; }
 
 # routed layout picture
 layout-image: $(FLOW_BUILD)/final/layout.png
@@ -73,7 +99,8 @@ $(FLOW_BUILD)/final/layout.png: $(FINAL_ODB) flow/scripts/layout_image.tcl
 # the floorplan check of the placed database, and every own check on its bad input.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_BUILD)/synth/1_synth.v $(FINAL_GDS) handoff
+signoff: $(FLOW_BUILD)/synth/1_synth.v $(FINAL_GDS)
 	signoff run signoff/uwb_acq.toml --out build/signoff_full $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory -k own-checks check-floorplan test-check-floorplan check-scripts-fail SKEW_INPUT=$(FINAL_ODB) SKEW_SPEF=$(FLOW_BUILD)/final/6_final.spef \
 		SCAN_INPUT=$(FINAL_ODB) SLVT_INPUT=$(FINAL_ODB) || status=1; exit $$status
