@@ -9,7 +9,7 @@ FINAL_ODB := $(FLOW_BUILD)/final/6_final.odb
 FINAL_GDS := $(FLOW_BUILD)/final/6_final.gds
 HANDOFF := build/handoff
 
-.PHONY: cts global-route detailed-route eco final handoff signoff layout-image
+.PHONY: cts global-route detailed-route eco final handoff read-handoff signoff layout-image
 
 cts: $(CTS_ODB)
 global-route: $(GRT_ODB)
@@ -87,6 +87,15 @@ $(HANDOFF)/uwb_acq_scan_chains.txt: $(FINAL_ODB) flow/scripts/scan_order.tcl
 	@mkdir -p $(HANDOFF)
 	FLOW_INPUT=$(FINAL_ODB) SCAN_ORDER=$@ $(OPENROAD) flow/scripts/scan_order.tcl \
 		> $(HANDOFF)/scan_order.log 2>&1 || { tail -20 $(HANDOFF)/scan_order.log; exit 1; }
+
+# Read-back of the views against the RTL, the die and the sign-off's port timing, once for the run record.
+# It needs KLayout's Python module and OpenSTA's sta.
+HANDOFF_RUN_NAME ?= $(error name the run whose views are read: HANDOFF_RUN_NAME=...)
+HANDOFF_SIGNOFF ?= build/signoff_full
+
+read-handoff: $(HANDOFF_VIEWS)
+	$(PYTHON_EXE) scripts/read_handoff.py --run $(HANDOFF_RUN_NAME) --handoff $(HANDOFF) \
+		--signoff $(HANDOFF_SIGNOFF) --def $(FLOW_BUILD)/final/6_final.def
 
 # routed layout picture
 layout-image: $(FLOW_BUILD)/final/layout.png
