@@ -327,6 +327,22 @@ def last_number(line):
     return numbers(line)[-1]
 
 
+def read_in_sta(handoff, variable, name):
+    """Reads one view onto the netlist in sta; returns the exit status and the script's own lines."""
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "read_handoff.tcl")
+    with tempfile.TemporaryDirectory() as scratch:
+        environment = dict(os.environ, HANDOFF_DIR=handoff)
+        environment[variable] = name
+        result = subprocess.run(["sta", "-no_splash", "-no_init", "-exit", script], env=environment,
+                                capture_output=True, text=True, cwd=scratch)
+    lines = [line for line in result.stdout.splitlines() if line.startswith(("SPEF", "SDC", "Found"))]
+    for line in lines:
+        print(line)
+    if result.returncode != 0:
+        print(result.stderr[-500:])
+    return result.returncode, lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="name of the run that made the views")
@@ -598,21 +614,26 @@ def main():
                 digest.update(block)
         digests[spef] = digest.hexdigest()[:16]
     print("\nSPEF digests: %s" % ", ".join("%s %s" % item for item in digests.items()))
-    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "read_handoff.tcl")
     for spef in sorted(set(digests.values())):
         name = [key for key, value in digests.items() if value == spef][0]
-        with tempfile.TemporaryDirectory() as scratch:
-            environment = dict(os.environ, HANDOFF_DIR=handoff, HANDOFF_SPEF=name)
-            result = subprocess.run(["sta", "-no_splash", "-no_init", "-exit", script], env=environment,
-                                    capture_output=True, text=True, cwd=scratch)
-        lines = [line for line in result.stdout.splitlines() if line.startswith(("SPEF", "Found", "unannotated"))]
-        for line in lines:
-            print(line)
+        status, lines = read_in_sta(handoff, "HANDOFF_SPEF", name)
         annotated = [line for line in lines if line.startswith("SPEF ")]
-        if result.returncode != 0 or not annotated:
-            fail("%s could not be read onto the netlist (exit %d): %s" % (name, result.returncode, result.stderr[-300:]))
-        elif not annotated[-1].endswith(" 0 unannotated"):
+        if status != 0 or not annotated:
+            fail("%s could not be read onto the netlist (exit %d)" % (name, status))
+        elif not annotated[-1].endswith(" 0 partially unannotated, 0 unannotated"):
             fail("%s leaves nets unannotated" % name)
+    for mode in ("func", "shift"):
+        name = "uwb_acq_%s.sdc" % mode
+        status, lines = read_in_sta(handoff, "HANDOFF_SDC", name)
+        read = [line for line in lines if line.startswith("SDC ")]
+        if status != 0 or not read:
+            fail("%s could not be read onto the netlist (exit %d)" % (name, status))
+        elif mode == "func" and not read[-1].endswith(" 0 unconstrained endpoints"):
+            fail("%s leaves endpoints unconstrained" % name)
+        elif mode == "shift":
+            # With scan_en held at 1 the timer passes no edge through the clock gates, whose test enable it is,
+            # so their registers count as unconstrained here; sign-off times them.
+            print("  (shift: the registers behind clock gates are not clocked in sta with scan_en held at 1)")
 
     print()
     if problems:
