@@ -213,11 +213,48 @@ against 1,042, so every other block is discarded.
 The report of a grid comes 178 + 128 P_run cycles after its block's last
 sample, plus stalls, 1,202 cycles at L = 127 with all passes run.
 
-Clocks, reset and test
-----------------------
+Clocking
+--------
 
-There is one clock. The reset input passes a two-flop synchronizer and resets
-the control state synchronously. Datapath registers have no reset.
+There is one clock, ``clk``, at 889 ps (1.125 GHz) at SS. Every register,
+clock gate and macro is on it, through one buffered tree on M4 to M7. For a
+path between two registers at SS the period is shared out as follows:
+
+=================================================  ============  =====================
+Share                                              ps            Source
+=================================================  ============  =====================
+period                                             889           requirements
+setup uncertainty                                  27            requirements
+derates on the tree that the two registers do      up to 40      5% each way on the
+not share                                                        about 400 ps of tree
+left for clock to output, logic, wires and setup   at least 822
+=================================================  ============  =====================
+
+Skew comes on top. The requirements allow 80 ps, 9% of the period. A register
+clocked later than its launching register gains setup time and loses hold
+time by the same amount, so a path whose capture clock is early by the full
+80 ps has 742 ps left.
+
+The insertion delay matters through the derates. Sign-off times the
+launching branch 5% late and the capturing branch 5% early, so every 100 ps of
+tree that two registers do not share costs up to 10 ps of the period at SS.
+In r3 the tree below the ``clk`` pin is about 400 ps at SS (the mean arrival
+of 460.8 ps less 54 to 72 ps for the BUFx2 that drives the pin in sign-off),
+which gives the 40 ps above. At FF hold has 8 ps of uncertainty and, on about
+225 ps of tree (261.0 ps less 33 to 37 ps), up to 23 ps of derates, which
+hold repair has to cover.
+
+Port budgets count from the mean clock arrival at the registers. A register
+on a port path that is clocked 30 ps after the mean loses those 30 ps from its
+port budget, so sign-off holds such registers within 5% of the period of the
+mean (44.5 ps), and the first and last register of each port sits near its
+pins. An rx input thus has 889 - 355 = 534 ps inside the block, and the
+feedthrough and report ports 444 ps, less the uncertainty and the register's
+offset from the mean.
+
+In r3 the skew over every register and macro clock pin is 74.3 ps at SS and
+53.0 ps at FF, and the port registers lie within 30.0 ps of the mean. Setup has
+8.4 ps to spare at SS and hold 3.2 ps at FF.
 
 Clock gates are ICG cells of the kit behind the ``acq_clock_gate`` wrapper,
 with the test enable on ``scan_en``. They gate each lane's accumulators and
@@ -225,6 +262,16 @@ result registers, each bank's macros, the stage-2 read register, the
 statistic macro, and the register groups that load rarely: each shadow
 context field, the active context, the field set, the derotator's sample and
 operand registers, and the buffer's prefetch and sum registers.
+
+Reset
+~~~~~
+
+The reset input passes a two-flop synchronizer and resets the control state
+synchronously. Datapath registers have no reset.
+
+Scan
+~~~~
+
 Scan is full, with mux-D flops, 32 chains stitched after global placement:
 the flops are taken clock-gate group by group, each group in a snake over
 its placed flops, and the sequence is cut into 32 chains of equal length, so
@@ -235,20 +282,59 @@ Floorplan
 ---------
 
 The core is a rectangle 1.2 times as wide as it is tall, at 52% utilization
-from the synthesized area, fixed at RTL freeze. From west to east: bank A,
-four macros stacked against the west core edge, pins facing east; a channel
-with the derotator, the read-modify-write logic and the read registers; bank
-B, pins facing west into the same channel; the search controller and
-broadcast register; the lane array in delay order; the detector; and the
-statistic macro against the east edge, pins facing west. The rx pins and
-contexts sit north of bank A. The report queue and its pins are on the east
-edge.
+from the synthesized area, fixed at RTL freeze. The area counts the flops at
+the size of their scan twins, since the swap comes before placement, and an
+estimate of the taps:
+
+===========================================  ==============
+Item                                         Value
+===========================================  ==============
+standard cells, flops at scan size           16,241.9 um2
+macros (eight 128x64, one 256x128)           4,293.7 um2
+taps (4,269, about one every 50 um of row)   124.5 um2
+core area at 52%                             39,731 um2
+core height, sqrt(area / 1.2)                181.96 um
+rounded to rows of 0.27 um                   674 rows, 181.980 um
+core width, 1.2 times the height             218.376 um (4,044 sites)
+utilization of the core as built             51.99%
+===========================================  ==============
+
+The die adds four rows (1.08 um) at the south and north and 1.2 times that
+(1.296 um) at the west and east, so it keeps the 1.2:1 shape: 220.968 x
+184.140 um. These figures are those of run p4, repeated by r3.
+
+From west to east: bank A, four macros stacked against the west core edge,
+pins facing east; a channel with the derotator, the read-modify-write logic
+and the read registers; bank B, pins facing west into the same channel; the
+search controller and broadcast register; the lane array in delay order; the
+detector; and the statistic macro against the east edge, pins facing west.
+The rx pins and contexts sit north of bank A. The report queue and its pins
+are on the east edge.
+
+Each bank is a stack of four 16.72 x 21.6 um macros, 2.16 um apart so that a
+macro's lowest pin wire keeps its spacing to the macro below, 92.88 um in
+all. The stacks stand with 40% of the free core height south of them (y =
+36.72 to 129.60 um), and the statistic macro (16.72 x 84 um) is level with
+their top.
+
+The channel is 24 um wide, from bank A's east edge (x = 18.016 um) to bank
+B's west edge (42.016 um), and 20 um between the 2 um halos. Its cells do not
+set that width. In r3's placement the channel held 4,915 cells (727 flops)
+with 676 um2, 36% of its area, which at the 70% density cap that the
+floorplan puts on it would need 10.4 um. The rest of the width carries the
+wiring of the 1,104 macro pins that face into the channel, 138 on the edge of
+each macro, on M4 at a pitch of 0.144 um. r3's global route found no
+overflow there.
 
 The feedthrough pins are on the south and north edges over bank B's column,
 bit i at the same x on both. Stage-1 flops sit at the south end of that
 column and stage-2 flops at the north end, and the wires run on M5 and M7
-over the macros, which block M1 to M4 only. The broadcast keeps the vertical
-tracks of the lane array.
+over the macros, which block M1 to M4 only. The 160 bits take 15.3 um
+(x = 42.684 to 57.936 um), within bank B's 16.72 um. The broadcast keeps the
+vertical tracks of the lane array.
+
+Power
+-----
 
 The supply uses M8 and M9 above the signal layers, with the block's supply
 pins on M9. Over the rows, the M1 and M2 rails reach pairs of 1.6 um M9
@@ -257,3 +343,30 @@ strap over the rows: an M8 strap lies along the rails of both nets, so the
 rails of the other net under it could reach no M9 strap. Each macro has an
 M5 grid over its M4 supply stripes, with M8 straps across it that join the
 M9 straps.
+
+The supply is 0.7 V at TT, and each rail may drop 3% of it, 21 mV. On the
+testbench's workload at TT the block takes 100.1 mW in r3, 143 mA: 71 mA in
+the macros (49.8 mW, an estimate, since the macros have one typical view) and
+72 mA in the standard cells. We take the M9 straps as fed along their length
+by the chip, as sign-off does, so the drop lies in the rails and via stacks
+below the straps:
+
+- A VDD rail, one of about 338, has 20 segments of 10.8 um between its stacks.
+  Each carries about 72 mA / (338 x 20) = 10.7 uA. With the M1 and M2 rails of
+  0.018 um in parallel (70.4 and 46.2 ohm/um at that width, 27.9 ohm/um
+  together), a segment fed from both ends drops I R / 8 = 10.7 uA x 301 ohm /
+  8 = 0.4 mV.
+- A stack from M2 to M9 has two cuts on each of V2 to V8 (17.2, 17.2, 11.8,
+  11.8, 8.2, 8.2 and 6.3 ohm a cut), 40 ohm in all. It carries about one
+  segment's current, 0.4 mV.
+
+The average row thus drops under 1 mV, and straps twice as far apart would
+give about 2.5 mV. The 10.8 um pitch (40 rows) leaves the rest of the budget
+for places where the current is far above the average. Each bank macro draws
+about 7.8 mA (5.5 mW: 2.5 mW from its Liberty on the workload and the
+specification's 3 mW) and the statistic macro about 9.8 mA, which reach them
+through the M8 straps and the M5 grid above.
+
+Sign-off measured 13.5 mV (1.92%) on VDD, at a clock buffer beside bank A,
+and 10.1 mV (1.45%) on VSS, at a buffer beside bank B (run r3). We have not
+broken those points down into rail, stack and macro grid.
