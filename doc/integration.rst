@@ -1,0 +1,323 @@
+Integration of uwb_acq
+======================
+
+``uwb_acq`` is a hard block of 220.968 x 184.140 um in ASAP7. It takes samples
+from the receive sequencer on its west edge, reports detections on its east
+edge, and carries the 160-bit channel-estimate bus from the estimator on its
+south edge to the ranging engine on its north edge. It runs on one clock,
+``clk``, at 889 ps. It contains nine SRAM macros and about 124,500 cells. This
+page gives what the chip needs to place, connect, time, test and power it.
+What happens at the ports cycle by cycle is in the interface page. How the
+block is built is in the specification.
+
+Figures come from run r3 (``runs/run_r3.rst``), the best routed database so
+far, and its views (``runs/handoff.rst``). r3 is not signed off: one net inside
+the block is over the slew limit (see "Open items").
+
+Placement and pins
+------------------
+
+The block is drawn with its origin at the lower left corner of the die. Its
+core is inset 1.296 um from the west and east edges and 1.08 um from the
+south and north edges. It should be placed in R0, since each pin edge faces
+the unit that it connects to.
+
+Every pin is a 0.2 um deep rectangle on the die edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 20 34
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position (um)
+     - Order
+   * - clk, rst_n, scan_en, rx_valid, rx_data[0] to [31]
+     - west
+     - M4
+     - y 132.300 to 180.396
+     - in this order from the south, about 1.375 apart
+   * - scan_in[0] to [31]
+     - west
+     - M6
+     - y 3.920 to 180.240
+     - bit 0 southmost, 5.688 apart
+   * - report_ready, report_valid, report_status[0] to [15], report_statistic[0] to [31],
+       report_bin[0] to [2], report_delay[0] to [6]
+     - east
+     - M4
+     - y 3.420 to 43.260
+     - in this order from the south, 0.672 apart
+   * - scan_out[0] to [31]
+     - east
+     - M6
+     - y 3.920 to 180.240
+     - at the y of the scan_in bit of the same index
+   * - feedthrough_in[0] to [159]
+     - south
+     - M5, M7
+     - x 42.684 to 57.936
+     - see below
+   * - feedthrough_out[0] to [159]
+     - north
+     - M5, M7
+     - x 42.684 to 57.936
+     - at the x of the input bit of the same index
+   * - VDD, VSS
+     - top
+     - M9
+     - 20 straps each
+     - see "Power"
+
+Feedthrough bit i enters at the south edge and leaves at the north edge at
+the same x. Even bits are on M5 and odd bits on M7, each on a track of its
+layer, about 0.096 um apart on average. The column lies over the second
+bank of buffer macros, and the chip can route the bus straight through
+without crossing other bits. The x of bit 8k + j, in um:
+
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+k      j = 0   1       2       3       4       5       6       7
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+0      42.684  42.768  42.876  42.960  43.068  43.152  43.260  43.344
+1      43.452  43.536  43.644  43.728  43.836  43.920  44.028  44.112
+2      44.220  44.304  44.412  44.496  44.604  44.688  44.796  44.880
+3      44.988  45.072  45.180  45.264  45.372  45.456  45.564  45.648
+4      45.756  45.840  45.948  46.032  46.140  46.224  46.332  46.416
+5      46.524  46.608  46.716  46.800  46.908  46.992  47.100  47.184
+6      47.292  47.376  47.484  47.568  47.676  47.760  47.868  47.952
+7      48.060  48.144  48.252  48.336  48.444  48.528  48.636  48.720
+8      48.828  48.912  49.020  49.104  49.212  49.296  49.404  49.488
+9      49.596  49.680  49.788  49.872  49.980  50.064  50.172  50.256
+10     50.364  50.448  50.556  50.640  50.748  50.832  50.940  51.024
+11     51.132  51.216  51.324  51.408  51.516  51.600  51.708  51.792
+12     51.900  51.984  52.092  52.176  52.284  52.368  52.476  52.560
+13     52.668  52.752  52.860  52.944  53.052  53.136  53.244  53.328
+14     53.436  53.520  53.628  53.712  53.820  53.904  54.012  54.096
+15     54.204  54.288  54.396  54.480  54.588  54.672  54.780  54.864
+16     54.972  55.056  55.164  55.248  55.356  55.440  55.548  55.632
+17     55.740  55.824  55.932  56.016  56.124  56.208  56.316  56.400
+18     56.508  56.592  56.700  56.784  56.892  56.976  57.084  57.168
+19     57.276  57.360  57.468  57.552  57.660  57.744  57.852  57.936
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+
+The abstract blocks M1 to M8 over the whole die, because the block routes
+signals on M1 to M7 and its supply grid has M8 straps over the macros and M8
+pads under every M9 strap. Nothing of the chip can therefore cross the block
+below M9. On M9, only the chip's own straps of the same net and at the same x
+as the block's may cross it. We suggest a placement halo of 2 um around the
+block, the same halo that the block keeps around its own macros, so that the
+chip's rows end clear of the pins and every pin can be reached on its own
+layer.
+
+Port timing
+-----------
+
+Every port budget is the time outside the block. It counts from the mean
+arrival of the clock at the block's registers, not from the ``clk`` pin. In
+r3 that mean arrival is 460.8 ps after the edge at the ``clk`` pin at SS,
+331.8 ps at TT and 261.0 ps at FF. Those figures include the BUFx2 that drives
+``clk`` in sign-off, which adds 54 to 72 ps at SS and 33 to 37 ps at FF. For
+example, an rx word must reach the ``rx_data`` pins within 355 ps of the
+block's mean register clock edge that launches it, which leaves 534 ps inside
+the block.
+
+===========================  ======  ==================  ==================
+Ports                        Dir     func (889 ps)       shift (10 ns)
+===========================  ======  ==================  ==================
+rx_valid, rx_data            in      355 ps              3,000 ps
+report_ready                 in      445 ps              3,000 ps
+report outputs               out     445 ps              3,000 ps
+feedthrough_in               in      445 ps              3,000 ps
+feedthrough_out              out     445 ps              3,000 ps
+scan_en, scan_in             in      266.7 ps            3,000 ps
+scan_out                     out     266.7 ps            3,000 ps
+===========================  ======  ==================  ==================
+
+The budgets are the maximum delays. Minimum delays are 0, so an input must
+not change before the block's mean clock edge, and the hold margins below
+are what sign-off found beyond that. Sign-off drives every input with a
+BUFx2 and loads every output with 5 fF. ``rst_n`` has no budget, since it is
+asynchronous. Inside the block its wire to the synchronizer is bounded to
+889 ps.
+
+Sign-off measured these margins in r3 (worst slack of each group, setup and
+hold, in ps):
+
+=====================  ===============  ===============  ===============
+Ports                  func SS          func TT          func FF
+=====================  ===============  ===============  ===============
+rx_valid, rx_data      208.5 / 58.9     313.8 / 32.7     366.7 / 13.9
+report_ready           46.6 / 50.1      159.7 / 30.8     216.4 / 17.0
+report outputs         77.4 / 98.0      156.5 / 64.2     206.9 / 45.5
+feedthrough_in         8.4 / 71.8       153.2 / 40.6     229.1 / 17.9
+feedthrough_out        188.9 / 102.1    258.2 / 70.6     301.8 / 51.8
+scan_in                311.1 / 5.7      394.9 / 10.2     433.5 / 3.2
+scan_out               193.8 / 122.3    293.4 / 82.4     356.6 / 59.7
+=====================  ===============  ===============  ===============
+
+In shift mode the setup slack of every group is above 6.5 ns, and hold is the
+same as in func. ``rst_n`` has 844 ps of its 889 ps bound left at SS.
+
+Clock
+-----
+
+The clock enters on the west edge and reaches 17,332 registers, the nine
+macros and the clock gates through a buffered tree on M4 to M7. In r3, seen
+from the ``clk`` pin without a driver, the tree's insertion delay is 344 to
+473 ps at SS and 214 to 286 ps at FF over all registers, rise and fall. With
+the BUFx2 driver of sign-off, the mean arrival is the 460.8 ps (SS) and
+261.0 ps (FF) given above. The skew is 68.6 ps over the registers, as
+sign-off measures it. Over every register and macro clock pin it is 74.3 ps at
+SS and 53.0 ps at FF (``make clock-skew``), against 80 ps allowed. The
+registers on port paths lie within 30.0 ps of the mean, against the 44.5 ps
+that sign-off allows.
+
+The ``clk`` pin loads its driver with 17.5 fF. Sign-off's BUFx2 gives it a
+slew of 145 ps at SS and 64 ps at FF. The chip's driver should give a slew no
+worse than that, since the tree's first buffers were timed with it. At the
+register clock pins the worst slew is 43.8 ps at TT, against a limit of 60.
+
+The Liberty models carry the tree as two arcs on ``clk``
+(``min_clock_tree_path`` and ``max_clock_tree_path``) with the figures above.
+They carry setup and hold at each input, and clock to output at each output,
+all relative to the edge at the ``clk`` pin. They were written without the
+BUFx2 on ``clk``, so the chip's own driver and tree add to them. They were
+written with the block's 5% derates in force, so the chip should not derate
+the ``uwb_acq`` instance again. In a chip-level tree the block is a sink whose
+insertion delay is the model's, and the chip balances its other sinks
+against it.
+
+Reset
+-----
+
+``rst_n`` is active low and may change at any time relative to ``clk``. It
+passes a two-flop synchronizer, so both its assertion and its release reach
+the logic two clock edges after the first edge that samples them. The clock
+must therefore run during reset, and a low pulse that no rising edge of
+``clk`` samples has no effect. While the internal reset is active:
+
+- ``rx_valid`` and ``rx_data`` are ignored.
+- ``report_valid`` is 0, so no report is offered or taken. ``report_delay``,
+  ``report_bin``, ``report_statistic`` and ``report_status`` keep their last
+  values, which are unknown after power-up.
+- ``report_ready`` is ignored.
+- ``feedthrough_out`` keeps following ``feedthrough_in`` two cycles later,
+  since the feedthrough has no reset.
+- ``scan_out`` shows the last register of each chain, which has no
+  functional meaning.
+
+In the first cycle after the internal reset ends the block takes an rx word.
+No report is offered then, because the queue is empty. The interface page,
+section "Reset", gives the exact cycles.
+
+Scan
+----
+
+The block has full scan with mux-D flops in 32 chains of 541 to 543 flops.
+Chain i runs from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the
+east edge. The chains were stitched after placement, clock-gate group by
+group, so a chain is not a straight band of the core. The macros are in no
+chain. The scan flops have only an inverting output, so the polarity of the
+shifted bit alternates along a chain. ``uwb_acq_scan_chains.txt`` in the hand-off lists every chain from
+``scan_in`` to ``scan_out``, each flop by instance name and with its
+polarity. It is written from the final database by
+``flow/scripts/scan_order.tcl``.
+
+Shift with ``scan_en`` at 1 and ``clk`` at 100 MHz (10 ns). Every clock gate
+has ``scan_en`` as its test enable, so all registers shift. ``scan_en`` must
+settle within one shift period before a capture edge, and capture runs at the
+shift rate. ``scan_en`` is held to the shift mode's port budget, 30% of the
+10 ns period, for setup at SS and hold at FF. The chip must meet the same
+budget for ``scan_in`` and ``scan_out``.
+
+Power
+-----
+
+The block has one supply, VDD at 0.7 V, and ground, VSS. Both are pins on
+M9, 20 straps each, 1.6 um wide and 182 um long, at a pitch of 10.8 um per
+net. The VSS straps have their west edges at x = 3.196 + 10.8k um, and the
+VDD straps at x = 8.596 + 10.8k um, for k = 0 to 19. The chip feeds each strap
+from above or with its own M9 straps at the same x.
+
+Each rail may drop 3% of the supply, 21 mV. Sign-off measured a static drop of
+13.5 mV (1.92%) on VDD, at a clock buffer beside bank A of the buffer, and
+10.1 mV (1.45%) on VSS, with every strap fed as an ideal source. The chip's
+own grid drop comes on top of that.
+
+The workload run of the testbench (889 ps, TT) takes 100.1 mW: 11.1 mW in
+the clock tree, 16.3 mW in the registers, 23.0 mW in the other cells and
+49.8 mW in the macros. Leakage is 1.4 mW of the total. The macros' share is
+the 19.8 mW that their Liberty gives on the workload plus the 30 mW that the
+specification states for them (3 mW for each of the eight 128x64 macros and
+6 mW for the 256x128 one). Both come from the macros' single typical view,
+so power and IR drop are estimates.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff`` from the final
+database. It runs after sign-off, since it copies sign-off's parasitics.
+``runs/handoff.rst`` records how r3's views read back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - Content and how it was made
+   * - ``uwb_acq.gds``
+     - Layout merged by KLayout from the final DEF and the kit's cell GDS, top cell ``uwb_acq``.
+       The kit has no layout for the SRAM macros, so ``fakeram7_128x64`` and ``fakeram_256x128``
+       are empty cells for the chip's SRAM layout to replace.
+   * - ``uwb_acq.lef``
+     - Abstract of the die size, with every pin on its edge and layer, VDD and VSS on M9, and
+       obstructions on M1 to M8.
+   * - ``uwb_acq.v``
+     - Final netlist, without taps, fill and decap cells.
+   * - ``uwb_acq_lvs.v``
+     - Final netlist with VDD and VSS and every cell, for LVS.
+   * - ``uwb_acq_ss.spef``, ``uwb_acq_tt.spef``, ``uwb_acq_ff.spef``
+     - Sign-off's extraction of the final layout, one for each corner that it times. The kit has
+       one set of extraction rules, so the three files are the same.
+   * - ``uwb_acq_ss.lib``
+     - Timing model at SS (0.63 V, 100 C), written in a session with only SS loaded, from the
+       func constraints without port drivers.
+   * - ``uwb_acq_ff.lib``
+     - The same at FF (0.77 V, 0 C).
+   * - ``uwb_acq_func.sdc``, ``uwb_acq_shift.sdc``
+     - Constraints of each mode as sign-off reads them, written out after reading the project's
+       constraints on the final database with the SS and FF parasitics. Times are in ps and
+       capacitances in fF.
+   * - ``uwb_acq_scan_chains.txt``
+     - Scan chain order and polarity.
+
+The constraints hold each budget against one register near the mean clock
+arrival (``-reference_pin``). Once the netlist and parasitics are loaded,
+that register's arrival is computed at every corner. With ``scan_en`` held at
+1, OpenSTA passes no clock edge through the clock gates, so a plain OpenSTA
+session with ``uwb_acq_shift.sdc`` leaves the registers behind them untimed.
+Sign-off times them.
+
+The SRAMs have one typical timing view, which sign-off derates by 10% at
+every corner. Every path into or out of a macro, and the macros' power,
+therefore rest on that view and are estimates. No port path passes through a
+macro, so the port timing and the models' arcs do not depend on it.
+
+Open items
+----------
+
+- r3 is not signed off. One net inside the block, ``net12320`` with 93 loads,
+  has a slew of up to 356.6 ps at SS and 382.5 ps at FF, against 320 ps. The
+  ports are not affected.
+- The models and sign-off disagree by up to 42 ps. At SS the models are
+  optimistic by up to 42 ps in input setup and up to 23 ps in input hold.
+  They are pessimistic by up to 42 ps in clock to output. At FF, input hold
+  agrees within 2 ps on the ports whose paths sign-off writes out
+  (``runs/handoff.rst``). Until the cause is known, the chip should keep
+  42 ps of margin at the block's inputs at SS, or time the block flat from its
+  netlist, SPEF and SDC.
+- In r3, sign-off held ``scan_en`` by case analysis in both modes. No
+  sign-off figure of r3 therefore covers the ``scan_en`` budget above, and
+  the models have no arc on ``scan_en``.
+- The GDS has no SRAM layout (see "Views").
