@@ -10,8 +10,9 @@ page gives what the chip needs to place, connect, time, test and power it.
 What happens at the ports cycle by cycle is in the interface page. How the
 block is built is in the specification.
 
-Figures come from run r3 (``runs/run_r3.rst``), the best routed database so
-far, and its views (``runs/handoff.rst``). r3 is not signed off: one net inside
+Figures come from run r3, the best routed database so far, and from its
+hand-off views, each with a record in ``runs/`` ("Run r3" and "Hand-off views
+of run r3 and their read-back"). r3 is not signed off, because one net inside
 the block is over the slew limit (see "Open items").
 
 Placement and pins
@@ -258,7 +259,8 @@ Views
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
 database. It runs after sign-off, since it copies sign-off's parasitics.
-``runs/handoff.rst`` records how r3's views read back.
+The run record "Hand-off views of run r3 and their read-back" gives how r3's
+views read back.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +316,7 @@ Open items
   optimistic by up to 42 ps in input setup and up to 23 ps in input hold.
   They are pessimistic by up to 42 ps in clock to output. At FF, input hold
   agrees within 2 ps on the ports whose paths sign-off writes out
-  (``runs/handoff.rst``). Until the cause is known, the chip should keep
+  (run record of r3's hand-off views). Until the cause is known, the chip should keep
   42 ps of margin at the block's inputs at SS, or time the block flat from its
   netlist, SPEF and SDC.
 - In r3, sign-off held ``scan_en`` by case analysis in both modes. No

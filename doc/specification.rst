@@ -218,10 +218,10 @@ Clocking
 
 There is one clock, ``clk``, at 889 ps (1.125 GHz) at SS. Every register,
 clock gate and macro is on it, through one buffered tree on M4 to M7. For a
-path between two registers at SS the period is shared out as follows:
+path between two registers at SS the period is divided as follows:
 
 =================================================  ============  =====================
-Share                                              ps            Source
+Part                                               ps            Source
 =================================================  ============  =====================
 period                                             889           requirements
 setup uncertainty                                  27            requirements
