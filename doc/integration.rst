@@ -220,10 +220,10 @@ Chain i runs from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the
 east edge. The chains were stitched after placement, clock-gate group by
 group, so a chain is not a straight band of the core. The macros are in no
 chain. The scan flops have only an inverting output, so the polarity of the
-shifted bit alternates along a chain. ``uwb_acq_scan_chains.txt`` in the hand-off lists every chain from
-``scan_in`` to ``scan_out``, each flop by instance name and with its
-polarity. It is written from the final database by
-``flow/scripts/scan_order.tcl``.
+shifted bit alternates along a chain. ``uwb_acq_scan_chains.txt`` in the
+hand-off lists every chain from ``scan_in`` to ``scan_out``, each flop by
+instance name and with its polarity. It is written from the final database
+by ``flow/scripts/scan_order.tcl``.
 
 Shift with ``scan_en`` at 1 and ``clk`` at 100 MHz (10 ns). Every clock gate
 has ``scan_en`` as its test enable, so all registers shift. ``scan_en`` must
@@ -251,8 +251,9 @@ the clock tree, 16.3 mW in the registers, 23.0 mW in the other cells and
 49.8 mW in the macros. Leakage is 1.4 mW of the total. The macros' share is
 the 19.8 mW that their Liberty gives on the workload plus the 30 mW that the
 specification states for them (3 mW for each of the eight 128x64 macros and
-6 mW for the 256x128 one). Both come from the macros' single typical view,
-so power and IR drop are estimates.
+6 mW for the 256x128 one). Neither is a figure of the real SRAMs, since the
+Liberty is the macros' single typical view, so power and IR drop are
+estimates.
 
 Views
 -----
