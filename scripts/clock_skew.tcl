@@ -32,7 +32,6 @@ if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
     set parasitics extracted
 } else {
     source $::env(SET_RC_TCL)
-    source [file join [file dirname [info script]] ../flow/scripts/wire_rc.tcl]
     # the tree runs on M5, whose resistance is far below the platform's clock estimate
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement

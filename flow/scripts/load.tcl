@@ -30,10 +30,8 @@ if {[regexp {not found|no valid objects} $sdc_messages]} {
 }
 
 # wire parasitics
-# The platform's layer values are replaced by those fitted to a routed and extracted run of this block.
 # The platform's clock wire estimate of 51 ohm/um is that of the lowest layers; the tree runs on M5.
 source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join [file dirname [info script]] wire_rc.tcl]
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 
