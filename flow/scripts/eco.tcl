@@ -239,11 +239,11 @@ set after_swaps [misses]
 report_stage "after Vt swaps"
 tee -append -file $::env(FLOW_DIR)/report.txt [list puts "$vt_swaps Vt swaps ($setup_swaps for setup, $electrical_swaps for slew or capacitance, $hold_swaps for hold), $resized cells of another size\nmisses: $after_swaps"]
 
-# The second part routes the whole die again. In run r2 that took 78 minutes for two passes on the
-# old machine, and its markers fell only from 683 to 561. In r3 it ran for one buffer on the 93-load
-# net that no Vt swap can mend: the router stopped at a pin without access point (DRT-1231), ran again
-# without that net's wire, and had 751 markers at 80% of its first pass after 14 minutes, so it was
-# stopped (runs/run_r3.rst). It runs only when this is set; misses that the swaps leave go to sign-off.
+# The second part is off because it does not finish. The router has no incremental mode here, so it
+# reroutes the whole die pass by pass from the kept guides, at about 40 GB and 15 to 40 minutes a
+# pass, however few nets changed. In r2 its markers fell only from 683 to 561 in two passes, and in
+# r3 it stopped at DRT-1231 on an untouched net before its first pass ended (runs/eco_reroute.rst).
+# Misses that the swaps leave go to sign-off.
 set reroute 0
 
 set left [tcl::mathop::+ {*}[dict values $after_swaps]]
@@ -337,6 +337,9 @@ global_route -end_incremental
 # The router can stop with DRT-1231 at a pin that has no access point, on a net that the ECO did not
 # touch (r3: lane 14's accumulator[107]/SI, 6 minutes into the first pass). That net's wire is taken
 # out too and the route runs again. The message names the pin as the database does, escapes and all.
+# Note that the retry runs in this session, where the router keeps its own copy of the design from
+# the failed call: in r3 it read neither the design again nor freed its memory, and began its first
+# pass with the failed call's 233 markers.
 set route_command [list detailed_route -output_drc $::env(FLOW_DIR)/drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter 20 -verbose 1]
 for {set attempt 1} {1} {incr attempt} {
