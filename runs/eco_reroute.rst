@@ -16,11 +16,11 @@ The tries
 =====  ===========================  ======================================  ==================
 Run    change to route              router                                  stopped
 =====  ===========================  ======================================  ==================
-r1     repair buffers and resizing  first pass 43 min, 42 GB, 1,532         by hand
-                                    markers
+r1     repair buffers and resizing  pass 0: 1,532 markers (43 min),         after pass 0
+       (commit 6466bd4)             42 GB
 r2     one slew buffer, ten Vt      pass 0: 683 markers (37.8 min),         by hand, after
        swaps                        pass 1: 561 (39.5 min), 41.9 GB         two passes
-r3     one slew buffer on           DRT-1231 in pass 0; the retry    by hand, at 80%
+r3     one slew buffer on           DRT-1231 in pass 0; the retry           by hand, at 80%
        ``net12320``, five Vt swaps  had 751 markers at 80% of pass 0        of pass 0 (14 min)
                                     (40 GB)
 =====  ===========================  ======================================  ==================
@@ -91,19 +91,21 @@ start afresh:
   the same markers again, and they were added to the ones kept.
 
 So of the 751 markers at 80%, 233 are the failed attempt's, and the retry
-found 518 of its own by that point, likely including the same 233 again. The script's retry depends on the router seeing the wire it took out of the database.
-Because the router kept its own copy, it may not have seen that change at all.
-That attempt 2 got past the failing worker is then no proof that taking the
-wire out is what mended it.
+found 518 of its own by that point, likely including the same 233 again. The
+script's retry also depends on the router seeing the wire that it took out of
+the database. Because the router kept its own copy, it may not have seen that
+change at all, and attempt 2 getting past the failing worker is then no proof
+that taking the wire out mended it.
 
 A rising count in pass 0 is not divergence
 ------------------------------------------
 
 In its first pass the router adds up the markers of the workers finished so
 far, so the count can only rise until the pass ends. The route stage of r3
-rose from 4,609 at 30% to 26,329 at the end of pass 0, and then fell to 2,278,
-1,033, 13, 3, 2, 2 and 0 in later passes. The r3 try was stopped before its first pass
-ended, so it shows the cost of the reroute but not whether it converges.
+rose from 4,609 at 30% to 26,329 at the end of pass 0, and then fell to
+2,278, 1,033, 13, 3, 2, 2 and 0 in later passes. The r3 try was stopped before
+its first pass ended, so it shows the cost of the reroute but not whether it
+converges.
 
 The only try with two complete passes is r2's. Its markers fell from 683 to 561
 (18%). In the route stage's second pass they fell 91%. Of r2's 561, 558 were
@@ -131,8 +133,8 @@ route the whole die again, ripping up and rerouting existing wires pass by
 pass. That takes about 40 GB and 15 to 40 minutes a pass on this machine. In
 r2 the spacing markers that this created on M1 and M2 were not cleared in a
 second pass. In r3 a pin access stop on an untouched net came before any pass
-was complete. The retry of the same session then started from the aborted
-router state and counted its markers twice. Because of this cost, the ECO
+was complete. The retry in the same session then started from the aborted
+router state, with that attempt's markers still counted. Because of this cost, the ECO
 stage is left with Vt swaps only (``reroute`` is 0) in every run since r2. A
 miss that a Vt swap cannot mend, such as a slew on a long wire, has to be
 mended before detailed routing.
