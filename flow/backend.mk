@@ -69,6 +69,17 @@ $(FLOW_BUILD)/final/layout.png: $(FINAL_ODB) flow/scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_INPUT=$(FINAL_ODB) FLOW_IMAGE=$@ \
 		$(OPENROAD) flow/scripts/layout_image.tcl > $(FLOW_BUILD)/final/image.log 2>&1
 
+# SRAM Liberty for sign-off, without the kit's placeholder power
+# The sign-off adds the specification's macro power to what the Liberty states, so these views leave
+# the Liberty's part out. Every sign-off run that reads the macros' Liberty needs them.
+MACRO_VIEWS := build/views/fakeram7_128x64.lib build/views/fakeram_256x128.lib
+
+build/views/%.lib: scripts/macro_liberty.py
+	@mkdir -p build/views
+	python3 scripts/macro_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
+signoff signoff-early ci-signoff: $(MACRO_VIEWS)
+
 # Sign-off of the whole block from the sources, then the project's own checks on the routed database,
 # the floorplan check of the placed database, and every own check on its bad input.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed.

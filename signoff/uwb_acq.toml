@@ -17,12 +17,17 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # the kit ships an empty stub for this macro
+# The kit's macro Liberty carries placeholder energies and leakage, and the sign-off adds the
+# specification's macro powers to them. These views are the kit's files without power groups,
+# written by scripts/macro_liberty.py, so that each macro counts exactly its specified figure.
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+lib = { slow = "build/views/fakeram7_128x64.lib", typical = "build/views/fakeram7_128x64.lib", fast = "build/views/fakeram7_128x64.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
+lib = { slow = "build/views/fakeram_256x128.lib", typical = "build/views/fakeram_256x128.lib", fast = "build/views/fakeram_256x128.lib" }
 
 # reset pin into its two-flop synchronizer
 [[crossing]]
