@@ -16,10 +16,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# the kit ships an empty stub for this macro
 # The kit's macro Liberty carries placeholder energies and leakage, and the sign-off adds the
 # specification's macro powers to them. These views are the kit's files without power groups,
 # written by scripts/macro_liberty.py, so that each macro counts exactly its specified figure.
+# The kit ships an empty stub for the 128x64 model.
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
