@@ -64,7 +64,7 @@ $(eval $(call flow_stage,pdn,$(FLOW_BUILD)/pins/2_3_pins.odb,$(FLOW_BUILD)/pdn/2
 $(eval $(call flow_stage,scan,$(FLOW_BUILD)/pdn/2_4_pdn.odb,$(SCAN_ODB)))
 $(eval $(call flow_stage,global_place,$(SCAN_ODB),$(FLOW_BUILD)/global_place/3_1_global_place.odb))
 $(eval $(call flow_stage,stitch,$(FLOW_BUILD)/global_place/3_1_global_place.odb,$(FLOW_BUILD)/stitch/3_2_stitch.odb))
-$(eval $(call flow_stage,place,$(FLOW_BUILD)/stitch/3_2_stitch.odb,$(PLACED_ODB),flow/scripts/report.tcl flow/scripts/scan_en_tree.tcl))
+$(eval $(call flow_stage,place,$(FLOW_BUILD)/stitch/3_2_stitch.odb,$(PLACED_ODB),flow/scripts/report.tcl flow/scripts/scan_en_tree.tcl flow/scripts/groups.tcl))
 
 # layout picture of the placement
 flow-image: $(FLOW_BUILD)/place/placement.png

@@ -80,3 +80,9 @@ set place_density 0.62
 # scan_en tree, from the leaves up: fanout and buffer of each level, the last one repeated
 set scan_en_levels {{20 BUFx6f_ASAP7_75t_R} {12 BUFx12f_ASAP7_75t_R} {8 BUFx16f_ASAP7_75t_R}}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* SDFL* DFFASRHQNx1_ASAP7*}
+
+# global route: large nets read above split_slew are split into groups of split_group loads
+set split_fanout 48
+set split_slew 160.0
+set split_group 32
+set split_buffer BUFx8_ASAP7_75t_R

@@ -25,6 +25,7 @@ report_stage "after global route"
 # In r2, with a slew margin of 5%, the routed layout had 35 slew misses at SS up to 389 ps (the estimate
 # after repair stayed under 304 ps), nearly all on lane flops' QN nets that also reach the next SI pin;
 # Vt swaps mended 34 of them. A margin of 20% brings the estimate's target to 256 ps.
+source [file join [file dirname [info script]] split_nets.tcl]
 repair_design -slew_margin 20 -cap_margin 5
 global_route -start_incremental
 detailed_placement
