@@ -10,13 +10,17 @@ ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/uwb_acq/base
 export ORFS_VARS := $(ORFS_WORK)/objects/asap7/uwb_acq/base/vars.tcl
 export FLOW_SDC := flow/func_flow.sdc
 
+# CI sets FLOW_PLACEMENT=untimed and its own FLOW_BUILD (ci.mk); the release flow leaves it empty.
+export FLOW_PLACEMENT ?=
+
 RTL := $(sort $(wildcard rtl/*.sv))
 SYNTH_ODB := $(FLOW_BUILD)/synth/1_synth.odb
 SCAN_ODB := $(FLOW_BUILD)/scan/2_5_scan.odb
 PLACED_ODB := $(FLOW_BUILD)/place/3_3_place.odb
 OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan place flow-image check-floorplan test-check-floorplan signoff-early FORCE
+.PHONY: synth floorplan place flow-image check-floorplan test-check-floorplan signoff-early \
+	check-fail-constraints FORCE
 
 synth: $(SYNTH_ODB)
 floorplan: $(SCAN_ODB)
@@ -63,6 +67,7 @@ $(eval $(call flow_stage,pins,$(FLOW_BUILD)/macros/2_2_macros.odb,$(FLOW_BUILD)/
 $(eval $(call flow_stage,pdn,$(FLOW_BUILD)/pins/2_3_pins.odb,$(FLOW_BUILD)/pdn/2_4_pdn.odb))
 $(eval $(call flow_stage,scan,$(FLOW_BUILD)/pdn/2_4_pdn.odb,$(SCAN_ODB)))
 $(eval $(call flow_stage,global_place,$(SCAN_ODB),$(FLOW_BUILD)/global_place/3_1_global_place.odb))
+$(FLOW_BUILD)/global_place/inputs.sha: export STAMP_TEXT = $(FLOW_PLACEMENT)
 $(eval $(call flow_stage,stitch,$(FLOW_BUILD)/global_place/3_1_global_place.odb,$(FLOW_BUILD)/stitch/3_2_stitch.odb))
 $(eval $(call flow_stage,place,$(FLOW_BUILD)/stitch/3_2_stitch.odb,$(PLACED_ODB),flow/scripts/report.tcl))
 
@@ -84,5 +89,25 @@ test-check-floorplan: $(PLACED_ODB)
 		$(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_bad_case.log 2>&1
 	grep -q "FAIL  core_aspect" $(FLOW_BUILD)/check_bad_case.log
 
+SIGNOFF_EARLY_OUT := build/signoff_early
+
 signoff-early: $(PLACED_ODB)
-	signoff run signoff/uwb_acq.toml --early $(PLACED_ODB) --out build/signoff_early
+	signoff run signoff/uwb_acq.toml --early $(PLACED_ODB) --out $(SIGNOFF_EARLY_OUT)
+
+# The flow must stop on a constraint that matches nothing and on an unconstrained endpoint. The stitch
+# stage runs on a broken copy of the flow constraints for each, and must stop with the planted cause.
+CONSTRAINT_FAIL := $(FLOW_BUILD)/fail_constraints
+GLOBAL_PLACED_ODB := $(FLOW_BUILD)/global_place/3_1_global_place.odb
+
+check-fail-constraints: $(GLOBAL_PLACED_ODB)
+	rm -rf $(CONSTRAINT_FAIL) && mkdir -p $(CONSTRAINT_FAIL)
+	! FLOW_SDC=tests/cases/flow_unmatched.sdc flow/run_stage.sh stitch $(GLOBAL_PLACED_ODB) \
+		$(CONSTRAINT_FAIL)/unmatched/3_2_stitch.odb > $(CONSTRAINT_FAIL)/unmatched.log 2>&1
+	grep -q "port 'scan_enable' not found" $(CONSTRAINT_FAIL)/unmatched/stitch.log
+	grep -q 'constraints name objects that do not exist' $(CONSTRAINT_FAIL)/unmatched/stitch.log
+	! FLOW_SDC=tests/cases/flow_unconstrained.sdc flow/run_stage.sh stitch $(GLOBAL_PLACED_ODB) \
+		$(CONSTRAINT_FAIL)/unconstrained/3_2_stitch.odb > $(CONSTRAINT_FAIL)/unconstrained.log 2>&1
+	grep -q 'unconstrained endpoints' $(CONSTRAINT_FAIL)/unconstrained/stitch.log
+	grep -q '^ *report_status\[0\]$$' $(CONSTRAINT_FAIL)/unconstrained/stitch.log
+	grep -q 'check_setup is not clean' $(CONSTRAINT_FAIL)/unconstrained/stitch.log
+	@echo "check-fail-constraints: the flow stopped on both broken constraint files"
