@@ -2,6 +2,7 @@
 
 CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 CHECK_BUILD := build/checks
+FLOW_BUILD ?= build/flow
 CHECK_THREADS ?= 4
 CHECK_OPENROAD := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_TARGETS ?= scripts/targets.tcl
@@ -27,7 +28,7 @@ fourstate:
 		status=$$?; grep -E '^(cycle|FOURSTATE)' $(FOURSTATE_BUILD)/run.log; exit $$status
 
 # scan shift through every chain, from a database or a netlist
-SCAN_INPUT ?= build/flow/stitch/3_2_stitch.odb
+SCAN_INPUT ?= $(FLOW_BUILD)/stitch/3_2_stitch.odb
 SCAN_BUILD ?= $(CHECK_BUILD)/scan
 SCAN_MODELS := tb/models/fakeram7_128x64.sv tb/models/fakeram_256x128.sv
 
@@ -47,7 +48,7 @@ scan-sim: $(SCAN_INPUT)
 		status=$$?; grep -E '^(chain|SCAN)' $(SCAN_BUILD)/sim.log; exit $$status
 
 # utilization at the start of placement
-UTILIZATION_INPUT ?= build/flow/scan/2_5_scan.odb
+UTILIZATION_INPUT ?= $(FLOW_BUILD)/scan/2_5_scan.odb
 
 utilization: $(UTILIZATION_INPUT)
 	@mkdir -p $(CHECK_BUILD)
@@ -55,7 +56,7 @@ utilization: $(UTILIZATION_INPUT)
 		> $(CHECK_BUILD)/utilization.log 2>&1; status=$$?; $(CHECK_SHOW) $(CHECK_BUILD)/utilization.log; exit $$status
 
 # clock skew at both corners, on the database after the tree or after routing
-SKEW_INPUT ?= build/flow/cts/4_cts.odb
+SKEW_INPUT ?= $(FLOW_BUILD)/cts/4_cts.odb
 SKEW_CLOCKS ?= propagated
 SKEW_SDC ?= constraints/func.sdc
 SKEW_SPEF ?=
@@ -71,7 +72,7 @@ clock-skew-slow clock-skew-fast: clock-skew-%: $(SKEW_INPUT)
 		status=$$?; $(CHECK_SHOW) $(SKEW_BUILD)/$*.log; exit $$status
 
 # SLVT share of the standard cells
-SLVT_INPUT ?= build/flow/place/3_3_place.odb
+SLVT_INPUT ?= $(FLOW_BUILD)/place/3_3_place.odb
 
 slvt-share: $(SLVT_INPUT)
 	@mkdir -p $(CHECK_BUILD)
@@ -98,29 +99,29 @@ check-fail-fourstate:
 		FOURSTATE_BUILD=$(FAIL_BUILD)/unreset > $(FAIL_BUILD)/fourstate.log 2>&1
 	grep -q '^cycle [0-9]*: report_valid is x' $(FAIL_BUILD)/fourstate.log
 
-check-fail-scan: build/flow/stitch/3_2_stitch.odb
+check-fail-scan: $(FLOW_BUILD)/stitch/3_2_stitch.odb
 	@mkdir -p $(FAIL_BUILD)
-	CHECK_INPUT=build/flow/stitch/3_2_stitch.odb CHECK_OUTPUT=$(FAIL_BUILD)/scan_enable_cut.v $(CHECK_ENV) \
+	CHECK_INPUT=$(FLOW_BUILD)/stitch/3_2_stitch.odb CHECK_OUTPUT=$(FAIL_BUILD)/scan_enable_cut.v $(CHECK_ENV) \
 		$(CHECK_OPENROAD) tests/cases/scan_enable_cut.tcl > $(FAIL_BUILD)/scan_enable_cut.log 2>&1
 	! $(FAIL_MAKE) scan-sim SCAN_INPUT=$(FAIL_BUILD)/scan_enable_cut.v \
 		SCAN_BUILD=$(FAIL_BUILD)/scan > $(FAIL_BUILD)/scan.log 2>&1
 	test "$$(grep -c '^chain .*FAIL' $(FAIL_BUILD)/scan.log)" = 1
 	grep -q '^chain  5: .*FAIL' $(FAIL_BUILD)/scan.log
 
-check-fail-utilization: build/flow/scan/2_5_scan.odb
+check-fail-utilization: $(FLOW_BUILD)/scan/2_5_scan.odb
 	@mkdir -p $(FAIL_BUILD)
 	! $(FAIL_MAKE) utilization CHECK_TARGETS=tests/cases/targets_wrong_bars.tcl \
 		> $(FAIL_BUILD)/utilization.log 2>&1
 	grep -q '^FAIL utilization' $(FAIL_BUILD)/utilization.log
 
-check-fail-slvt: build/flow/scan/2_5_scan.odb
+check-fail-slvt: $(FLOW_BUILD)/scan/2_5_scan.odb
 	@mkdir -p $(FAIL_BUILD)
-	! $(FAIL_MAKE) slvt-share SLVT_INPUT=build/flow/scan/2_5_scan.odb \
+	! $(FAIL_MAKE) slvt-share SLVT_INPUT=$(FLOW_BUILD)/scan/2_5_scan.odb \
 		CHECK_TARGETS=tests/cases/targets_wrong_bars.tcl > $(FAIL_BUILD)/slvt.log 2>&1
 	grep -q '^FAIL SLVT share' $(FAIL_BUILD)/slvt.log
 
-check-fail-skew: build/flow/stitch/3_2_stitch.odb
+check-fail-skew: $(FLOW_BUILD)/stitch/3_2_stitch.odb
 	@mkdir -p $(FAIL_BUILD)
-	! $(FAIL_MAKE) clock-skew-slow SKEW_INPUT=build/flow/stitch/3_2_stitch.odb \
+	! $(FAIL_MAKE) clock-skew-slow SKEW_INPUT=$(FLOW_BUILD)/stitch/3_2_stitch.odb \
 		SKEW_BUILD=$(FAIL_BUILD)/skew > $(FAIL_BUILD)/skew.log 2>&1
 	grep -q '^FAIL clock skew at slow [0-9.]* ps' $(FAIL_BUILD)/skew.log
