@@ -119,16 +119,27 @@ with `read_slang`, Verilator 5, Icarus Verilog, KLayout and Python 3.
     make ci
 
 runs `signoff run signoff/uwb_acq.toml --only lock,design,bench,mutants,coverage`
-(coverage is held to 90% of lines and branches there), the four-state run,
-synthesis and the floorplan stages up to the start of placement with the
-utilization check there, and the four-state, utilization and SLVT checks on
-their bad inputs (`.ci/run` calls it). Placement, every later stage and the
-floorplan check of the placed database run in `make signoff` only, not in
-CI, since timing-driven global placement alone takes about 45 minutes;
-`make signoff-early` runs the early sign-off of the placed database. `make check-scripts-fail` runs all five own checks on their
-bad inputs (it needs the global placement). `.ci/run` took 388 s on five
-cores with an empty HOME, in a fresh copy of the committed files (2026-12-21). `make bench` runs the twelve bench runs alone
-in about 20 seconds.
+(coverage is held to 90% of lines and branches there) and the four-state run,
+and takes the flow from synthesis through placement in a folder of its own,
+`build/ci`. The placed database is held to the floorplan and scan targets
+(`make check-floorplan`) and goes through `signoff run --early`
+(`make signoff-early`). CI also sees each project check fail on its bad input:
+the floorplan check on a square core, the flow on a constraint that matches
+nothing and on an unconstrained endpoint (`make check-fail-constraints`, with
+broken copies of the flow constraints in `tests/cases/`), and the five own
+checks (`make check-scripts-fail`). `.ci/run` calls it.
+
+CI sets `FLOW_PLACEMENT=untimed`, and global placement then runs without
+timing and keeps the synthesis buffers. Timing-driven global placement took
+1,204 s at eight threads in r3, and after an untimed placement without those
+buffers the place stage's repair ran for over 20 minutes before we stopped it.
+The CI placement is therefore not the release flow's, and its timing is not
+judged in CI. The release flow leaves the variable empty and builds in
+`build/flow`, so `make signoff` never picks up a CI database. CI runs its
+stages at four threads beside the sign-off run. `.ci/run` took 1,045 s on five
+cores (synthesis 433 s, untimed global placement 61 s, place stage 315 s) with
+an empty HOME, in a fresh clone of commit 61f88d2 (2026-12-22).
+`make bench` runs the twelve bench runs alone in about 20 seconds.
 
 ## Build to GDS and sign-off
 
