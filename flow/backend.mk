@@ -122,5 +122,5 @@ SIGNOFF_ARGS ?=
 signoff: $(FLOW_BUILD)/synth/1_synth.v $(FINAL_GDS)
 	signoff run signoff/uwb_acq.toml --out build/signoff_full $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory -k own-checks check-floorplan test-check-floorplan check-scripts-fail SKEW_INPUT=$(FINAL_ODB) SKEW_SPEF=$(FLOW_BUILD)/final/6_final.spef \
+	$(MAKE) --no-print-directory -k own-checks check-floorplan test-check-floorplan check-fail-constraints check-scripts-fail SKEW_INPUT=$(FINAL_ODB) SKEW_SPEF=$(FLOW_BUILD)/final/6_final.spef \
 		SCAN_INPUT=$(FINAL_ODB) SLVT_INPUT=$(FINAL_ODB) || status=1; exit $$status
