@@ -7,7 +7,9 @@ BENCH_BIN := $(BENCH_BUILD)/obj/uwb_acq_tb
 
 .PHONY: bench cases
 
+# Verilator makes only the last folder of -Mdir.
 $(BENCH_BIN): $(BENCH_FILES)
+	@mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing -Wno-fatal -j 4 --x-assign unique --x-initial unique \
 	  --top-module uwb_acq_tb -Mdir $(BENCH_BUILD)/obj -o uwb_acq_tb $(BENCH_FILES) >$(BENCH_BUILD).log 2>&1 \
 	  || { tail -30 $(BENCH_BUILD).log; exit 1; }
