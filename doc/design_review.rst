@@ -227,5 +227,43 @@ Review of run r3
      - None in the RTL. The index selects one chip of the code inside the
        controller and drives no lane. The lanes take their chips from the
        lane-to-lane chain, so there is no lane-group register to copy. The
-       net is left to the layout flow's buffering.
-     - electrical check of the sign-off run after r3
+       flow's layer values were fitted against the extraction and found
+       close (``runs/wire_rc.rst``); the miss came from how detailed routing
+       wound the net, which the estimate cannot see. Global route now splits
+       every net of more than 48 loads that its estimate reads above 160 ps
+       into groups of at most 32 loads, each with its own buffer.
+     - electrical check of the sign-off run of run r4
+   * - R3-3
+     - Neither sign-off mode timed ``scan_en`` (case analysis in both), the
+       flow gave it a multicycle of 11 without a proof, and placement
+       buffered it as a chain about 60 deep (2.7 ns).
+     - serious
+     - The shift mode times ``scan_en`` with the scan ports' budget; the
+       flow times it at the functional period with no exception; the place
+       stage builds a balanced tree (``runs/scan_en.rst``).
+     - slack check of the sign-off run of run r4, both modes
+   * - R3-4
+     - CI stopped at the start of placement, so neither the floorplan check
+       of a placed database nor the early sign-off ran in CI.
+     - minor
+     - CI places in its own folder with an untimed global placement, runs
+       the floorplan check and ``signoff run --early``, and sees the flow
+       stop on two broken constraint files.
+     - ``.ci/run``
+   * - R3-5
+     - The workload power counted 49.8 mW in the macros against the
+       specification's 30 mW. The sign-off adds the specified macro power
+       to what the macros' Liberty states, and the kit's SRAM Liberty
+       carries placeholder energies and leakage (19.8 mW in r3).
+     - minor
+     - Sign-off reads copies of the SRAM Liberty without power groups,
+       written at build time (``runs/power_macros.rst``).
+     - power check of the sign-off run of run r4
+   * - R3-6
+     - The ECO stage's whole-die reroute never reached a routed database
+       (r1, r2, r3).
+     - minor
+     - None. The router redoes the whole die after any change, in the time
+       and memory of the first route, so the option stays off and the ECO
+       stage makes Vt swaps only (``runs/eco_reroute.rst``).
+     - none; the option is off
