@@ -6,17 +6,24 @@
 # slew limit, into compact groups that each get their own buffer.
 
 source [file join [file dirname [info script]] groups.tcl]
+source [file join [file dirname [info script]] clock_tools.tcl]
 
+# The buffers are made in the database: the resizer's insert_buffer legalizes each new cell at
+# once, and after global route that crashed in the detailed placer (pointOffMacro).
 set split 0
+set buffers 0
 foreach db_net [$block getNets] {
     if {[$db_net getSigType] ne "SIGNAL"} {
         continue
     }
-    set count 0
+    set sinks {}
     foreach iterm [$db_net getITerms] {
-        incr count [$iterm isInputSignal]
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] ok x y
+            lappend sinks [list $iterm $x $y]
+        }
     }
-    if {$count <= $split_fanout} {
+    if {[llength $sinks] <= $split_fanout} {
         continue
     }
 
@@ -32,9 +39,18 @@ foreach db_net [$block getNets] {
         continue
     }
 
-    set groups [balanced_groups [net_sinks $net] $split_group]
-    buffer_groups $net $groups $split_buffer split
-    puts [format "split %s: %d loads at up to %.1f ps into %d groups" [$db_net getName] $count $worst [llength $groups]]
+    set groups [balanced_groups $sinks $split_group]
+    foreach group $groups {
+        set x [expr "round(([join [lmap sink $group {lindex $sink 1}] +]) / [llength $group])"]
+        set y [expr "round(([join [lmap sink $group {lindex $sink 2}] +]) / [llength $group])"]
+        while {[$block findInst split_$buffers] ne "NULL"} {
+            incr buffers
+        }
+        set buffer [insert_clock_buffer [lmap sink $group {lindex $sink 0}] $split_buffer split_$buffers $x $y]
+        [[$buffer findITerm Y] getNet] setSigType SIGNAL
+        incr buffers
+    }
+    puts [format "split %s: %d loads at up to %.1f ps into %d groups" [$db_net getName] [llength $sinks] $worst [llength $groups]]
     incr split
 }
-puts "split $split nets"
+puts "split $split nets with $buffers buffers"
