@@ -54,3 +54,11 @@ foreach db_net [$block getNets] {
     incr split
 }
 puts "split $split nets with $buffers buffers"
+
+# The new nets have no route, and the estimate refuses a repair until they are placed and routed.
+if {$split > 0} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
