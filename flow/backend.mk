@@ -19,7 +19,7 @@ final: $(FINAL_GDS)
 
 # stages
 $(eval $(call flow_stage,cts,$(PLACED_ODB),$(CTS_ODB),flow/scripts/measure.tcl flow/scripts/clock_tools.tcl))
-$(eval $(call flow_stage,grt,$(CTS_ODB),$(GRT_ODB),flow/scripts/measure.tcl flow/scripts/split_nets.tcl flow/scripts/groups.tcl flow/scripts/clock_tools.tcl))
+$(eval $(call flow_stage,grt,$(CTS_ODB),$(GRT_ODB),flow/scripts/measure.tcl flow/scripts/split_nets.tcl flow/scripts/groups.tcl))
 $(eval $(call flow_stage,route,$(GRT_ODB),$(ROUTED_ODB),flow/scripts/measure.tcl))
 $(eval $(call flow_stage,eco,$(ROUTED_ODB),$(ECO_ODB),flow/scripts/measure.tcl flow/scripts/clock_tools.tcl))
 $(eval $(call flow_stage,final,$(ECO_ODB),$(FINAL_ODB),flow/scripts/measure.tcl))

@@ -12,6 +12,9 @@ file delete $::env(FLOW_DIR)/report.txt
 set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4-M7 0.15
+
+source [file join [file dirname [info script]] split_nets.tcl]
+
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $::env(FLOW_DIR)/congestion.rpt -verbose
 
@@ -25,7 +28,6 @@ report_stage "after global route"
 # In r2, with a slew margin of 5%, the routed layout had 35 slew misses at SS up to 389 ps (the estimate
 # after repair stayed under 304 ps), nearly all on lane flops' QN nets that also reach the next SI pin;
 # Vt swaps mended 34 of them. A margin of 20% brings the estimate's target to 256 ps.
-source [file join [file dirname [info script]] split_nets.tcl]
 repair_design -slew_margin 20 -cap_margin 5
 global_route -start_incremental
 detailed_placement
