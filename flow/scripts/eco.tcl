@@ -20,9 +20,15 @@ proc misses {} {
         capacitance [sta::max_capacitance_violation_count]]
 }
 
-# Hold is mended up to a target above zero: in r3 this stage's analysis read +0.2 ps of hold at FF
-# after its swaps where sign-off read -0.4 ps on the same input-port path (scan_in[7] into lane 10).
-set hold_target 3.0
+# Setup and hold are mended up to targets above zero, the margins that the design review asks to keep
+# (at least +8.4 ps of setup at SS and +3.2 ps of hold at FF, r3's figures). In r3 this stage's
+# analysis read +0.2 ps of hold at FF after its swaps where sign-off read -0.4 ps on the same
+# input-port path (scan_in[7] into lane 10); in r4 both read the same setup slack (+0.2 ps).
+set setup_target 10.0
+set hold_target 5.0
+proc setup_short {} {
+    return [expr {[sta::worst_slack -max] < $::setup_target}]
+}
 proc hold_short {} {
     return [expr {[sta::worst_slack -min] < $::hold_target}]
 }
@@ -31,7 +37,7 @@ set before [misses]
 report_stage "routed, before the ECO"
 tee -append -file $::env(FLOW_DIR)/report.txt [list puts "misses: $before"]
 
-if {[tcl::mathop::+ {*}[dict values $before]] == 0 && ![hold_short]} {
+if {[tcl::mathop::+ {*}[dict values $before]] == 0 && ![setup_short] && ![hold_short]} {
     # Nothing fails, so the routed database goes on unchanged, with its router patches intact.
     tee -append -file $::env(FLOW_DIR)/report.txt {puts "nothing to mend"}
     file copy -force $::env(FLOW_INPUT) $::env(FLOW_OUTPUT)
@@ -210,8 +216,8 @@ foreach inst [$block getInsts] {
 # marked nets' wires for routing again, so it stays open unless the second part runs.
 global_route -start_incremental
 set setup_swaps 0
-if {[dict get $before setup] > 0} {
-    set setup_swaps [path_vt_swaps setup 5.0 5]
+if {[dict get $before setup] > 0 || [setup_short]} {
+    set setup_swaps [path_vt_swaps setup $hold_target 5 $setup_target]
 }
 set electrical_swaps 0
 if {[dict get $before slew] + [dict get $before capacitance] > 0} {
@@ -219,7 +225,7 @@ if {[dict get $before slew] + [dict get $before capacitance] > 0} {
 }
 set hold_swaps 0
 if {[dict get $before hold] > 0 || [hold_short]} {
-    set hold_swaps [path_vt_swaps hold 5.0 5 $hold_target]
+    set hold_swaps [path_vt_swaps hold $setup_target 5 $hold_target]
 }
 set vt_swaps 0
 set resized 0

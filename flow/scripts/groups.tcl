@@ -28,12 +28,14 @@ proc net_sinks {net} {
     return $sinks
 }
 
-# one buffer at the centre of each group, driving that group
+# One buffer at the centre of each group, driving that group. Buffers and nets get names of their
+# own: with one name for both, insert_buffer gave a cell and a net the same name, and sign-off's
+# netlist reader stopped on the first of them (r4: scan_en_tree12227).
 proc buffer_groups {net groups cell name} {
     foreach group $groups {
         set x [expr "([join [lmap sink $group {lindex $sink 1}] +]) / [llength $group]"]
         set y [expr "([join [lmap sink $group {lindex $sink 2}] +]) / [llength $group]"]
         insert_buffer -buffer_cell $cell -net $net -load_pins [lmap sink $group {lindex $sink 0}] \
-            -location [list $x $y] -buffer_name $name -net_name $name
+            -location [list $x $y] -buffer_name ${name}_buffer -net_name ${name}_net
     }
 }
