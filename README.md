@@ -16,19 +16,23 @@ below, and every open item is in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at the state of commit 34b55cf (`rtl/` has not changed since).
-From now on an RTL change needs a reason from a report, a review or a failing
-test, recorded in `runs/`. The outline that 52% utilization at the start of
-placement and a 1.2:1 core give, from run p4:
+The RTL was frozen at commit 34b55cf. Since then it has changed once, for the
+review of run r3: the report queue lost its second entry, which could never
+be filled (`runs/rtl_r3_review.rst`, design review item R3-1). The outline
+stays the one fixed at the freeze, and the floorplan keeps it
+(`core_rows` and `core_sites` in `flow/settings.tcl`); the locked limits
+hold it as goals. Figures of the freeze (run p4) and of the current netlist
+(run r4):
 
-| Figure | Value |
-|---|---|
-| synthesized cell area (Liberty) | 19,106 um2, of it 4,132 um2 of macros |
-| standard-cell area at the start of placement (scan flops) | 16,241.9 um2 |
-| macro area (LEF) | 4,293.7 um2 (eight `fakeram7_128x64`, one `fakeram_256x128`) |
-| core | 218.376 x 181.980 um (674 rows of 0.27 um, 4,044 sites of 0.054 um) |
-| die | 220.968 x 184.140 um |
-| utilization at the start of placement | 51.99% |
+| Figure | Freeze (p4) | Now (r4) |
+|---|---|---|
+| synthesized cells, flops | 116,745, 17,332 | 120,008, 17,273 |
+| synthesized cell area (Liberty) | 19,106 um2, of it 4,132 um2 of macros | 19,383 um2, same macros |
+| standard-cell area at the start of placement (scan flops) | 16,241.9 um2 | 16,514.1 um2 |
+| macro area (LEF) | 4,293.7 um2 (eight `fakeram7_128x64`, one `fakeram_256x128`) | same |
+| core | 218.376 x 181.980 um (674 rows of 0.27 um, 4,044 sites of 0.054 um) | same |
+| die | 220.968 x 184.140 um | same |
+| utilization at the start of placement | 51.99% | 52.68% |
 
 ## Targets and results
 
@@ -181,3 +185,22 @@ holds it at 0. The flow's copy of the functional constraints
 period with the same 30% budget, which is stricter than the shift mode, so it
 needs no exception. The place stage builds `scan_en` as a balanced buffer
 tree (`flow/scripts/scan_en_tree.tcl`, `runs/scan_en.rst`).
+
+Before global routing, the grt stage splits every net of more than 48 loads
+whose slew on the placement estimate is above 120.4 ps (`split_slew` in
+`flow/settings.tcl` scaled by 140/186, the ratio of estimate to routed slew
+on r3's worst net) into compact groups of at most 32 loads, each with its own
+buffer (`flow/scripts/split_nets.tcl`). In r3 one such net of 93 loads was
+the only slew miss at sign-off, and the flow's layer values were not its
+cause (`runs/wire_rc.rst`).
+
+The ECO stage makes Vt swaps only. A swap between the kit's three Vt
+libraries keeps every pin shape, so the routed wires stand. It swaps cells on
+the worst setup paths to a faster Vt until setup reaches +10 ps at SS, and
+cells on the worst hold paths to a slower one until hold reaches +5 ps, each
+swap kept only where the other check keeps its margin. Its second part, new
+buffers and a reroute, is switched off because it does not work here. The
+router has no incremental mode in this flow, so it routes the whole die
+again from the guides, at about 40 GB and 15 to 40 minutes a pass however few
+nets changed, and in r2 and r3 it never reached a routed database
+(`runs/eco_reroute.rst`).
