@@ -133,6 +133,10 @@ proc path_vt_swaps {check margin rounds {target 0.0}} {
                 }
                 set inst [get_cells $inst_name]
                 set master [get_property $inst ref_name]
+                if {[string match ICG* $master]} {
+                    # a clock gate's Vt moves the clock of all its registers
+                    continue
+                }
                 set kept 0
                 foreach step $steps {
                     set variant [vt_variant $master $step]
@@ -182,6 +186,9 @@ proc electrical_vt_swaps {} {
             set driver [get_pins $driver_name]
             set inst [get_cells -of_objects $driver]
             set master [get_property $inst ref_name]
+            if {[string match ICG* $master]} {
+                continue
+            }
             set before [sta::$count]
             set kept 0
             foreach step {-1 -2} {

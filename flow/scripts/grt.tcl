@@ -28,6 +28,11 @@ report_stage "after global route"
 # In r2, with a slew margin of 5%, the routed layout had 35 slew misses at SS up to 389 ps (the estimate
 # after repair stayed under 304 ps), nearly all on lane flops' QN nets that also reach the next SI pin;
 # Vt swaps mended 34 of them. A margin of 20% brings the estimate's target to 256 ps.
+# The clock gates are kept out of the repairs. Their enable is a data pin, so repair_timing swapped two
+# lane gates to SLVT in r6 and clocked their 194 flops about 60 ps early, which took the tree's spread
+# at SS from 51.7 to 95.9 ps.
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_dont_touch $clock_gates
 repair_design -slew_margin 20 -cap_margin 5
 global_route -start_incremental
 detailed_placement
@@ -39,6 +44,7 @@ repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/congestion_repair_timing.rpt
+unset_dont_touch $clock_gates
 
 # antennas
 if {[check_antennas] > 0} {
