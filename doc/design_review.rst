@@ -232,7 +232,8 @@ Review of run r3
        wound the net, which the estimate cannot see. Global route now splits
        every net of more than 48 loads that its estimate reads above 160 ps
        into groups of at most 32 loads, each with its own buffer.
-     - electrical check of the sign-off run of run r4
+     - electrical check of run r4's sign-off (passed, no pin over
+       320 ps); to be repeated by a clean run
    * - R3-3
      - Neither sign-off mode timed ``scan_en`` (case analysis in both), the
        flow gave it a multicycle of 11 without a proof, and placement
@@ -241,7 +242,8 @@ Review of run r3
      - The shift mode times ``scan_en`` with the scan ports' budget; the
        flow times it at the functional period with no exception; the place
        stage builds a balanced tree (``runs/scan_en.rst``).
-     - slack check of the sign-off run of run r4, both modes
+     - slack check of run r4's sign-off, both modes (passed, 36 of 36);
+       to be repeated by a clean run
    * - R3-4
      - CI stopped at the start of placement, so neither the floorplan check
        of a placed database nor the early sign-off ran in CI.
@@ -258,7 +260,8 @@ Review of run r3
      - minor
      - Sign-off reads copies of the SRAM Liberty without power groups,
        written at build time (``runs/power_macros.rst``).
-     - power check of the sign-off run of run r4
+     - power check of a clean run's sign-off (r4's stopped on the netlist
+       names before it read power)
    * - R3-6
      - The ECO stage's whole-die reroute never reached a routed database
        (r1, r2, r3).
@@ -267,3 +270,13 @@ Review of run r3
        and memory of the first route, so the option stays off and the ECO
        stage makes Vt swaps only (``runs/eco_reroute.rst``).
      - none; the option is off
+   * - R6-1
+     - Timing repair in the tree and global-route stages may resize or swap
+       a clock gate, since its enable is a data pin. In r6, global route's
+       repair swapped two lane input gates to SLVT and clocked their 388
+       flops about 60 ps early (spread at SS 51.7 to 95.9 ps on the
+       estimate); r4's routed skew at SS was 83.7 ps against 80 ps.
+     - serious
+     - The clock gates are set dont-touch during both repairs, and the
+       ECO stage's Vt swaps skip them (``runs/run_r6.rst``).
+     - own clock skew check of the next clean run

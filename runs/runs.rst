@@ -3,9 +3,10 @@ Runs
 
 Each row is one run of the flow on the full-size design. Slack is in ps at the
 stage reached: for p1 to p4 at the SS corner with the flow's wire estimate at
-placement (no tree, ideal clocks); for r1, r2 and r3 setup at SS and the worst
+placement (no tree, ideal clocks); for r6 at global route after its repair, on
+the global-route estimate; for r1 to r4 setup at SS and the worst
 hold of SS and FF on the parasitics extracted from the routed layout, before
-the ECO stage (r2's hold miss is at SS, r3's at FF); for r2 and r3 at sign-off, the sign-off
+the ECO stage (r2's hold miss is at SS, r3's at FF); for r2, r3 and r4 at sign-off, the sign-off
 run's worst setup and hold over both modes and all corners. DRC is the router's marker count. Area is the standard-cell area in um2 as the run reports it. A record of
 each run that decided something is linked in the last column.
 
@@ -21,4 +22,7 @@ r2     2026-12-21  d8dfc05   detailed route   +14.3     0.0         -3.0   0    
 r2     2026-12-21  31b11d1   sign-off         +15.1     0.0         +3.5   0         0    21,958  run_r2.rst
 r3     2026-12-21  69d23a1   detailed route   +10.8     0.0         -4.3   0         0    21,975  run_r3.rst
 r3     2026-12-22  f26d6eb   sign-off         +8.4      0.0         +3.2   0         0    21,975  run_r3.rst
+r4     2026-12-22  9e589f9   detailed route   -4.7      n/a         -9.0   0         0    n/a     run_r4.rst
+r4     2026-12-22  9e589f9   sign-off         +0.2      0.0         +6.7   0         0    n/a     run_r4.rst
+r6     2026-12-22  b7473e2   global route     -25.0     -8,779.0    +14.4  0         n/a  n/a     run_r6.rst
 =====  ==========  ========  ===============  ========  ==========  =====  ========  ===  ======  ===================

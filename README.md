@@ -11,8 +11,23 @@ cell stays above the upper threshold. It is hardened flat in ASAP7 at 1.125 GHz
 
 ![routed layout](runs/layout_r3.png)
 
-The design is **not signed off**. The state of every target is in the table
-below, and every open item is in `signoff/pending`.
+The design is **not signed off**. No clean `make signoff` has yet ended in
+SIGNOFF PASS. The target table below is that of run r3, the last run whose
+sign-off read every check. Two runs followed:
+
+- r4 (`runs/run_r4.rst`), a working run brought forward over four commits,
+  passed slack (setup +0.2 ps, hold +6.7 ps) and electrical (no slew miss, so
+  the net split mended r3's one open item), but eight checks stopped on a
+  cell and a net of one name in the final netlist, and the own clock skew
+  check read 83.7 ps at SS against 80 ps.
+- r6 (`runs/run_r6.rst`), a clean run at commit b7473e2 with the names
+  fixed, repeated r4's figures through global route and was still in detailed
+  route when this state was committed. Its global route showed the cause of
+  the skew: the repair swapped two clock gates to SLVT. Commit 8565c34 keeps
+  clock gates out of the repairs. A clean run at a commit that carries it is
+  the next step.
+
+`signoff/pending` is empty because no run of record exists to judge against.
 
 ## RTL freeze
 
@@ -86,8 +101,8 @@ drop, power, constraints and the record of the main figures
 four-state, utilization, skew and SLVT checks, the floorplan check and every
 own check on its bad input.
 
-Open, in `signoff/pending`: one net of 93 loads, `net12320`, over the slew
-limit by up to 62 ps. Its extracted resistance is twice what the flow's layer
+Open in r3: one net of 93 loads, `net12320`, over the slew
+limit by up to 62 ps (r4's sign-off had no slew miss after the net split). Its extracted resistance is twice what the flow's layer
 values give, so global route read it at 122 ps and did not repair it, and a
 Vt swap cannot mend a wire. A fanout limit at global route and a buffer with
 a whole-die ECO route were both tried in r3 and stopped (`runs/run_r3.rst`).
@@ -142,7 +157,8 @@ judged in CI. The release flow leaves the variable empty and builds in
 `build/flow`, so `make signoff` never picks up a CI database. CI runs its
 stages at four threads beside the sign-off run. `.ci/run` took 1,045 s on five
 cores (synthesis 433 s, untimed global placement 61 s, place stage 315 s) with
-an empty HOME, in a fresh clone of commit 61f88d2 (2026-12-22).
+an empty HOME, in a fresh clone of commit 61f88d2 (2026-12-22), and
+1,334 s at commit b7473e2 beside the r6 run.
 `make bench` runs the twelve bench runs alone in about 20 seconds.
 
 ## Build to GDS and sign-off
@@ -174,7 +190,11 @@ detailed route 172 (eight passes, 26,167 markers to none), ECO 5, final
 views 4, hand-off views 2, sign-off 30 and the own checks 10. In r3, on a
 faster machine: synthesis 3 minutes, floorplan to legal placement 22 (global
 placement 20), tree 5, global route 36, detailed route 64 (eight passes,
-26,329 markers to none), ECO 3, final views 3, sign-off 17. The detailed
+26,329 markers to none), ECO 3, final views 3, sign-off 17. In r4: tree 7,
+global route 38, detailed route 64. In r6, on the machine that replaced it:
+synthesis 6, global placement 40 (beside CI), tree 14, global route 61, and
+the first detailed-route iteration alone 36.5 minutes, so a whole run from an
+empty `build/` takes about five hours there. The detailed
 route needs about 40 GB at eight threads, so nothing else large can run
 beside it on this machine.
 
