@@ -145,12 +145,12 @@ report_stage "after the tree, before repair"
 report_clock_skew
 report_clock_latency
 
-# repair at both corners, clock gates untouched (see the global-route stage)
-set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-set_dont_touch $clock_gates
+# repair at both corners, the clock gates kept at their masters (see the global-route stage)
+set clock_gate_masters [get_lib_cells */ICG*]
+set_dont_use $clock_gate_masters
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
-unset_dont_touch $clock_gates
+unset_dont_use $clock_gate_masters
 
 detailed_placement
 optimize_mirroring

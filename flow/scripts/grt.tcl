@@ -30,9 +30,10 @@ report_stage "after global route"
 # Vt swaps mended 34 of them. A margin of 20% brings the estimate's target to 256 ps.
 # The clock gates are kept out of the repairs. Their enable is a data pin, so repair_timing swapped two
 # lane gates to SLVT in r6 and clocked their 194 flops about 60 ps early, which took the tree's spread
-# at SS from 51.7 to 95.9 ps.
-set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-set_dont_touch $clock_gates
+# at SS from 51.7 to 95.9 ps. Their masters are barred, not the cells: with the cells dont_touch,
+# repair_design stopped in r7 (RSZ-3006) where it buffered a net whose loads include a gate's enable.
+set clock_gate_masters [get_lib_cells */ICG*]
+set_dont_use $clock_gate_masters
 repair_design -slew_margin 20 -cap_margin 5
 global_route -start_incremental
 detailed_placement
@@ -44,7 +45,7 @@ repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/congestion_repair_timing.rpt
-unset_dont_touch $clock_gates
+unset_dont_use $clock_gate_masters
 
 # antennas
 if {[check_antennas] > 0} {
