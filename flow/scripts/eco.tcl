@@ -37,7 +37,38 @@ set before [misses]
 report_stage "routed, before the ECO"
 tee -append -file $::env(FLOW_DIR)/report.txt [list puts "misses: $before"]
 
-if {[tcl::mathop::+ {*}[dict values $before]] == 0 && ![setup_short] && ![hold_short]} {
+# The clock tree's cells keep the Vt that the tree stage built them in (the LVT buffers of cts.tcl).
+# The global-route stage's repair_timing swaps some of them: in r7 it made 16 tree buffers SLVT
+# (10 BUFx12, 6 BUFx2) on the branches of lanes 6 and 9 and of the root, which clocked those lanes'
+# input registers about 45 ps early and took the spread at SS on the global-route estimate from
+# 51.7 to 82.6 ps, over the 80 ps limit. On r7's global-route database, with the placement estimate,
+# giving them back their LVT took the spread at SS from 74.6 to 45.6 ps and SS setup from -26.4 to
+# -5.8 ps (hold at FF +10.5 to +6.2 ps). Clock gates are left out: their enable is a data pin.
+set clock_tree_vt L
+set clock_restores {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master] || ![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base vt]
+                || $vt eq $clock_tree_vt} {
+            continue
+        }
+        if {[regexp {[][\\*?]} [$inst getName]]} {
+            error "clock-tree cell [$inst getName] has a name that a pattern cannot match exactly"
+        }
+        lappend clock_restores [list [$inst getName] ${base}_ASAP7_75t_$clock_tree_vt]
+    }
+}
+tee -append -file $::env(FLOW_DIR)/report.txt [list puts "[llength $clock_restores] clock-tree cells not in the tree's Vt: [lmap restore $clock_restores {lindex $restore 0}]"]
+
+if {[tcl::mathop::+ {*}[dict values $before]] == 0 && ![setup_short] && ![hold_short] && [llength $clock_restores] == 0} {
     # Nothing fails, so the routed database goes on unchanged, with its router patches intact.
     tee -append -file $::env(FLOW_DIR)/report.txt {puts "nothing to mend"}
     file copy -force $::env(FLOW_INPUT) $::env(FLOW_OUTPUT)
@@ -222,16 +253,25 @@ foreach inst [$block getInsts] {
 # (without one, swapMaster crashes in the router's callback). Ending the session would drop the
 # marked nets' wires for routing again, so it stays open unless the second part runs.
 global_route -start_incremental
+foreach restore $clock_restores {
+    lassign $restore name master
+    replace_cell [get_cells $name] $master
+}
+set restored [misses]
+if {[llength $clock_restores] > 0} {
+    report_stage "after the clock tree's Vt is restored"
+    tee -append -file $::env(FLOW_DIR)/report.txt [list puts "misses: $restored"]
+}
 set setup_swaps 0
-if {[dict get $before setup] > 0 || [setup_short]} {
+if {[dict get $restored setup] > 0 || [setup_short]} {
     set setup_swaps [path_vt_swaps setup $hold_target 5 $setup_target]
 }
 set electrical_swaps 0
-if {[dict get $before slew] + [dict get $before capacitance] > 0} {
+if {[dict get $restored slew] + [dict get $restored capacitance] > 0} {
     set electrical_swaps [electrical_vt_swaps]
 }
 set hold_swaps 0
-if {[dict get $before hold] > 0 || [hold_short]} {
+if {[dict get $restored hold] > 0 || [hold_short]} {
     set hold_swaps [path_vt_swaps hold $setup_target 5 $hold_target]
 }
 set vt_swaps 0
@@ -250,7 +290,7 @@ foreach inst [$block getInsts] {
 }
 set after_swaps [misses]
 report_stage "after Vt swaps"
-tee -append -file $::env(FLOW_DIR)/report.txt [list puts "$vt_swaps Vt swaps ($setup_swaps for setup, $electrical_swaps for slew or capacitance, $hold_swaps for hold), $resized cells of another size\nmisses: $after_swaps"]
+tee -append -file $::env(FLOW_DIR)/report.txt [list puts "$vt_swaps Vt swaps ([llength $clock_restores] clock-tree cells restored, $setup_swaps for setup, $electrical_swaps for slew or capacitance, $hold_swaps for hold), $resized cells of another size\nmisses: $after_swaps"]
 
 # The second part is off because it does not finish. The router has no incremental mode here, so it
 # reroutes the whole die pass by pass from the kept guides, at about 40 GB and 15 to 40 minutes a
