@@ -36,6 +36,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, synchronized by acq_reset_sync"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the same reset pin and synchronizer in the shift mode, where scan_en is free"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
