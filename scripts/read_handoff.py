@@ -247,7 +247,7 @@ def clock_to_output(pin, load):
 
 # sign-off port timing
 
-def signoff_timing(folder, corner):
+def signoff_timing(folder, corner, handoff=None):
     """Per-port slacks, budgets and the reference register's arrivals from the sign-off's own reports, in ps."""
     base = os.path.join(folder, "timing", "func", corner)
     timing = {"setup": {}, "hold": {}, "output_setup": {}, "output_hold": {}, "max": {}, "min": {}}
@@ -273,31 +273,76 @@ def signoff_timing(folder, corner):
 
     # input-port paths written out in full, with the reference register's arrival and the drivers' delays
     timing["paths"] = {"setup": [], "hold": []}
+    timing["source"] = {}
     for report, kind in (("setup.rpt", "setup"), ("hold.rpt", "hold")):
-        text = open(os.path.join(base, report)).read()
-        for block in text.split("Startpoint: ")[1:]:
-            lines = block.splitlines()
-            port = re.match(r"(\S+) \(input port", lines[0])
-            external = [number for number, line in enumerate(lines) if "input external delay" in line]
-            if not port or not external or timing["reference"] not in lines[external[0] - 1]:
-                continue
-            port = port.group(1)
-            arrival = [number for number, line in enumerate(lines) if "data arrival time" in line][0]
-            clocks = [number for number, line in enumerate(lines) if re.search(r"\bclk \(in\)", line)]
-            path = {
-                "port": port,
-                "reference": last_number(lines[external[0] - 1]),
-                "launch_driver": numbers(lines[[n for n in clocks if n < external[0]][0]])[-2],
-                "capture_driver": numbers(lines[[n for n in clocks if n > arrival][0]])[-2],
-                "port_driver": numbers([line for line in lines if re.search(re.escape(port) + r" \(in\)", line)][0])[-2],
-                "slack": numbers([line for line in lines if "slack (" in line][0])[0],
-                "pessimism": sum(numbers(line)[0] for line in lines if "clock reconvergence pessimism" in line),
-            }
-            timing["paths"][kind].append(path)
+        timing["paths"][kind] = port_paths(open(os.path.join(base, report)).read(), timing["reference"])
+        timing["source"][kind] = "sign-off's %s" % report
+        if not timing["paths"][kind] and handoff is not None:
+            # Sign-off writes out only the worst paths of each group, which need not start at a port.
+            text = own_port_paths(handoff, folder, corner, kind, timing)
+            timing["paths"][kind] = port_paths(text, timing["reference"])
+            timing["source"][kind] = "the read-back's own sta session"
+            print("%s: sign-off's %s holds no input-port path through the reference register; %d port paths "
+                  "timed in an own sta session (final netlist, sign-off's %s parasitics, constraints/func.sdc)" % (
+                      corner, report, len(timing["paths"][kind]), corner))
     for kind in ("setup", "hold"):
         if not timing["paths"][kind]:
-            fail("%s: no input-port path with the reference register in the %s report" % (corner, kind))
+            fail("%s: no input-port path with the reference register in %s %s paths" % (
+                corner, timing["source"][kind], kind))
     return timing
+
+
+# ports whose full paths the read-back times itself when sign-off's reports hold none
+OWN_PATH_PORTS = ("rx_valid", "rx_data[0]", "report_ready", "feedthrough_in[0]", "feedthrough_in[159]")
+
+
+def own_port_paths(handoff, signoff, corner, kind, timing):
+    """Full setup or hold paths from some input ports, timed in sta on the hand-off netlist."""
+    budgets = []
+    for port in OWN_PATH_PORTS:
+        if port not in timing["max"] or port not in timing["min"]:
+            fail("%s: sign-off's session gives no budgets for %s" % (corner, port))
+            return ""
+        budgets += [port, "%.6f" % (timing["max"][port] / 1000), "%.6f" % (timing["min"][port] / 1000)]
+    with tempfile.TemporaryDirectory() as scratch:
+        out = os.path.join(scratch, "paths")
+        environment = dict(os.environ, HANDOFF_DIR=os.path.abspath(handoff), HANDOFF_CORNER=corner,
+                           HANDOFF_REFERENCE=timing["reference"], HANDOFF_BUDGETS=" ".join(budgets),
+                           HANDOFF_PATHS=" ".join(OWN_PATH_PORTS), HANDOFF_PATHS_OUT=out,
+                           HANDOFF_PARASITICS_FILE=os.path.abspath(os.path.join(signoff, "parasitics", corner + ".spef")),
+                           HANDOFF_FUNC_SDC=os.path.abspath("constraints/func.sdc"))
+        script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "read_handoff.tcl")
+        result = subprocess.run(["sta", "-no_splash", "-no_init", "-exit", script], env=environment,
+                                capture_output=True, text=True, cwd=scratch)
+        if result.returncode != 0 or not os.path.exists(out + "." + kind):
+            fail("%s: the own sta session for port paths failed: %s" % (corner, result.stderr[-300:]))
+            return ""
+        return open(out + "." + kind).read()
+
+
+def port_paths(text, reference):
+    """Input-port paths of a report in sign-off's format whose budget counts from the reference register."""
+    paths = []
+    for block in text.split("Startpoint: ")[1:]:
+        lines = block.splitlines()
+        port = re.match(r"(\S+) \(input port", lines[0])
+        external = [number for number, line in enumerate(lines) if "input external delay" in line]
+        if not port or not external or reference not in lines[external[0] - 1]:
+            continue
+        port = port.group(1)
+        arrival = [number for number, line in enumerate(lines) if "data arrival time" in line][0]
+        clocks = [number for number, line in enumerate(lines) if re.search(r"\bclk \(in\)", line)]
+        path = {
+            "port": port,
+            "reference": last_number(lines[external[0] - 1]),
+            "launch_driver": numbers(lines[[n for n in clocks if n < external[0]][0]])[-2],
+            "capture_driver": numbers(lines[[n for n in clocks if n > arrival][0]])[-2],
+            "port_driver": numbers([line for line in lines if re.search(re.escape(port) + r" \(in\)", line)][0])[-2],
+            "slack": numbers([line for line in lines if "slack (" in line][0])[0],
+            "pessimism": sum(numbers(line)[0] for line in lines if "clock reconvergence pessimism" in line),
+        }
+        paths.append(path)
+    return paths
 
 
 def port_margins(folder, mode, corner):
@@ -484,16 +529,16 @@ def main():
     rows = []
     exact = []
     for corner in CORNERS:
-        timing = signoff_timing(arguments.signoff, corner)
+        timing = signoff_timing(arguments.signoff, corner, arguments.handoff)
         if not timing["paths"]["setup"] or not timing["paths"]["hold"]:
             continue
         late = timing["paths"]["setup"][0]
         early = timing["paths"]["hold"][0]
         period = timing["period"]
         print("%s: reference register %s; in setup paths %.1f, capture driver %.1f, launch driver %.1f; "
-              "in hold paths %.1f, capture driver %.1f" % (
+              "in hold paths %.1f, capture driver %.1f (setup paths from %s, hold paths from %s)" % (
                   corner, timing["reference"], late["reference"], late["capture_driver"], late["launch_driver"],
-                  early["reference"], early["capture_driver"]))
+                  early["reference"], early["capture_driver"], timing["source"]["setup"], timing["source"]["hold"]))
 
         def signoff_setup(name, slack, driver=0.0, pessimism=0.0):
             return (period - timing["uncertainty_setup"] - timing["max"][name] - late["reference"] - slack
@@ -558,7 +603,7 @@ def main():
     for corner, group, arc, count, model, signoff, difference, low, high in rows:
         print("%-6s %-22s %-16s %5d %9.1f %9.1f %+9.1f %+9.1f to %+.1f" % (
             corner, group, arc, count, model, signoff, difference, low, high))
-    print("\nPorts with a full path in sign-off's reports, input driver taken out:")
+    print("\nPorts with a full path (from the source named above for each corner), input driver taken out:")
     print("%-6s %-20s %-6s %8s %9s %9s %9s" % ("corner", "port", "arc", "driver", "model", "sign-off", "diff"))
     for corner, name, kind, driver, model, signoff, difference in exact:
         print("%-6s %-20s %-6s %8.1f %9.1f %9.1f %+9.1f" % (corner, name, kind, driver, model, signoff, difference))
