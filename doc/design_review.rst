@@ -277,6 +277,35 @@ Review of run r3
        flops about 60 ps early (spread at SS 51.7 to 95.9 ps on the
        estimate); r4's routed skew at SS was 83.7 ps against 80 ps.
      - serious
-     - The clock gates are set dont-touch during both repairs, and the
-       ECO stage's Vt swaps skip them (``runs/run_r6.rst``).
-     - own clock skew check of the next clean run
+     - The clock gates' masters are barred (dont-use) during both repairs,
+       and the ECO stage's Vt swaps skip them (``runs/run_r6.rst``). The
+       first form, dont-touch on the cells, stopped r7's global route
+       (RSZ-3006), since repair_design could not buffer a net that reaches
+       a gate's enable pin. With the gates barred, r7's repair swapped 16
+       buffers of the tree to SLVT instead, on the same branches (spread at
+       SS 51.7 to 82.6 ps on the estimate). The ECO stage now gives every
+       cell of the tree back its LVT before its own swaps
+       (``runs/run_r7.rst``). Keeping the tree's cells out of global route's
+       repair itself is not yet done.
+     - r7's own clock skew check: 52.0 ps at SS and 41.3 ps at FF after
+       the ECO (r8: the same)
+   * - R7-1
+     - The reset crossing was listed for the func mode only. Since R3-2 the
+       shift mode leaves ``scan_en`` free, so ``rst_n`` reaches the
+       synchronizer's first flop through its data input there too, and
+       r7's sign-off failed crossings on it.
+     - serious
+     - The sign-off configuration lists the same crossing, reset scheme,
+       for the shift mode (commit 463dc0f).
+     - ``signoff run --only crossings`` on r7's final netlist (6 of 6
+       items); r8's whole sign-off
+   * - R7-2
+     - The hand-off read-back took the reference register's arrival from an
+       input-port path in sign-off's path reports, which hold only the five
+       worst paths of a group; in r7 none started at a port, so the
+       comparison of the models' port arcs did not run.
+     - minor
+     - The read-back times five input ports' paths itself in ``sta`` on the
+       final netlist and sign-off's parasitics, with sign-off's reference
+       register and budgets, when the reports hold none (commit 9d56ce0).
+     - ``make read-handoff`` on r7's views: every view read as stated

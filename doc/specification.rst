@@ -282,7 +282,7 @@ In test, ``scan_en`` at 1 shifts the chains and at 0 captures. The clock
 runs at the shift rate (10 ns) for both, so a capture edge is one shift
 period after the last shift edge. The tester changes ``scan_en`` only between
 clock edges, and it must settle within one shift period before the next edge.
-We time it as a shift-mode input like ``scan_in``: its port budget is 30% of
+It is timed as a shift-mode input like ``scan_in``: its port budget is 30% of
 the 10 ns period (3 ns), setup is checked at SS and hold at FF, and the
 shift constraints leave it free rather than holding it at 1. In functional
 mode it is held at 0. The flow times ``scan_en`` at the functional period
@@ -358,7 +358,7 @@ M9 straps.
 The supply is 0.7 V at TT, and each rail may drop 3% of it, 21 mV. On the
 testbench's workload at TT the block takes 100.1 mW in r3, 143 mA: 71 mA in
 the macros (49.8 mW, an estimate, since the macros have one typical view) and
-72 mA in the standard cells. We take the M9 straps as fed along their length
+72 mA in the standard cells. The M9 straps are taken as fed along their length
 by the chip, as sign-off does, so the drop lies in the rails and via stacks
 below the straps:
 
@@ -379,5 +379,5 @@ specification's 3 mW) and the statistic macro about 9.8 mA, which reach them
 through the M8 straps and the M5 grid above.
 
 Sign-off measured 13.5 mV (1.92%) on VDD, at a clock buffer beside bank A,
-and 10.1 mV (1.45%) on VSS, at a buffer beside bank B (run r3). We have not
-broken those points down into rail, stack and macro grid.
+and 10.1 mV (1.45%) on VSS, at a buffer beside bank B (run r3). Those points
+have not been broken down into rail, stack and macro grid.

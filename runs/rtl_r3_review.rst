@@ -3,14 +3,14 @@ RTL changes after the review of run r3
 
 The RTL was frozen at 34b55cf. The review of run r3 raised two points on
 the RTL, the report queue's second entry and the slew miss on the search
-controller's chip selection. This record gives what we read, what changed
+controller's chip selection. This record gives what was read, what changed
 and the runs that check it. The design review keeps both as R3-1 and R3-2.
 
 Report queue: one entry
 -----------------------
 
-The queue held two reports, but the second entry could never be filled. We
-worked the claim through the interface rules and the RTL:
+The queue held two reports, but the second entry could never be filled. The
+claim was worked through the interface rules and the RTL:
 
 - The grid that reports writes its report at the edge that ends advancing
   cycle g_last + 160 (``fire`` of its last pass in the detector).
@@ -70,7 +70,7 @@ The 93 loads of ``net12320`` are 40 NAND2x1/OA211x2 pairs (``_197052_`` to
 ``_197070_``, ``_200428_`` and ``_200585_``, and seven other gates
 (``_197154_`` AND2x2, ``_198280_`` XNOR2x2, ``_198285_`` NOR2x1,
 ``_198301_`` OR3x1, ``_198317_`` OR4x1, ``_198321_`` INVx1, ``_198325_``
-AO21x1), which we did not trace further. The pairs are the two-input
+AO21x1), which were not traced further. The pairs are the two-input
 multiplexer cells that synthesis builds for a select bit.
 
 ``feed_index`` is the code feed's chip index in ``acq_search_ctrl``. Its

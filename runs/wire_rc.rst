@@ -5,7 +5,7 @@ In r3, net12320 (93 loads, driver ``place12321``) failed the 320 ps slew
 limit at sign-off (356.6 ps at SS, 382.5 ps at FF) while the flow's global
 route had passed it. Its extracted resistance is 8.3 kOhm over 94 um of
 wire, roughly twice what the platform's layer values give for that wire
-alone. We fitted per-layer and per-via values to r3's extraction to see
+alone. Per-layer and per-via values were fitted to r3's extraction to see
 whether the flow's estimate reads the metal too kindly. It does not: the
 extraction's metal is at or below the platform's values, the missing half is
 via resistance, which the estimate already counts, and the net's slew gap
