@@ -22,7 +22,7 @@ run, not the run of record:
    route stage.
 
 The stages before the tree ran at 97db7b5, whose inputs to them are the same
-as at 9552d29; run r8, a clean clone of 463dc0f, gave byte-equal databases
+as at 9552d29; run r8, a clean clone started at 9552d29, gave byte-equal databases
 through placement (sha256 of the synthesis netlist and of each database up to
 ``3_3_place.odb``).
 
