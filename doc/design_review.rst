@@ -288,7 +288,7 @@ Review of run r3
        (``runs/run_r7.rst``). Keeping the tree's cells out of global route's
        repair itself is not yet done.
      - r7's own clock skew check: 52.0 ps at SS and 41.3 ps at FF after
-       the ECO (r8: the same)
+       the ECO (r8: 52.5 and 41.7 ps)
    * - R7-1
      - The reset crossing was listed for the func mode only. Since R3-2 the
        shift mode leaves ``scan_en`` free, so ``rst_n`` reaches the

@@ -5,15 +5,15 @@ Integration of uwb_acq
 from the receive sequencer on its west edge, reports detections on its east
 edge, and carries the 160-bit channel-estimate bus from the estimator on its
 south edge to the ranging engine on its north edge. It runs on one clock,
-``clk``, at 889 ps. It contains nine SRAM macros and about 124,500 cells. This
+``clk``, at 889 ps. It contains nine SRAM macros and about 128,200 cells. This
 page gives what the chip needs to place, connect, time, test and power it.
 What happens at the ports cycle by cycle is in the interface page. How the
 block is built is in the specification.
 
-Figures come from run r3, the best routed database so far, and from its
-hand-off views, each with a record in ``runs/`` ("Run r3" and "Hand-off views
-of run r3 and their read-back"). r3 is not signed off, because one net inside
-the block is over the slew limit (see "Open items").
+Figures come from run r8, the signed-off run, and from the hand-off views of
+runs r7 and r8, each with a record in ``runs/`` ("Run r8", "Run r7" and
+"Hand-off views of runs r7 and r8 and their read-back"). r7 and r8 gave the
+same final database.
 
 Placement and pins
 ------------------
@@ -106,7 +106,7 @@ The abstract blocks M1 to M8 over the whole die, because the block routes
 signals on M1 to M7 and its supply grid has M8 straps over the macros and M8
 pads under every M9 strap. Nothing of the chip can therefore cross the block
 below M9. On M9, only the chip's own straps of the same net and at the same x
-as the block's may cross it. We suggest a placement halo of 2 um around the
+as the block's may cross it. A placement halo of 2 um is suggested around the
 block, the same halo that the block keeps around its own macros, so that the
 chip's rows end clear of the pins and every pin can be reached on its own
 layer.
@@ -116,9 +116,10 @@ Port timing
 
 Every port budget is the time outside the block. It counts from the mean
 arrival of the clock at the block's registers, not from the ``clk`` pin. In
-r3 that mean arrival is 460.8 ps after the edge at the ``clk`` pin at SS,
-331.8 ps at TT and 261.0 ps at FF. Those figures include the BUFx2 that drives
-``clk`` in sign-off, which adds 54 to 72 ps at SS and 33 to 37 ps at FF. For
+r8 that mean arrival is 458.1 ps after the edge at the ``clk`` pin at SS,
+331.2 ps at TT and 261.0 ps at FF. Those figures include the BUFx2 that drives
+``clk`` in sign-off, which adds 48 to 65 ps at SS and 20 to 33 ps at FF
+(early and late, r8's read-back). For
 example, an rx word must reach the ``rx_data`` pins within 355 ps of the
 block's mean register clock edge that launches it, which leaves 534 ps inside
 the block.
@@ -142,42 +143,45 @@ BUFx2 and loads every output with 5 fF. ``rst_n`` has no budget, since it is
 asynchronous. Inside the block its wire to the synchronizer is bounded to
 889 ps.
 
-Sign-off measured these margins in r3 (worst slack of each group, setup and
+Sign-off measured these margins in r8 (worst slack of each group, setup and
 hold, in ps):
 
 =====================  ===============  ===============  ===============
 Ports                  func SS          func TT          func FF
 =====================  ===============  ===============  ===============
-rx_valid, rx_data      208.5 / 58.9     313.8 / 32.7     366.7 / 13.9
-report_ready           46.6 / 50.1      159.7 / 30.8     216.4 / 17.0
-report outputs         77.4 / 98.0      156.5 / 64.2     206.9 / 45.5
-feedthrough_in         8.4 / 71.8       153.2 / 40.6     229.1 / 17.9
-feedthrough_out        188.9 / 102.1    258.2 / 70.6     301.8 / 51.8
-scan_in                311.1 / 5.7      394.9 / 10.2     433.5 / 3.2
-scan_out               193.8 / 122.3    293.4 / 82.4     356.6 / 59.7
+rx_valid, rx_data      232.5 / 43.5     326.3 / 19.6     375.7 / 10.4
+report_ready           179.2 / 46.2     251.5 / 31.9     288.7 / 22.0
+report outputs         79.0 / 107.2     160.0 / 73.2     202.6 / 50.7
+feedthrough_in         67.6 / 69.9      184.5 / 37.0     249.2 / 18.9
+feedthrough_out        173.0 / 102.9    258.9 / 73.6     307.1 / 51.6
+scan_in                316.3 / 16.2     388.1 / 13.3     428.4 / 9.9
+scan_out               274.3 / 106.2    355.5 / 71.1     403.5 / 47.8
 =====================  ===============  ===============  ===============
 
-In shift mode the setup slack of every group is above 6.5 ns, and hold is the
-same as in func. ``rst_n`` has 844 ps of its 889 ps bound left at SS.
+In shift mode the setup slack of every group is above 6.4 ns, and hold is the
+same as in func. ``scan_en``, timed in shift only, has 6,418.6 ps of setup at
+SS and 77.1 ps of hold at FF. ``rst_n`` has 843 ps of its 889 ps bound left at
+SS.
 
 Clock
 -----
 
-The clock enters on the west edge and reaches 17,332 registers, the nine
-macros and the clock gates through a buffered tree on M4 to M7. In r3, seen
-from the ``clk`` pin without a driver, the tree's insertion delay is 344 to
-473 ps at SS and 214 to 286 ps at FF over all registers, rise and fall. With
-the BUFx2 driver of sign-off, the mean arrival is the 460.8 ps (SS) and
-261.0 ps (FF) given above. The skew is 68.6 ps over the registers, as
-sign-off measures it. Over every register and macro clock pin it is 74.3 ps at
-SS and 53.0 ps at FF (``make clock-skew``), against 80 ps allowed. The
-registers on port paths lie within 30.0 ps of the mean, against the 44.5 ps
+The clock enters on the west edge and reaches 17,273 registers, the nine
+macros and the clock gates through a buffered tree on M4 to M7. In r8, seen
+from the ``clk`` pin without a driver, the tree's insertion delay is 362 to
+464 ps at SS and 220 to 280 ps at FF, rise and fall (the models' clock tree
+arcs). With the BUFx2 driver of sign-off, the mean arrival is the 457.9 ps
+(SS) and 261.0 ps (FF) given above. The skew is 47.8 ps over the registers, as
+sign-off measures it. Over every register and macro clock pin it is 52.5 ps at
+SS and 41.7 ps at FF (``make clock-skew``), against 80 ps allowed. The
+registers on port paths lie within 24.0 ps of the mean, against the 44.5 ps
 that sign-off allows.
 
-The ``clk`` pin loads its driver with 17.5 fF. Sign-off's BUFx2 gives it a
-slew of 145 ps at SS and 64 ps at FF. The chip's driver should give a slew no
-worse than that, since the tree's first buffers were timed with it. At the
-register clock pins the worst slew is 43.8 ps at TT, against a limit of 60.
+The ``clk`` pin loads its driver with 15.7 fF at SS (16.0 fF at FF).
+Sign-off's BUFx2 gives it a slew of about 130 ps at SS (r7, the read-back's
+own ``sta`` session). The chip's driver should give a slew no worse than that,
+since the tree's first buffers were timed with it. At the register clock pins
+the worst slew is 55.4 ps at TT, against a limit of 60.
 
 The Liberty models carry the tree as two arcs on ``clk``
 (``min_clock_tree_path`` and ``max_clock_tree_path``) with the figures above.
@@ -215,7 +219,7 @@ section "Reset", gives the exact cycles.
 Scan
 ----
 
-The block has full scan with mux-D flops in 32 chains of 541 to 543 flops.
+The block has full scan with mux-D flops in 32 chains of 539 to 540 flops.
 Chain i runs from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the
 east edge. The chains were stitched after placement, clock-gate group by
 group, so a chain is not a straight band of the core. The macros are in no
@@ -242,26 +246,25 @@ VDD straps at x = 8.596 + 10.8k um, for k = 0 to 19. The chip feeds each strap
 from above or with its own M9 straps at the same x.
 
 Each rail may drop 3% of the supply, 21 mV. Sign-off measured a static drop of
-13.5 mV (1.92%) on VDD, at a clock buffer beside bank A of the buffer, and
-10.1 mV (1.45%) on VSS, with every strap fed as an ideal source. The chip's
-own grid drop comes on top of that.
+13.2 mV (1.89%) on the worst rail in r8, with every strap fed as an ideal
+source (r3: 13.5 mV on VDD, at a clock buffer beside bank A, and 10.1 mV on
+VSS). The chip's own grid drop comes on top of that.
 
-The workload run of the testbench (889 ps, TT) takes 100.1 mW: 11.1 mW in
-the clock tree, 16.3 mW in the registers, 23.0 mW in the other cells and
-49.8 mW in the macros. Leakage is 1.4 mW of the total. The macros' share is
-the 19.8 mW that their Liberty gives on the workload plus the 30 mW that the
-specification states for them (3 mW for each of the eight 128x64 macros and
-6 mW for the 256x128 one). Neither is a figure of the real SRAMs, since the
-Liberty is the macros' single typical view, so power and IR drop are
-estimates.
+The workload run of the testbench (889 ps, TT) takes 80.8 mW in r8: 11.0 mW
+in the clock tree, 16.3 mW in the registers, 23.3 mW in the other cells and
+30.2 mW in the macros. Leakage is 0.24 mW of the total. The macros' share is
+the 30 mW that the specification states for them (3 mW for each of the eight
+128x64 macros and 6 mW for the 256x128 one): sign-off reads views of the
+macros' Liberty without its placeholder power (``runs/power_macros.rst``). It
+is not a figure of the real SRAMs, so power and IR drop are estimates.
 
 Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
 database. It runs after sign-off, since it copies sign-off's parasitics.
-The run record "Hand-off views of run r3 and their read-back" gives how r3's
-views read back.
+The run record "Hand-off views of runs r7 and r8 and their read-back" gives
+how they read back.
 
 .. list-table::
    :header-rows: 1
@@ -310,17 +313,14 @@ macro, so the port timing and the models' arcs do not depend on it.
 Open items
 ----------
 
-- r3 is not signed off. One net inside the block, ``net12320`` with 93 loads,
-  has a slew of up to 356.6 ps at SS and 382.5 ps at FF, against 320 ps. The
-  ports are not affected.
-- The models and sign-off disagree by up to 42 ps. At SS the models are
-  optimistic by up to 42 ps in input setup and up to 23 ps in input hold.
-  They are pessimistic by up to 42 ps in clock to output. At FF, input hold
-  agrees within 2 ps on the ports whose paths sign-off writes out
-  (run record of r3's hand-off views). Until the cause is known, the chip should keep
-  42 ps of margin at the block's inputs at SS, or time the block flat from its
-  netlist, SPEF and SDC.
-- In r3, sign-off held ``scan_en`` by case analysis in both modes. No
-  sign-off figure of r3 therefore covers the ``scan_en`` budget above, and
-  the models have no arc on ``scan_en``.
+- The models and sign-off disagree. In r8 at SS the models are optimistic by
+  up to 54 ps in input setup (the feedthrough inputs) and up to 35 ps in input
+  hold; at FF by up to 33 ps in input setup and 13 ps in input hold. They are
+  pessimistic by 11 to 32 ps in clock to output (r7: up to 56 ps setup,
+  24 ps hold, 26 to 37 ps clock to output; run record of the hand-off
+  views). The cause has not been traced. Until it is, the chip should keep
+  56 ps of setup margin and 35 ps of hold margin at the block's inputs, or
+  time the block flat from its netlist, SPEF and SDC.
+- The models have no arc on ``scan_en``, since they are written from the func
+  constraints, where it is held at 0; sign-off times it in the shift mode.
 - The GDS has no SRAM layout (see "Views").

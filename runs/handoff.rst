@@ -1,71 +1,53 @@
-Hand-off views of run r3 and their read-back
-============================================
+Hand-off views of runs r7 and r8 and their read-back
+====================================================
 
-The hand-off views were built from r3's final database with the hand-off
-stage of commit 91d49be, and read back once with ``scripts/read_handoff.py``.
-r3 is not signed off (one net over the slew limit, see the README), so these
-views are those of the best routed database so far. The same two commands
-build and read the views of any later run.
-
-Build
------
-
-We copied r3's ``build/flow/final`` and ``build/flow/synth`` and its
-sign-off parasitics (``build/signoff_full/parasitics``) into a build folder of
-our own, leaving ``/var/cache/uwb_acq/r3`` as it was, and ran::
-
-    make handoff FLOW_THREADS=4 -o build/flow/final/6_final.odb
-
-The ``-o`` keeps make from rebuilding the stages before the final one. From
-an empty ``build/handoff`` the build took 6 min 37 s. Each session writes one
-view: the abstract and LVS netlist (10 s, 0.9 GB), the constraints of one mode
-with SS and FF loaded (88 and 90 s, up to 3.1 GB), the model of one corner
-(100 and 103 s, 2.0 GB) and the chain order (4 s).
+``make signoff`` builds the hand-off views in ``build/handoff`` right after
+its sign-off run, from the final database and the sign-off's own extraction
+(``flow/backend.mk``, ``flow/scripts/handoff.tcl``). This record gives r7's
+views, built at 21:35 to 21:41 on 2026-12-22 in r7's ``make signoff``, and
+compares r8's with them (last section). Each openroad session writes one
+view: the abstract and LVS netlist, the constraints of one mode (SS and FF
+loaded), the timing model of one corner (that corner alone, and no driving
+cell on the ports, so that the clock port's driver is not counted into every
+arc), and the chain order. The views took 6.5 minutes in all.
 
 =======================================  ============  ==============================================
 View                                     Size (bytes)  Made by
 =======================================  ============  ==============================================
-``uwb_acq.gds``                           159,299,538  the final stage's merge (copied)
+``uwb_acq.gds``                           163,260,906  the final stage's merge (copied)
 ``uwb_acq.lef``                                80,185  ``write_abstract_lef``, obstructions replaced
-``uwb_acq.v``                              16,951,958  the final stage's netlist (copied)
-``uwb_acq_lvs.v``                          30,981,244  ``write_verilog -include_pwr_gnd``
-``uwb_acq_ss.spef``, ``_tt``, ``_ff``     181,797,381  sign-off's extraction (copied)
-``uwb_acq_func.sdc``                          218,780  ``write_sdc`` after the func constraints
-``uwb_acq_shift.sdc``                         215,436  ``write_sdc`` after the shift constraints
-``uwb_acq_ss.lib``                            407,461  ``write_timing_model``, SS alone
-``uwb_acq_ff.lib``                            406,488  ``write_timing_model``, FF alone
-``uwb_acq_scan_chains.txt``                   913,424  ``flow/scripts/scan_order.tcl``
+``uwb_acq.v``                              17,660,807  the final stage's netlist (copied)
+``uwb_acq_lvs.v``                          31,962,338  ``write_verilog -include_pwr_gnd``
+``uwb_acq_ss.spef``, ``_tt``, ``_ff``     185,711,026  sign-off's extraction (copied)
+``uwb_acq_func.sdc``                          223,560  ``write_sdc`` after the func constraints
+``uwb_acq_shift.sdc``                         223,998  ``write_sdc`` after the shift constraints
+``uwb_acq_ss.lib``                            407,466  ``write_timing_model``, SS alone
+``uwb_acq_ff.lib``                            406,498  ``write_timing_model``, FF alone
+``uwb_acq_scan_chains.txt``                   910,482  ``flow/scripts/scan_order.tcl``
 =======================================  ============  ==============================================
-
-Against the views that r3 itself built:
-
-================================  ==========================================  ==========================================
-Item                              r3's own views                              this build
-================================  ==========================================  ==========================================
-constraints                       func only                                   func and shift
-reference register (func)         ``g_lane[8].u_lane.result[212]``, chosen    ``g_lane[9].u_lane.result[211]``, chosen
-                                  with no parasitics loaded                   on sign-off's SS and FF parasitics
-parasitics                        the final stage's own extraction            sign-off's SS, TT and FF files
-LEF obstructions                  M1 to M9 and the six implant layers          M1 to M8
-Liberty supply pins               VDD and VSS as plain inputs                 ``pg_pin`` with the corner's voltage
-LVS netlist, chain order          none                                        ``uwb_acq_lvs.v``, chain order file
-================================  ==========================================  ==========================================
-
-Sign-off selected ``g_lane[8].u_lane.accumulator[276]`` at SS and
-``g_lane[7].u_lane.accumulator[187]`` at FF, one session per corner. The
-final stage's SPEF and sign-off's differ only in their date line. Apart from
-the supply pins, the timing models are the same as r3's, to the last digit.
 
 Read-back
 ---------
 
 ::
 
-    make read-handoff HANDOFF_RUN_NAME=r3 HANDOFF_SIGNOFF=/var/cache/uwb_acq/r3/build/signoff_full
+    make read-handoff HANDOFF_RUN_NAME=r7 HANDOFF_SIGNOFF=build/signoff_full
 
-ended ``READ-BACK: every view read as stated`` in 35 s. The port timing it
-compares with comes from r3's sign-off run, ``build/signoff_full`` (commit
-f26d6eb), whose reports are in ``timing/func/SS`` and ``timing/func/FF``.
+first ended with two problems: the comparison of the models' port arcs with
+sign-off took the reference register's arrival and the clock port driver's
+delays from an input-port path in sign-off's setup and hold reports, and
+r7's SS setup report and FF hold report hold only internal paths among their
+worst five. Commit 9d56ce0 has the read-back time five input ports
+(``rx_valid``, ``rx_data[0]``, ``report_ready``, ``feedthrough_in[0]`` and
+``[159]``) itself in that case, in ``sta`` on the final netlist with
+sign-off's parasitics of the corner and ``constraints/func.sdc``, after
+setting those ports' budgets again against sign-off's reference register
+(the session's own choice of the register nearest the mean arrival was
+another one, ``g_lane[14].u_lane.result[44]`` at SS). On those ports its
+slacks equal sign-off's (``report_ready`` at SS: setup 176.4 ps, hold
+43.4 ps in both). With it, the read-back of r7's views (script of 9d56ce0,
+run from the main checkout on r7's build) ended ``READ-BACK: every view read
+as stated`` in about three minutes.
 
 LEF. The size is 220.968 x 184.140 um, equal to the DEF's die. The 480
 signal pins are exactly the RTL's port bits, with the RTL's directions and
@@ -84,7 +66,7 @@ feedthrough_out                          out     north  M5, M7  160
 =======================================  ======  =====  ======  ====
 
 Feedthrough bit i has the same x on both edges for all 160 bits, from
-42.684 um (bit 0) to 57.936 um (bit 159), with even bits on M5 and odd bits
+42.684 um (bit 0) to 57.936 um (bit 159), pitch 0.096 um, half on M5 and half
 on M7. VDD and VSS each have 20 shapes, all on M9. Obstructions cover the
 whole die on M1 to M8 and nothing else.
 
@@ -94,71 +76,78 @@ cells with no shapes, because the kit ships no layout for these macros.
 
 Liberty. Both models have every port bit of the RTL, with its direction,
 and VDD and VSS as supply pins; SS is 0.63 V and 100 C, FF 0.77 V and 0 C.
-Every port but ``scan_en`` has an arc to ``clk``. ``scan_en`` has none,
+Every port but ``scan_en`` has an arc to ``clk``; ``scan_en`` has none,
 because the functional constraints hold it at 0.
 
-Against sign-off, the model's arcs differ by 20 to 42 ps at SS and by up to
-33 ps at FF (model minus sign-off, in ps; sign-off's figures are converted to
-a clock edge at the ``clk`` pin without its driver, as the script prints):
+Against sign-off (model minus sign-off, in ps; sign-off's figures are
+brought to a clock edge at the ``clk`` pin without its driver, as the script
+prints; each row compares the worst port of the group on each side; clock to
+output at 5 fF):
 
 ======  ====================  ============  =========  =========  =========
 Corner  Ports                 Arc           Model      Sign-off   Diff
 ======  ====================  ============  =========  =========  =========
-SS      rx_valid, rx_data     setup         -169.2     -142.1     -27.1
-SS      rx_valid, rx_data     hold          266.9      288.1      -21.2
-SS      report_ready          setup         -97.0      -70.2      -26.8
-SS      report_ready          hold          276.5      296.9      -20.4
-SS      report outputs        clock to out  726.3      694.6      +31.6
-SS      feedthrough_in        setup         -86.7      -32.0      -54.8
-SS      feedthrough_in        hold          255.6      275.2      -19.6
-SS      feedthrough_out       clock to out  619.9      583.1      +36.7
-FF      rx_valid, rx_data     setup         -138.9     -105.6     -33.4
-FF      rx_valid, rx_data     hold          185.9      184.3      +1.6
-FF      report_ready          setup         -78.2      -45.3      -33.0
-FF      report_ready          hold          182.5      181.2      +1.3
-FF      report outputs        clock to out  444.3      416.3      +28.1
-FF      feedthrough_in        setup         -103.0     -58.0      -45.0
-FF      feedthrough_in        hold          184.8      180.3      +4.6
-FF      feedthrough_out       clock to out  353.9      321.4      +32.5
+SS      rx_valid, rx_data     setup         -189.8     -164.1     -25.6
+SS      rx_valid, rx_data     hold          290.9      312.1      -21.1
+SS      report_ready          setup         -224.8     -201.1     -23.7
+SS      report_ready          hold          287.0      309.3      -22.3
+SS      report outputs        clock to out  722.8      695.6      +27.2
+SS      feedthrough_in        setup         -130.4     -89.1      -41.3
+SS      feedthrough_in        hold          264.1      284.8      -20.7
+SS      feedthrough_out       clock to out  632.9      601.5      +31.4
+FF      rx_valid, rx_data     setup         -148.1     -126.8     -21.3
+FF      rx_valid, rx_data     hold          191.6      202.3      -10.7
+FF      report_ready          setup         -150.6     -130.1     -20.6
+FF      report_ready          hold          178.7      190.7      -12.0
+FF      report outputs        clock to out  448.9      422.8      +26.1
+FF      feedthrough_in        setup         -118.3     -90.5      -27.8
+FF      feedthrough_in        hold          183.8      193.4      -9.6
+FF      feedthrough_out       clock to out  349.5      318.6      +30.9
 ======  ====================  ============  =========  =========  =========
 
-Each row compares the worst port of the group on each side. Clock to output
-is taken at 5 fF. Sign-off's input figures still count the BUFx2 that drives
-each port in its constraints, which the model leaves out. For the ports whose
-paths sign-off writes out in full, the script also takes that driver out.
-The model's setup is then 42.0 ps below sign-off at SS (``feedthrough_in[62]``
-and ``[58]``) and 31.7 ps below it at FF (``report_ready``). Its hold is 19.6 to
-23.4 ps below sign-off at SS (``scan_in``) and within 1.2 ps of it at FF. The
-SS setup difference of ``feedthrough_in[62]`` equals its capturing register's
-clock latency without the driver (397.8 ps) times 0.10/0.95, 41.9 ps. That is
-the difference between its late and early arrival under the 5% derates. The
-model thus looks as if it times the capture clock late where sign-off times
-it early. We have not confirmed this in the tool, and we have not traced the
-hold and clock-to-output differences. For a chip, the models are optimistic
-by up to 42 ps in input setup and 23 ps in input hold at SS, and pessimistic
-by up to 42 ps in clock to output. At FF, where hold binds, they agree within
-2 ps on the ports with full paths.
+Per port, the differences run from -56.4 to -22.2 ps in setup at SS (the
+feedthrough inputs spread most), -23.8 to -2.4 ps in hold at SS, -33.8 to
+-19.7 ps in setup at FF, -12.6 to -2.4 ps in hold at FF, and +26.1 to
++36.8 ps in clock to output. With the BUFx2 that drives each port in the
+constraints taken out, the model's setup is 20.9 to 25.6 ps below sign-off
+at SS and about 23 ps below at FF, and its hold 21.5 ps below at SS and 12.0
+to 13.0 ps below at FF. So for a chip the models are optimistic by about
+20 to 56 ps in input setup and by up to 24 ps in input hold, and pessimistic
+by 26 to 37 ps in clock to output. r3's models showed the same pattern
+(setup 20 to 55 ps, clock to output 28 to 37 ps), but their hold at FF
+agreed within 2 ps where r7's is 10 to 13 ps optimistic. The cause of these
+differences has not been traced in the tool; the integration notes give
+the margins to keep.
 
 SDC. Both files read onto the netlist in ``sta`` without an error. Periods
-are 889 and 10,000 ps, ``scan_en`` is held at 0 and 1, and there are 227
-input and 251 output delays, each against a reference register that the
-netlist has. The func constraints leave no endpoint unconstrained. The shift
-constraints leave 23,085: ``sta`` passes no edge through a clock gate whose
-test enable is held at 1, so every register behind a gate is unclocked there
-(16,027 SI pins, 6,331 D pins, the macros' data pins, the report outputs and
-scan outputs). Sign-off times those registers.
+are 889 and 10,000 ps, ``scan_en`` is held at 0 in func and left free in
+shift, and there are 227 input and 251 output delays, each against the
+reference register ``g_lane[8].u_lane.accumulator[289]`` (chosen in the
+hand-off's session with SS and FF loaded; sign-off's sessions, one corner
+each, chose ``g_lane[15].u_lane.accumulator[272]`` at SS and
+``g_lane[12].u_lane.operand[44]`` at FF). Neither mode leaves an endpoint
+unconstrained in ``sta``.
 
-SPEF. The three files are identical (one SHA-256 digest), so ``sta`` read one
-onto ``uwb_acq.v``: 125,343 nets, no driver unannotated or partly
-unannotated.
+SPEF. The three files are identical (one digest), since the kit has one set
+of extraction rules; ``sta`` read one onto ``uwb_acq.v``: 129,072 nets, no
+driver unannotated or partly unannotated.
 
-Chain order. 32 chains of 541 to 543 flops, 17,332 in all, which is every
+Chain order. 32 chains of 539 to 540 flops, 17,273 in all, which is every
 scan flop of the netlist.
 
-The script was also run once on a copy of the views with r3's earlier LEF
-and models. It failed, as it should, with five problems: whole-die
-obstructions on M9 and the implant layers, and VDD and VSS as plain pins
-instead of supply pins in both models.
+Run r8
+------
+
+r8's views were built the same way by r8's ``make signoff`` and read back
+with the script of 9d56ce0: ``READ-BACK: every view read as stated``. Their
+sizes differ from r7's by a few bytes in the netlists and models and by
+48,924 bytes in the GDS, since r8's layout differs from r7's from the tree
+stage on. Model minus sign-off in r8: input setup -20.6 to -54.3 ps, input
+hold -3.2 to -35.0 ps (SS hold -31.5 to -35.0 ps, against r7's -20.7 to
+-23.8 ps), clock to output +11.0 to +31.8 ps. The differences move with the
+reference register that each sign-off session picks (r8: ``u_ctrl.advance_array``
+at SS), which is one more sign that the comparison is not yet understood.
+``runs/run_r8.rst`` gives the sizes.
 
 Not checked
 -----------
@@ -170,5 +159,6 @@ Not checked
   SRAM cells replace the empty ones.
 - The models were not timed in a chip-level session. The table above
   compares their arcs with sign-off's figures and nothing more.
-- ``scan_en`` has no arc in either model. In r3, sign-off held it by case
-  analysis in both modes, so no figure at all times it at r3.
+- ``scan_en`` has no arc in either model, since the models are written from
+  the func constraints; sign-off times it in the shift mode (worst slack
+  +6,414 ps setup at SS, +77.3 ps hold at FF in r7).

@@ -9,25 +9,44 @@ the 1,016 delay and bin cells in a `fakeram_256x128`, reporting when exactly one
 cell stays above the upper threshold. It is hardened flat in ASAP7 at 1.125 GHz
 (889 ps) on one clock, with a 160-bit feedthrough bus from south to north.
 
-![routed layout](runs/layout_r3.png)
+![routed layout](runs/layout_r8.png)
 
-The design is **not signed off**. No clean `make signoff` has yet ended in
-SIGNOFF PASS. The target table below is that of run r3, the last run whose
-sign-off read every check. Two runs followed:
+The design is **signed off**: run r8 (`runs/run_r8.rst`), one `make signoff
+FLOW_THREADS=8 SIGNOFF_ARGS=--record` from an empty `build/` in a fresh clone,
+ended `SIGNOFF PASS` with `signoff/pending` empty, and every own check of
+the project passed on its final database. r8 started on commit 9552d29 and
+its clone was brought to 463dc0f during global placement; 463dc0f changes
+only the sign-off configuration (the reset crossing in the shift mode), so no
+stage's input differs between the two commits. The target table below is
+r8's. Run r7 (`runs/run_r7.rst`), the working run before it, found the two
+faults that r8 carries the fixes for (a tree repaired into 82.6 ps of skew,
+and the reset crossing unlisted in the shift mode) and gave databases equal
+to r8's through placement and figures within a few ps after it.
 
-- r4 (`runs/run_r4.rst`), a working run brought forward over four commits,
-  passed slack (setup +0.2 ps, hold +6.7 ps) and electrical (no slew miss, so
-  the net split mended r3's one open item), but eight checks stopped on a
-  cell and a net of one name in the final netlist, and the own clock skew
-  check read 83.7 ps at SS against 80 ps.
-- r6 (`runs/run_r6.rst`), a clean run at commit b7473e2 with the names
-  fixed, repeated r4's figures through global route and was still in detailed
-  route when this state was committed. Its global route showed the cause of
-  the skew: the repair swapped two clock gates to SLVT. Commit 8565c34 keeps
-  clock gates out of the repairs. A clean run at a commit that carries it is
-  the next step.
+## Release 1.0
 
-`signoff/pending` is empty because no run of record exists to judge against.
+Release 1.0 (tag `v1.0`) is the block of run r8, commit 463dc0f's flow and
+sign-off configuration; the tag stands on the commit that records it. The
+release bars, `signoff run signoff/uwb_acq.toml --release`, passed on r8's
+databases: `SIGNOFF PASS uwb_acq: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults` (its record check read r7's figures, since
+it ran beside r8's own sign-off; `runs/run_r8.rst`). Rebuilding it from an
+empty `build/` with `make signoff` took 3 h 3 min in r8 on seven cores (eight threads), with exit status 0,
+with a peak of 41.7 GB in detailed route. The views for chip integration,
+built by `make signoff` into `build/handoff` (sizes of r8's, in bytes):
+
+| View | File | Size |
+|---|---|---|
+| layout | `uwb_acq.gds` | 163,309,830 |
+| abstract | `uwb_acq.lef` | 80,185 |
+| netlist, LVS netlist | `uwb_acq.v`, `uwb_acq_lvs.v` | 17,660,808, 31,962,339 |
+| parasitics at SS, TT, FF | `uwb_acq_ss.spef`, `_tt`, `_ff` | 185,790,858 each |
+| constraints | `uwb_acq_func.sdc`, `uwb_acq_shift.sdc` | 221,648, 222,086 |
+| timing models at SS, FF | `uwb_acq_ss.lib`, `uwb_acq_ff.lib` | 407,466, 406,499 |
+| scan chain order | `uwb_acq_scan_chains.txt` | 910,482 |
+
+`doc/integration.rst` gives what the chip needs to place, connect, time,
+test and power the block, and `runs/handoff.rst` how the views read back.
 
 ## RTL freeze
 
@@ -51,66 +70,65 @@ hold it as goals. Figures of the freeze (run p4) and of the current netlist
 
 ## Targets and results
 
-Figures come from run r3 (`runs/run_r3.rst`, `runs/runs.rst`): `make signoff`
-in a clean clone on a new machine (every database built again from the
-sources), with the sign-off run `signoff run signoff/uwb_acq.toml --record`
-into `build/signoff_full` (every check, both modes, SS, TT and FF) and the
-project's own checks on the final database. The clone started on commit
-d369e8c and was brought forward as the flow changed, each stage running again
-only where its inputs had changed: the tree from commit 69d23a1 (clock-driver
-clones), global and detailed route on the same scripts, and the ECO stage and
-everything after it on commit f26d6eb. The pending list was then pruned
-(commit 8e639e3) and `--only slack,electrical` run again into
-`build/signoff_pruned`: slack passes, electrical is open on its row. r2
-(`runs/run_r2.rst`) was the previous whole pass, r1 the first routed one.
+Figures come from run r8 (`runs/run_r8.rst`, `runs/runs.rst`): the sign-off
+run `signoff run signoff/uwb_acq.toml --record` into `build/signoff_full`
+(every check, both modes, SS, TT and FF; its figures are `runs/signoff.csv`)
+and the project's own checks on the final database, both made by `make
+signoff`. r7's sign-off and own checks gave figures within a few ps of these
+(`runs/run_r7.rst`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS | 889 ps, WNS >= 0 after routing | +8.4 ps (func SS); +153.2 TT, +206.9 FF; shift +844.1 | r3, signoff |
-| Hold at SS, TT and FF | >= 0 after routing | +5.7 ps (SS), +10.2 (TT), +3.2 (FF), both modes | r3, signoff |
-| Slew, capacitance | Liberty and SDC limits | one net over the slew limit: 36 pins at SS and TT, 44 at FF, worst 356.6 ps SS and 382.5 ps FF against 320 ps (in `signoff/pending`); no capacitance miss | r3, signoff electrical |
-| Cells | about 50,000 (estimate); locked ceiling 100,000 planned, 150,000 synthesized | 116,745 synthesized, 17,332 flops; 124,474 placed and routed (27,963 buffers and inverters, 2,071 clock buffers) | r3, signoff size |
-| Utilization at the start of placement | 52% | 51.99% | r3 (`make utilization`) |
-| Outline | rectangle, 1.2:1 east-west | core 218.376 x 181.980 um, die 220.968 x 184.140 um | r3 |
-| SLVT share | at most 32% of cells | 18.13% of the routed cells | r3 (`make slvt-share`) |
-| Clock skew | at most 80 ps, every register and macro clock pin | 74.3 ps at SS, 53.0 ps at FF, extracted; 68.6 ps in sign-off's figure | r3 (`make clock-skew`), signoff |
-| Port skew | registers on port paths near the mean arrival | 30.0 ps at most (limit 44.5 ps in func) | r3, signoff clocks |
-| Routing | M1 to M7 for signals, no marker | no global-route overflow; router markers 0 after 8 iterations; no short, open or rule violation; 699,288 um, 1,205,643 vias | r3, signoff routing |
-| DRC, LVS | kit deck, no class beyond a stock block's; every pin on its net | DRC: no marker outside the 16 rules that stock blocks also break (88 of 437 windows); LVS trace: no short, no open | r3, signoff drc, lvs |
-| Static IR drop | 3% per rail | 1.92% at worst | r3, signoff ir |
-| Clock slew | 60 ps at TT | 43.8 ps at worst | r3, signoff clocks |
-| Power | from the workload, with the locked macro powers | 100.1 mW at TT on the workload run (macros 49.8 mW) | r3, signoff power |
-| Equivalence, gate simulation | final netlist equal to synthesis and RTL; bench on both netlists | pass (scan_en = 0); 24 of 24 gate runs | r3, signoff equiv, rtl, gatesim |
-| Scan | full scan, 32 chains, shift through every chain | 32 chains of 541 to 543 flops; shift simulation of the final netlist passes (1,118 cycles) | r3 (`make scan-sim`) |
-| Four-state | no control output unknown after reset | passes on `tests/cases/small` (3,814 cycles) | r3 (`make fourstate`), CI |
-| Pass length | 128 cycles plus stalls, every run | 128 in all twelve bench runs | r3, signoff bench |
-| Grid length | at most 1,024 cycles | 1,024 | r3, signoff bench |
-| Feedthrough latency | exactly 2 cycles, bit for bit | 2 | r3, signoff bench |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r3, signoff mutants; CI |
-| Coverage | 90% of lines and branches | 98.06% of lines, 98.85% of branches | r3, signoff coverage; CI |
-| Constraints | as the locked limits | sdc, constrained and exceptions pass; the lock is N/A in a clone outside the project folder, and passes in the project folder (`signoff run --only lock`) | r3, signoff |
+| Clock, setup at SS | 889 ps, WNS >= 0 after routing | +13.5 ps (func SS); +160.0 TT, +202.6 FF; shift +843.3 | r8, signoff |
+| Hold at SS, TT and FF | >= 0 after routing | +9.7 ps (SS), +11.3 (TT), +5.7 (FF), both modes | r8, signoff |
+| Slew, capacitance | Liberty and SDC limits | no miss; worst slew 291.1 ps at SS (`u_feedthrough.dout[63]`, D) and 272.2 ps at FF against 320 ps; worst load 17.4 fF of 23.0 | r8, signoff electrical |
+| Cells | about 50,000 (estimate); locked ceiling 100,000 planned, 150,000 synthesized | 119,999 synthesized, 17,273 flops; 128,203 placed and routed (29,252 buffers and inverters, 2,049 clock buffers) | r8, signoff size, placement |
+| Utilization at the start of placement | 52% | 52.68% | r8 (`make utilization`) |
+| Outline | rectangle, 1.2:1 east-west | core 218.376 x 181.980 um, die 220.968 x 184.140 um | r8, signoff goals |
+| SLVT share | at most 32% of cells | 14.13% of the routed cells | r8 (`make slvt-share`) |
+| Clock skew | at most 80 ps, every register and macro clock pin | 52.5 ps at SS, 41.7 ps at FF, extracted; 47.8 ps in sign-off's figure | r8 (`make clock-skew`), signoff |
+| Port skew | registers on port paths near the mean arrival | 24.0 ps | r8, signoff clocks |
+| Routing | M1 to M7 for signals, no marker | no global-route overflow; router markers 0 after seven iterations; no short, open or rule violation; 698,749 um, 1,231,785 vias | r8, signoff routing |
+| DRC, LVS | kit deck, no class beyond a stock block's; every pin on its net | DRC: no marker outside the classes that stock blocks also break; LVS trace: no short, no open | r8, signoff drc, lvs |
+| Static IR drop | 3% per rail | 1.89% at worst (13.2 mV) | r8, signoff ir |
+| Clock slew | 60 ps at TT | 55.4 ps at worst | r8, signoff clocks |
+| Power | from the workload, with the locked macro powers | 80.8 mW at TT on the workload run (macros 30.2 mW, clock 11.0 mW, leakage 0.24 mW) | r8, signoff power |
+| Equivalence, gate simulation | final netlist equal to synthesis and RTL; bench on both netlists | pass (scan_en = 0); 24 of 24 gate runs | r8, signoff equiv, rtl, gatesim |
+| Clock-domain crossings | every crossing listed with its scheme | the reset pin into its two-flop synchronizer, in both modes | r8, signoff crossings |
+| Scan | full scan, 32 chains, shift through every chain | 32 chains of 539 to 540 flops; shift simulation of the final netlist passes (1,112 cycles) | r8 (`make scan-sim`) |
+| Four-state | no control output unknown after reset | passes on `tests/cases/small` (3,814 cycles) | r8 (`make fourstate`), CI |
+| Pass length | 128 cycles plus stalls, every run | 128 in all twelve bench runs | r8, signoff bench |
+| Grid length | at most 1,024 cycles | 1,024 | r8, signoff bench |
+| Feedthrough latency | exactly 2 cycles, bit for bit | 2 | r8, signoff bench |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r8, signoff mutants; CI |
+| Coverage | 90% of lines and branches | 99.67% of lines, 99.23% of branches | r8, signoff coverage; CI |
+| Constraints | as the locked limits | sdc, constrained and exceptions pass; the lock passes | r8, signoff |
 
-The whole run ended SIGNOFF FAIL only because the pending list still held a
-hold row that r3 no longer needs (hold at FF was -0.4 ps in r3's first pass and
-is +3.2 ps after the ECO stage's 3 ps target); that row is gone. Closed:
-function, logic, placement, macros, grid, parasitics, corners, slack in both
-modes at every corner, clock slew and skew (the tree's clock-driver clones took
-the worst clock pin at TT from r2's 87.9 ps to 43.8 ps), routing, DRC, LVS, IR
-drop, power, constraints and the record of the main figures
-(`runs/signoff.csv`, written by that run), and the project's own scan,
-four-state, utilization, skew and SLVT checks, the floorplan check and every
-own check on its bad input.
-
-Open in r3: one net of 93 loads, `net12320`, over the slew
-limit by up to 62 ps (r4's sign-off had no slew miss after the net split). Its extracted resistance is twice what the flow's layer
-values give, so global route read it at 122 ps and did not repair it, and a
-Vt swap cannot mend a wire. A fanout limit at global route and a buffer with
-a whole-die ECO route were both tried in r3 and stopped (`runs/run_r3.rst`).
+The margins that the design review asks for after the ECO stage, at least
+r3's +8.4 ps of setup at SS and +3.2 ps of hold at FF, hold: +13.5 and
++5.7 ps (r7: +11.1 and +5.1). The ECO stage aims at +10 and +5 ps. The worst setup paths lie in the
+detector (the drain index into the drained word, the prior word into the
+statistic), and the worst hold paths run from a lane's accumulator to its
+result register (`runs/run_r8.rst`).
 
 The synthesized count is more than twice the plan's estimate. The lanes cause
 it: each holds 806 flops and 16 saturating 19-bit adders, which the fast
 carry map of the flow builds from about 3,800 cells. The lane count stays at
 16, since fewer lanes need more than eight passes and miss 1,024 cycles.
+
+Known weaknesses, found and left open:
+
+- Global route's `repair_timing` swaps cells of the clock tree to SLVT
+  (16 in r7 and r8), which took the spread at SS to 82.6 ps on its estimate.
+  The ECO stage gives them back their LVT before anything else; keeping them
+  out of the repair itself needs a run of its own (design review R6-1).
+- The ECO's path swaps look cells up by their full name as a pattern, so a
+  name with brackets could match more than one cell or none; the hold-buffer
+  step escapes them, the swaps do not.
+- The hand-off read-back compares the timing model's port arcs with
+  sign-off's port timing only when sign-off's reports hold an input-port path
+  through the reference register; r7's and r8's do not, so that comparison
+  did not run (`runs/handoff.rst`).
 
 ## Layout of the repository
 
@@ -151,14 +169,15 @@ checks (`make check-scripts-fail`). `.ci/run` calls it.
 CI sets `FLOW_PLACEMENT=untimed`, and global placement then runs without
 timing and keeps the synthesis buffers. Timing-driven global placement took
 1,204 s at eight threads in r3, and after an untimed placement without those
-buffers the place stage's repair ran for over 20 minutes before we stopped it.
+buffers the place stage's repair ran for over 20 minutes and was stopped.
 The CI placement is therefore not the release flow's, and its timing is not
 judged in CI. The release flow leaves the variable empty and builds in
 `build/flow`, so `make signoff` never picks up a CI database. CI runs its
 stages at four threads beside the sign-off run. `.ci/run` took 1,045 s on five
 cores (synthesis 433 s, untimed global placement 61 s, place stage 315 s) with
 an empty HOME, in a fresh clone of commit 61f88d2 (2026-12-22), and
-1,334 s at commit b7473e2 beside the r6 run.
+1,334 s at commit b7473e2 beside the r6 run, and 791 s at commit 9552d29
+beside r7's detailed route.
 `make bench` runs the twelve bench runs alone in about 20 seconds.
 
 ## Build to GDS and sign-off
@@ -193,10 +212,14 @@ placement 20), tree 5, global route 36, detailed route 64 (eight passes,
 26,329 markers to none), ECO 3, final views 3, sign-off 17. In r4: tree 7,
 global route 38, detailed route 64. In r6, on the machine that replaced it:
 synthesis 6, global placement 40 (beside CI), tree 14, global route 61, and
-the first detailed-route iteration alone 36.5 minutes, so a whole run from an
-empty `build/` takes about five hours there. The detailed
-route needs about 40 GB at eight threads, so nothing else large can run
-beside it on this machine.
+the first detailed-route iteration alone 36.5 minutes, slowed by CI and probes
+beside it. In r7, on the same machine with nothing large beside it:
+synthesis 3, floorplan to legal placement 23 (global placement 20), tree 5,
+global route 28, detailed route 64 (seven passes, 27,767 markers to none,
+41.3 GB), ECO 3, final views 3, sign-off 20, hand-off views 7 and the own
+checks about 10, so a whole run from an empty `build/` takes about three
+hours. The detailed route needs about 41 GB at eight threads, so nothing else
+large can run beside it on this machine.
 
 `scan_en` is timed in the `shift` mode as a shift-rate input, with 30% of the
 10 ns period outside the block (setup at SS, hold at FF); the `func` mode
@@ -215,7 +238,10 @@ the only slew miss at sign-off, and the flow's layer values were not its
 cause (`runs/wire_rc.rst`).
 
 The ECO stage makes Vt swaps only. A swap between the kit's three Vt
-libraries keeps every pin shape, so the routed wires stand. It swaps cells on
+libraries keeps every pin shape, so the routed wires stand. It first gives
+every cell of the clock tree back the LVT that the tree stage built it in,
+since global route's timing repair swaps some of them to SLVT and skews the
+tree (`runs/run_r7.rst`). It then swaps cells on
 the worst setup paths to a faster Vt until setup reaches +10 ps at SS, and
 cells on the worst hold paths to a slower one until hold reaches +5 ps, each
 swap kept only where the other check keeps its margin. Its second part, new
