@@ -45,8 +45,13 @@ built by `make signoff` into `build/handoff` (sizes of r8's, in bytes):
 | timing models at SS, FF | `uwb_acq_ss.lib`, `uwb_acq_ff.lib` | 407,466, 406,499 |
 | scan chain order | `uwb_acq_scan_chains.txt` | 910,482 |
 
-`doc/integration.rst` gives what the chip needs to place, connect, time,
-test and power the block, and `runs/handoff.rst` how the views read back.
+`make handoff` alone builds the views again from a final database and
+sign-off's extraction in `build/signoff_full`; `make read-handoff
+HANDOFF_RUN_NAME=...` reads them back. The abstract blocks M1 to M8, not M1
+to M7, since the block's own grid puts M8 straps over the macros and M8 pads
+under every M9 strap. `doc/integration.rst` gives what the chip needs to
+place, connect, time, test and power the block, and `runs/handoff.rst` how
+the views read back.
 
 ## RTL freeze
 
