@@ -203,7 +203,9 @@ the placed database (and sees it fail on a square core) and every own check on
 its bad input (`make check-scripts-fail`). `SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`. Each stage saves its database under `build/flow`
 and runs again only when the content of its inputs changes; the thread count
-is pinned at eight (`FLOW_THREADS`), at which the stages repeat exactly. It
+is pinned at eight (`FLOW_THREADS`). At eight threads r7 and r8 gave
+byte-equal databases through placement, but not from the tree stage on,
+where one legalization differed slightly (`runs/run_r8.rst`). It
 runs outside CI. In run r1 the stages took: synthesis 7 minutes, floorplan
 to legal placement about 45, tree 17, global route 45, detailed route about
 4 hours 45 (of it about 100 minutes in iterations that changed nothing,
