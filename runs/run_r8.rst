@@ -4,10 +4,12 @@ Run r8: the run of record
 Run r8 is ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` in a fresh
 clone of commit 9552d29 with an empty ``build/`` (a link to a folder under
 ``/var/cache``), started at 21:15 on 2026-12-22 on cores 8 to 14 (seven cores
-for eight threads), beside the end of run r7's sign-off, hand-off and own
-checks on cores 0 to 7 until about 21:50, a probe of r7's hand-off read-back
-and CI (``.ci/run``, 22:14 to 22:26) during its global route and detailed
-route. At 21:40, during global placement, the clone was brought to commit
+for eight threads). Beside it, on cores 0 to 7: the end of run r7's sign-off,
+hand-off and own checks until about 21:50, r7's ``--only crossings`` run
+(21:36 to 21:38), the release-bar run on r7's databases (21:49 to 22:13),
+probes of r7's slews and hand-off read-back (about 21:55 to 22:10), and CI
+(``.ci/run``, 22:14 to 22:26), all during r8's synthesis to global route;
+nothing ran beside its detailed route. At 21:40, during global placement, the clone was brought to commit
 463dc0f, which adds the reset crossing of the shift mode to the sign-off
 configuration and changes no input of any stage (``git diff 9552d29 463dc0f``
 touches ``signoff/uwb_acq.toml`` only). No other change was made to the clone
