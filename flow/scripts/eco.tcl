@@ -60,9 +60,6 @@ foreach net [$block getNets] {
                 || $vt eq $clock_tree_vt} {
             continue
         }
-        if {[regexp {[][\\*?]} [$inst getName]]} {
-            error "clock-tree cell [$inst getName] has a name that a pattern cannot match exactly"
-        }
         lappend clock_restores [list [$inst getName] ${base}_ASAP7_75t_$clock_tree_vt]
     }
 }
@@ -96,6 +93,23 @@ proc vt_variant {master step} {
         }
     }
     return $name
+}
+
+# Cells and pins are looked up by their exact names, since a pattern reads a name's brackets as a class.
+proc exact_cell {name} {
+    set inst [sta::find_instance $name]
+    if {$inst eq "NULL"} {
+        error "no cell named $name"
+    }
+    return $inst
+}
+
+proc exact_pin {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        error "no pin or port named $name"
+    }
+    return $pin
 }
 
 proc footprint {master} {
@@ -152,17 +166,14 @@ proc path_vt_swaps {check margin rounds {target 0.0}} {
         set progress 0
         foreach miss $misses {
             lassign $miss endpoint_name cells
-            set endpoint [get_pins -quiet $endpoint_name]
-            if {[llength $endpoint] == 0} {
-                set endpoint [get_ports $endpoint_name]
-            }
+            set endpoint [exact_pin $endpoint_name]
             foreach cell $cells {
                 lassign $cell inst_name pin_name
                 set slack_before [get_property $endpoint $slack]
                 if {$slack_before >= $target} {
                     break
                 }
-                set inst [get_cells $inst_name]
+                set inst [exact_cell $inst_name]
                 set master [get_property $inst ref_name]
                 if {[string match ICG* $master]} {
                     # a clock gate's Vt moves the clock of all its registers
@@ -175,7 +186,7 @@ proc path_vt_swaps {check margin rounds {target 0.0}} {
                         continue
                     }
                     replace_cell $inst $variant
-                    if {[get_property [get_pins $pin_name] $other_slack] >= $margin
+                    if {[get_property [exact_pin $pin_name] $other_slack] >= $margin
                         && [get_property $endpoint $slack] > $slack_before} {
                         set kept 1
                         break
@@ -205,16 +216,12 @@ proc electrical_vt_swaps {} {
         with_output_to_variable text [list report_check_types $option -violators]
         set drivers {}
         foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $text] {
-            set pins [get_pins -quiet $pin]
-            if {[llength $pins] == 0} {
-                continue
-            }
-            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction==output"] {
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [exact_pin $pin]] -filter "direction==output"] {
                 lappend drivers [get_full_name $driver]
             }
         }
         foreach driver_name [lsort -unique $drivers] {
-            set driver [get_pins $driver_name]
+            set driver [exact_pin $driver_name]
             set inst [get_cells -of_objects $driver]
             set master [get_property $inst ref_name]
             if {[string match ICG* $master]} {
@@ -255,7 +262,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 foreach restore $clock_restores {
     lassign $restore name master
-    replace_cell [get_cells $name] $master
+    replace_cell [exact_cell $name] $master
 }
 set restored [misses]
 if {[llength $clock_restores] > 0} {
@@ -343,7 +350,7 @@ for {set round 0} {$round < 3} {incr round} {
         break
     }
     foreach pin $pins {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [string map {[ \\[ ] \\]} $pin]] \
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [exact_pin $pin] \
             -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
         incr hold_buffers
     }
