@@ -50,10 +50,12 @@ scan-sim: $(SCAN_INPUT)
 # utilization at the start of placement
 UTILIZATION_INPUT ?= $(FLOW_BUILD)/scan/2_5_scan.odb
 
+UTILIZATION_LOG ?= $(CHECK_BUILD)/utilization.log
+
 utilization: $(UTILIZATION_INPUT)
-	@mkdir -p $(CHECK_BUILD)
+	@mkdir -p $(dir $(UTILIZATION_LOG))
 	@CHECK_INPUT=$(UTILIZATION_INPUT) $(CHECK_ENV) $(CHECK_OPENROAD) scripts/utilization.tcl \
-		> $(CHECK_BUILD)/utilization.log 2>&1; status=$$?; $(CHECK_SHOW) $(CHECK_BUILD)/utilization.log; exit $$status
+		> $(UTILIZATION_LOG) 2>&1; status=$$?; $(CHECK_SHOW) $(UTILIZATION_LOG); exit $$status
 
 # clock skew at both corners, on the database after the tree or after routing
 SKEW_INPUT ?= $(FLOW_BUILD)/cts/4_cts.odb
@@ -74,10 +76,12 @@ clock-skew-slow clock-skew-fast: clock-skew-%: $(SKEW_INPUT)
 # SLVT share of the standard cells
 SLVT_INPUT ?= $(FLOW_BUILD)/place/3_3_place.odb
 
+SLVT_LOG ?= $(CHECK_BUILD)/slvt_share.log
+
 slvt-share: $(SLVT_INPUT)
-	@mkdir -p $(CHECK_BUILD)
+	@mkdir -p $(dir $(SLVT_LOG))
 	@CHECK_INPUT=$(SLVT_INPUT) $(CHECK_ENV) $(CHECK_OPENROAD) scripts/slvt_share.tcl \
-		> $(CHECK_BUILD)/slvt_share.log 2>&1; status=$$?; $(CHECK_SHOW) $(CHECK_BUILD)/slvt_share.log; exit $$status
+		> $(SLVT_LOG) 2>&1; status=$$?; $(CHECK_SHOW) $(SLVT_LOG); exit $$status
 
 own-checks: fourstate scan-sim utilization clock-skew slvt-share
 
@@ -113,13 +117,14 @@ check-fail-scan: $(FLOW_BUILD)/stitch/3_2_stitch.odb
 check-fail-utilization: $(FLOW_BUILD)/scan/2_5_scan.odb
 	@mkdir -p $(FAIL_BUILD)
 	! $(FAIL_MAKE) utilization CHECK_TARGETS=tests/cases/targets_wrong_bars.tcl \
-		> $(FAIL_BUILD)/utilization.log 2>&1
+		UTILIZATION_LOG=$(FAIL_BUILD)/utilization/check.log > $(FAIL_BUILD)/utilization.log 2>&1
 	grep -q '^FAIL utilization' $(FAIL_BUILD)/utilization.log
 
 check-fail-slvt: $(FLOW_BUILD)/scan/2_5_scan.odb
 	@mkdir -p $(FAIL_BUILD)
 	! $(FAIL_MAKE) slvt-share SLVT_INPUT=$(FLOW_BUILD)/scan/2_5_scan.odb \
-		CHECK_TARGETS=tests/cases/targets_wrong_bars.tcl > $(FAIL_BUILD)/slvt.log 2>&1
+		CHECK_TARGETS=tests/cases/targets_wrong_bars.tcl SLVT_LOG=$(FAIL_BUILD)/slvt/check.log \
+		> $(FAIL_BUILD)/slvt.log 2>&1
 	grep -q '^FAIL SLVT share' $(FAIL_BUILD)/slvt.log
 
 check-fail-skew: $(FLOW_BUILD)/stitch/3_2_stitch.odb
