@@ -5,6 +5,9 @@ source [file join [file dirname [info script]] measure.tcl]
 source [file join [file dirname [info script]] clock_tools.tcl]
 file delete $::env(FLOW_DIR)/report.txt
 
+# placed cells mirrored in a fresh session (see the global-route stage)
+optimize_mirroring
+
 estimate_parasitics -placement
 
 # tree
@@ -152,8 +155,8 @@ repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 unset_dont_use $clock_gate_masters
 
+# Mirroring waits for the global-route stage (see there).
 detailed_placement
-optimize_mirroring
 set violations [check_placement -verbose]
 if {$violations > 0} {
     error "$violations placement violations"

@@ -17,8 +17,8 @@ foreach blockage [$block getBlockages] {
         $blockage setSoft
     }
 }
+# Mirroring waits for the tree stage, for the reason given in the global-route stage.
 detailed_placement
-optimize_mirroring
 set violations [check_placement -verbose]
 if {$violations > 0} {
     error "$violations placement violations"
