@@ -9,7 +9,7 @@ FINAL_ODB := $(FLOW_BUILD)/final/6_final.odb
 FINAL_GDS := $(FLOW_BUILD)/final/6_final.gds
 HANDOFF := build/handoff
 
-.PHONY: cts global-route detailed-route eco final handoff read-handoff signoff layout-image
+.PHONY: cts global-route detailed-route eco final handoff read-handoff signoff layout-image placement-digest
 
 cts: $(CTS_ODB)
 global-route: $(GRT_ODB)
@@ -97,6 +97,15 @@ read-handoff: $(HANDOFF_VIEWS)
 	$(PYTHON_EXE) scripts/read_handoff.py --run $(HANDOFF_RUN_NAME) --handoff $(HANDOFF) \
 		--signoff $(HANDOFF_SIGNOFF) --def $(FLOW_BUILD)/final/6_final.def
 
+# digest of a database's placement, so that a rebuild can be compared with a release's run record
+DIGEST_INPUT ?= $(FINAL_ODB)
+DIGEST_LIST ?= build/placement_digest.txt
+
+placement-digest: $(DIGEST_INPUT)
+	@DIGEST_INPUT=$(DIGEST_INPUT) DIGEST_LIST=$(DIGEST_LIST) $(OPENROAD) scripts/placement_digest.tcl \
+		> $(DIGEST_LIST).log 2>&1 || { tail -20 $(DIGEST_LIST).log; exit 1; }
+	@grep '^placement digest' $(DIGEST_LIST).log
+
 # routed layout picture
 layout-image: $(FLOW_BUILD)/final/layout.png
 
@@ -122,5 +131,6 @@ SIGNOFF_ARGS ?=
 signoff: $(FLOW_BUILD)/synth/1_synth.v $(FINAL_GDS)
 	signoff run signoff/uwb_acq.toml --out build/signoff_full $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory placement-digest || status=1; \
 	$(MAKE) --no-print-directory -k own-checks check-floorplan test-check-floorplan check-fail-constraints check-scripts-fail SKEW_INPUT=$(FINAL_ODB) SKEW_SPEF=$(FLOW_BUILD)/final/6_final.spef \
 		SCAN_INPUT=$(FINAL_ODB) SLVT_INPUT=$(FINAL_ODB) || status=1; exit $$status
