@@ -148,3 +148,19 @@ other reference registers than r7's (``u_ctrl.advance_array`` at SS,
 
 
 The layout picture ``layout_r8.png`` is r8's final database.
+
+Identity
+--------
+
+The digest of r8's final database, made on 2026-12-23 by
+``make placement-digest DIGEST_INPUT=.../6_final.odb`` on the database kept
+from the run (``scripts/placement_digest.tcl``, added after the release):
+
+.. code-block:: text
+
+   placement digest 923abda220a2a0863892c29c5e9550afe117fa6f2ba3e9fbd9b5fad15afa14d6 (287755 instances, 520 pin shapes)
+
+The sign-off's report names its version, 1.6d. The other tools' versions were
+not written down during r8. On 2026-12-23 the machine gave those of the run
+record of release 1.0.1 (``runs/run_r9.rst``); that they are the ones r8 ran
+with is likely, since both ran on the same machine image, but was not recorded.
