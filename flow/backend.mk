@@ -31,12 +31,20 @@ $(FINAL_GDS) $(FLOW_BUILD)/final/6_final.v $(FLOW_BUILD)/final/6_final.spef: $(F
 # The parasitics are sign-off's own extraction of the final database, one file for each corner that it times,
 # so the views that rest on them are built after a sign-off run. The kit has one set of extraction rules,
 # so the three files are the same. Each mode's constraints are written from a session with SS and FF loaded,
-# and each timing model from a session with its corner alone.
+# and each timing model from a session with its mode and corner alone. A model comes with an _early copy
+# that differs only in its clock-to-output tables, for the chip's hold paths.
 HANDOFF_PARASITICS ?= build/signoff_full/parasitics
+HANDOFF_MODELS := $(foreach mode,uwb_acq uwb_acq_shift,$(foreach corner,ss ff,$(mode)_$(corner).lib $(mode)_$(corner)_early.lib))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,uwb_acq.gds uwb_acq.v uwb_acq_lvs.v uwb_acq.lef \
 	uwb_acq_ss.spef uwb_acq_tt.spef uwb_acq_ff.spef uwb_acq_func.sdc uwb_acq_shift.sdc \
-	uwb_acq_ss.lib uwb_acq_ff.lib uwb_acq_scan_chains.txt)
+	$(HANDOFF_MODELS) uwb_acq_scan_chains.txt)
+
+# Slews at the ports that the models are written for, in ps: clk as sign-off's BUFx2 drives it, the inputs
+# about as a BUFx2 drives a port. The harness of read-handoff times the chip side with the same figures.
+HANDOFF_CLOCK_SLEW := SS=130,FF=58
+HANDOFF_INPUT_SLEW := SS=15,FF=8
 HANDOFF_RUN = FLOW_INPUT=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
+	HANDOFF_CLOCK_SLEW=$(HANDOFF_CLOCK_SLEW) HANDOFF_INPUT_SLEW=$(HANDOFF_INPUT_SLEW) \
 	$(OPENROAD) flow/scripts/handoff.tcl
 HANDOFF_TIMED := $(FINAL_ODB) flow/scripts/handoff.tcl $(HANDOFF_PARASITICS)/SS.spef $(HANDOFF_PARASITICS)/FF.spef
 
@@ -74,13 +82,16 @@ $(HANDOFF)/uwb_acq_%.sdc: constraints/%.sdc $(HANDOFF_TIMED)
 	@mkdir -p $(HANDOFF)
 	HANDOFF_VIEW=$* $(HANDOFF_RUN) > $(HANDOFF)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF)/sdc_$*.log; exit 1; }
 
-$(HANDOFF)/uwb_acq_ss.lib: constraints/func.sdc $(HANDOFF_TIMED)
+# $(1) file prefix, $(2) mode, $(3) file corner, $(4) flow corner
+define handoff_model
+$(HANDOFF)/$(1)_$(3).lib $(HANDOFF)/$(1)_$(3)_early.lib &: constraints/$(2).sdc $(HANDOFF_TIMED)
 	@mkdir -p $(HANDOFF)
-	HANDOFF_VIEW=slow $(HANDOFF_RUN) > $(HANDOFF)/model_ss.log 2>&1 || { tail -20 $(HANDOFF)/model_ss.log; exit 1; }
-
-$(HANDOFF)/uwb_acq_ff.lib: constraints/func.sdc $(HANDOFF_TIMED)
-	@mkdir -p $(HANDOFF)
-	HANDOFF_VIEW=fast $(HANDOFF_RUN) > $(HANDOFF)/model_ff.log 2>&1 || { tail -20 $(HANDOFF)/model_ff.log; exit 1; }
+	HANDOFF_VIEW=$(2)_$(4) $(HANDOFF_RUN) > $(HANDOFF)/model_$(2)_$(3).log 2>&1 || { tail -20 $(HANDOFF)/model_$(2)_$(3).log; exit 1; }
+endef
+$(eval $(call handoff_model,uwb_acq,func,ss,slow))
+$(eval $(call handoff_model,uwb_acq,func,ff,fast))
+$(eval $(call handoff_model,uwb_acq_shift,shift,ss,slow))
+$(eval $(call handoff_model,uwb_acq_shift,shift,ff,fast))
 
 # scan chain order, traced from the final database
 $(HANDOFF)/uwb_acq_scan_chains.txt: $(FINAL_ODB) flow/scripts/scan_order.tcl
@@ -88,14 +99,31 @@ $(HANDOFF)/uwb_acq_scan_chains.txt: $(FINAL_ODB) flow/scripts/scan_order.tcl
 	FLOW_INPUT=$(FINAL_ODB) SCAN_ORDER=$@ $(OPENROAD) flow/scripts/scan_order.tcl \
 		> $(HANDOFF)/scan_order.log 2>&1 || { tail -20 $(HANDOFF)/scan_order.log; exit 1; }
 
-# Read-back of the views against the RTL, the die and the sign-off's port timing, once for the run record.
-# It needs KLayout's Python module and OpenSTA's sta.
+# Read-back of the views against the RTL, the die and sign-off's reports, then the timing models in a
+# chip-level harness against the netlist and parasitics, once for the run record. It needs KLayout's Python
+# module and OpenSTA's sta.
 HANDOFF_RUN_NAME ?= $(error name the run whose views are read: HANDOFF_RUN_NAME=...)
 HANDOFF_SIGNOFF ?= build/signoff_full
+HARNESS := build/harness
+HARNESS_RUN = $(PYTHON_EXE) scripts/model_harness.py --handoff $(HANDOFF) \
+	--clock-slew $(HANDOFF_CLOCK_SLEW) --input-slew $(HANDOFF_INPUT_SLEW)
+
+.PHONY: model-harness check-fail-model
 
 read-handoff: $(HANDOFF_VIEWS)
+	status=0; \
 	$(PYTHON_EXE) scripts/read_handoff.py --run $(HANDOFF_RUN_NAME) --handoff $(HANDOFF) \
-		--signoff $(HANDOFF_SIGNOFF) --def $(FLOW_BUILD)/final/6_final.def
+		--signoff $(HANDOFF_SIGNOFF) --def $(FLOW_BUILD)/final/6_final.def || status=1; \
+	$(HARNESS_RUN) --run $(HANDOFF_RUN_NAME) --work $(HARNESS)/$(HANDOFF_RUN_NAME) || status=1; \
+	exit $$status
+
+model-harness: $(HANDOFF_VIEWS)
+	$(HARNESS_RUN) --run $(HANDOFF_RUN_NAME) --work $(HARNESS)/$(HANDOFF_RUN_NAME)
+
+# The harness must fail on a model with one arc moved by 20 ps, and on that arc alone.
+check-fail-model: $(HANDOFF_VIEWS)
+	$(HARNESS_RUN) --run $(HANDOFF_RUN_NAME) --work $(HARNESS)/shifted --modes func --corners SS \
+		--shift 'rx_data[5]:setup:20'
 
 # routed layout picture
 layout-image: $(FLOW_BUILD)/final/layout.png

@@ -1,4 +1,4 @@
-"""Read-back of the hand-off views against the RTL, the die and the sign-off's port timing."""
+"""Read-back of the hand-off views against the RTL, the die and sign-off's reports."""
 
 import argparse
 import hashlib
@@ -12,14 +12,6 @@ import klayout.db as kdb
 
 EDGES = ("west", "east", "south", "north")
 CORNERS = ("SS", "FF")
-GROUPS = (
-    ("rx_", "input"),
-    ("report_", "input"),
-    ("report_", "output"),
-    ("feedthrough_", "input"),
-    ("feedthrough_", "output"),
-)
-
 PORT_GROUPS = {
     "rx_valid": "rx_valid, rx_data", "rx_data": "rx_valid, rx_data",
     "report_ready": "report_ready",
@@ -210,140 +202,7 @@ def liberty_pins(path):
     return library, pins, supplies
 
 
-def group_numbers(group, name):
-    for child in group[3]:
-        if child[0] == name:
-            return [float(value) for value in re.split(r"[,\s]+", " ".join(child[1])) if value]
-    return []
-
-
-def constraint(pin, kind):
-    values = []
-    for timing_type, related, tables in pin["arcs"]:
-        if timing_type == kind and related == "clk":
-            for name in ("rise_constraint", "fall_constraint"):
-                if name in tables:
-                    values.extend(group_numbers(tables[name], "values"))
-    return max(values) if values else None
-
-
-def clock_to_output(pin, load):
-    delays = []
-    for timing_type, related, tables in pin["arcs"]:
-        if timing_type != "rising_edge" or related != "clk":
-            continue
-        for name in ("cell_rise", "cell_fall"):
-            if name not in tables:
-                continue
-            index = group_numbers(tables[name], "index_1")
-            values = group_numbers(tables[name], "values")
-            for low in range(len(index) - 1):
-                if index[low] <= load <= index[low + 1]:
-                    share = (load - index[low]) / (index[low + 1] - index[low])
-                    delays.append(values[low] + share * (values[low + 1] - values[low]))
-                    break
-    return max(delays) if delays else None
-
-
 # sign-off port timing
-
-def signoff_timing(folder, corner, handoff=None):
-    """Per-port slacks, budgets and the reference register's arrivals from the sign-off's own reports, in ps."""
-    base = os.path.join(folder, "timing", "func", corner)
-    timing = {"setup": {}, "hold": {}, "output_setup": {}, "output_hold": {}, "max": {}, "min": {}}
-    with open(os.path.join(base, "sta.tsv")) as handle:
-        for line in handle:
-            fields = line.rstrip("\n").split("\t")
-            if fields[0] == "clock" and fields[1] == "clk":
-                timing["period"] = float(fields[2]) * 1000
-            elif fields[0] == "sdc" and fields[1] == "set_clock_uncertainty":
-                timing["uncertainty_" + fields[2].lstrip("-")] = float(fields[3]) * 1000
-            elif fields[0] == "sdc" and fields[1] in ("set_input_delay", "set_output_delay") and "-reference_pin" in fields:
-                side = "max" if "-max" in fields else "min"
-                timing[side][fields[-1].split(":", 1)[1]] = float(fields[2]) * 1000
-            elif fields[0] == "reference":
-                timing["reference"] = fields[2]
-            elif fields[0] == "slack":
-                value = float(fields[4]) * 1000
-                kind = fields[2].replace(" ", "_")
-                port = fields[6] if kind in ("setup", "hold") else fields[5]
-                if port in timing["max"] or port in timing["min"]:
-                    previous = timing[kind].get(port)
-                    timing[kind][port] = value if previous is None else min(previous, value)
-
-    # input-port paths written out in full, with the reference register's arrival and the drivers' delays
-    timing["paths"] = {"setup": [], "hold": []}
-    timing["source"] = {}
-    for report, kind in (("setup.rpt", "setup"), ("hold.rpt", "hold")):
-        timing["paths"][kind] = port_paths(open(os.path.join(base, report)).read(), timing["reference"])
-        timing["source"][kind] = "sign-off's %s" % report
-        if not timing["paths"][kind] and handoff is not None:
-            # Sign-off writes out only the worst paths of each group, which need not start at a port.
-            text = own_port_paths(handoff, folder, corner, kind, timing)
-            timing["paths"][kind] = port_paths(text, timing["reference"])
-            timing["source"][kind] = "the read-back's own sta session"
-            print("%s: sign-off's %s holds no input-port path through the reference register; %d port paths "
-                  "timed in an own sta session (final netlist, sign-off's %s parasitics, constraints/func.sdc)" % (
-                      corner, report, len(timing["paths"][kind]), corner))
-    for kind in ("setup", "hold"):
-        if not timing["paths"][kind]:
-            fail("%s: no input-port path with the reference register in %s %s paths" % (
-                corner, timing["source"][kind], kind))
-    return timing
-
-
-# ports whose full paths the read-back times itself when sign-off's reports hold none
-OWN_PATH_PORTS = ("rx_valid", "rx_data[0]", "report_ready", "feedthrough_in[0]", "feedthrough_in[159]")
-
-
-def own_port_paths(handoff, signoff, corner, kind, timing):
-    """Full setup or hold paths from some input ports, timed in sta on the hand-off netlist."""
-    budgets = []
-    for port in OWN_PATH_PORTS:
-        if port not in timing["max"] or port not in timing["min"]:
-            fail("%s: sign-off's session gives no budgets for %s" % (corner, port))
-            return ""
-        budgets += [port, "%.6f" % (timing["max"][port] / 1000), "%.6f" % (timing["min"][port] / 1000)]
-    with tempfile.TemporaryDirectory() as scratch:
-        out = os.path.join(scratch, "paths")
-        environment = dict(os.environ, HANDOFF_DIR=os.path.abspath(handoff), HANDOFF_CORNER=corner,
-                           HANDOFF_REFERENCE=timing["reference"], HANDOFF_BUDGETS=" ".join(budgets),
-                           HANDOFF_PATHS=" ".join(OWN_PATH_PORTS), HANDOFF_PATHS_OUT=out,
-                           HANDOFF_PARASITICS_FILE=os.path.abspath(os.path.join(signoff, "parasitics", corner + ".spef")),
-                           HANDOFF_FUNC_SDC=os.path.abspath("constraints/func.sdc"))
-        script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "read_handoff.tcl")
-        result = subprocess.run(["sta", "-no_splash", "-no_init", "-exit", script], env=environment,
-                                capture_output=True, text=True, cwd=scratch)
-        if result.returncode != 0 or not os.path.exists(out + "." + kind):
-            fail("%s: the own sta session for port paths failed: %s" % (corner, result.stderr[-300:]))
-            return ""
-        return open(out + "." + kind).read()
-
-
-def port_paths(text, reference):
-    """Input-port paths of a report in sign-off's format whose budget counts from the reference register."""
-    paths = []
-    for block in text.split("Startpoint: ")[1:]:
-        lines = block.splitlines()
-        port = re.match(r"(\S+) \(input port", lines[0])
-        external = [number for number, line in enumerate(lines) if "input external delay" in line]
-        if not port or not external or reference not in lines[external[0] - 1]:
-            continue
-        port = port.group(1)
-        arrival = [number for number, line in enumerate(lines) if "data arrival time" in line][0]
-        clocks = [number for number, line in enumerate(lines) if re.search(r"\bclk \(in\)", line)]
-        path = {
-            "port": port,
-            "reference": last_number(lines[external[0] - 1]),
-            "launch_driver": numbers(lines[[n for n in clocks if n < external[0]][0]])[-2],
-            "capture_driver": numbers(lines[[n for n in clocks if n > arrival][0]])[-2],
-            "port_driver": numbers([line for line in lines if re.search(re.escape(port) + r" \(in\)", line)][0])[-2],
-            "slack": numbers([line for line in lines if "slack (" in line][0])[0],
-            "pessimism": sum(numbers(line)[0] for line in lines if "clock reconvergence pessimism" in line),
-        }
-        paths.append(path)
-    return paths
-
 
 def port_margins(folder, mode, corner):
     """Worst setup and hold slack of each port group in one sign-off timing run, in ps."""
@@ -362,14 +221,6 @@ def port_margins(folder, mode, corner):
             value = float(fields[4]) * 1000
             margins[key] = min(margins.get(key, value), value)
     return margins
-
-
-def numbers(line):
-    return [float(value) * 1000 for value in re.findall(r"-?\d+\.\d+", line)]
-
-
-def last_number(line):
-    return numbers(line)[-1]
 
 
 def read_in_sta(handoff, variable, name):
@@ -396,7 +247,6 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the final database")
     parser.add_argument("--rtl", default="rtl/uwb_acq.sv")
     parser.add_argument("--interface", default="doc/interface.rst")
-    parser.add_argument("--load", type=float, default=5.0, help="output load in fF")
     arguments = parser.parse_args()
     handoff = os.path.abspath(arguments.handoff)
 
@@ -492,121 +342,35 @@ def main():
             placed = sum(1 for instance in top.each_inst() if instance.cell.name == cell.name)
             print("GDS cell %s: %d instances, %d shapes of its own" % (cell.name, placed, shapes))
 
-    # Liberty models
+    # Liberty models: each mode and corner, late and early; their arcs are judged by the harness
     print()
-    models = {}
-    for corner in CORNERS:
-        library, pins, supplies = liberty_pins(os.path.join(handoff, "uwb_acq_%s.lib" % corner.lower()))
-        models[corner] = pins
-        attributes = library[2]
-        voltages = [child[1] for child in library[3] if child[0] == "voltage_map"]
-        missing = sorted(set(ports) - set(pins))
-        extra = sorted(set(pins) - set(ports))
-        wrong = sorted(name for name in set(ports) & set(pins) if pins[name]["direction"] != ports[name])
-        print("Liberty %s: library %s, %s V, %s C; %d pins; missing %d, extra %d, wrong direction %d" % (
-            corner, library[1][0], attributes.get("nom_voltage"), attributes.get("nom_temperature"),
-            len(pins), len(missing), len(extra), len(wrong)))
-        if missing or extra or wrong:
-            fail("Liberty %s ports differ from the RTL: missing %s extra %s direction %s" % (
-                corner, missing[:5], extra[:5], wrong[:5]))
-        print("  supply pins: %s" % (", ".join("%s %s" % item for item in sorted(supplies.items())) or "none"))
-        if sorted(supplies) != ["VDD", "VSS"]:
-            fail("Liberty %s supply pins %s" % (corner, sorted(supplies)))
-        untimed = sorted({base_name(name) for name in ports if name != "clk" and not pins.get(name, {}).get("arcs")})
-        print("  ports without an arc to clk: %s" % (", ".join(untimed) or "none"))
-
-    # Liberty arcs against the sign-off's port timing
-    print("\nModel arcs against sign-off's port timing, in ps. Sign-off's figures are brought to the model's terms,")
-    print("a clock edge at the clk pin and data at the port pin, with the reference register's arrival and the clock")
-    print("port driver's delay from sign-off's path reports (reference late and capture driver early in setup paths,")
-    print("reference early and capture driver late in hold paths, launch driver late for outputs):")
-    print("  setup  = period - setup uncertainty - input budget - reference - setup slack + capture driver")
-    print("  hold   = reference + minimum input delay - hold uncertainty - hold slack - capture driver")
-    print("  output = period + reference - setup uncertainty - output budget - setup slack - launch driver")
-    print("Sign-off also times the BUFx2 that drives each input port, which the model leaves to the chip,")
-    print("so its setup figure counts that driver's delay and its hold figure lacks it. The lower table")
-    print("takes it out for the ports whose paths sign-off writes out in full.")
-    rows = []
-    exact = []
-    for corner in CORNERS:
-        timing = signoff_timing(arguments.signoff, corner, arguments.handoff)
-        if not timing["paths"]["setup"] or not timing["paths"]["hold"]:
-            continue
-        late = timing["paths"]["setup"][0]
-        early = timing["paths"]["hold"][0]
-        period = timing["period"]
-        print("%s: reference register %s; in setup paths %.1f, capture driver %.1f, launch driver %.1f; "
-              "in hold paths %.1f, capture driver %.1f (setup paths from %s, hold paths from %s)" % (
-                  corner, timing["reference"], late["reference"], late["capture_driver"], late["launch_driver"],
-                  early["reference"], early["capture_driver"], timing["source"]["setup"], timing["source"]["hold"]))
-
-        def signoff_setup(name, slack, driver=0.0, pessimism=0.0):
-            return (period - timing["uncertainty_setup"] - timing["max"][name] - late["reference"] - slack
-                    + pessimism - driver + late["capture_driver"])
-
-        def signoff_hold(name, slack, driver=0.0, pessimism=0.0):
-            return (early["reference"] + timing["min"][name] - timing["uncertainty_hold"] - slack + pessimism
-                    + driver - early["capture_driver"])
-
-        for prefix, direction in GROUPS:
-            names = [name for name in ports if name.startswith(prefix) and ports[name] == direction]
-            arcs = ("setup", "hold") if direction == "input" else ("clock to output",)
-            for arc in arcs:
-                pairs = []
-                for name in names:
-                    pin = models[corner].get(name)
-                    if pin is None:
-                        continue
-                    if arc == "setup" and name in timing["setup"]:
-                        model = constraint(pin, "setup_rising")
-                        signoff = signoff_setup(name, timing["setup"][name])
-                    elif arc == "hold" and name in timing["hold"]:
-                        model = constraint(pin, "hold_rising")
-                        signoff = signoff_hold(name, timing["hold"][name])
-                    elif arc == "clock to output" and name in timing["output_setup"]:
-                        model = clock_to_output(pin, arguments.load)
-                        signoff = (period + early["reference"] - timing["uncertainty_setup"] - timing["max"][name]
-                                   - timing["output_setup"][name] - late["launch_driver"])
-                    else:
-                        continue
-                    if model is None:
-                        fail("%s %s: no %s arc in the model" % (corner, name, arc))
-                        continue
-                    pairs.append((name, model, signoff))
-                if not pairs:
-                    fail("%s %s%s %s: no port with both figures" % (corner, prefix, direction, arc))
+    untimed_by_mode = {"func": ["rst_n", "scan_en"], "shift": ["rst_n"]}
+    for mode, prefix in (("func", "uwb_acq_"), ("shift", "uwb_acq_shift_")):
+        for corner in CORNERS:
+            for suffix in ("", "_early"):
+                name = "%s%s%s.lib" % (prefix, corner.lower(), suffix)
+                if not os.path.exists(os.path.join(handoff, name)):
+                    fail("no model %s" % name)
                     continue
-                worst_model = max(pairs, key=lambda pair: pair[1])
-                worst_signoff = max(pairs, key=lambda pair: pair[2])
-                spread = [pair[1] - pair[2] for pair in pairs]
-                rows.append((corner, "%s%ss" % (prefix, direction), arc, len(pairs), worst_model[1],
-                             worst_signoff[2], worst_model[1] - worst_signoff[2], min(spread), max(spread)))
-
-        for kind in ("setup", "hold"):
-            seen = set()
-            for path in timing["paths"][kind]:
-                name = path["port"]
-                pin = models[corner].get(name)
-                if pin is None or name not in timing["max"] or name in seen:
-                    continue
-                seen.add(name)
-                if kind == "setup":
-                    model = constraint(pin, "setup_rising")
-                    signoff = signoff_setup(name, path["slack"], path["port_driver"], path["pessimism"])
-                else:
-                    model = constraint(pin, "hold_rising")
-                    signoff = signoff_hold(name, path["slack"], path["port_driver"], path["pessimism"])
-                exact.append((corner, name, kind, path["port_driver"], model, signoff, model - signoff))
-
-    print("%-6s %-22s %-16s %5s %9s %9s %9s %19s" % (
-        "corner", "ports", "arc", "ports", "model", "sign-off", "diff", "diff per port"))
-    for corner, group, arc, count, model, signoff, difference, low, high in rows:
-        print("%-6s %-22s %-16s %5d %9.1f %9.1f %+9.1f %+9.1f to %+.1f" % (
-            corner, group, arc, count, model, signoff, difference, low, high))
-    print("\nPorts with a full path (from the source named above for each corner), input driver taken out:")
-    print("%-6s %-20s %-6s %8s %9s %9s %9s" % ("corner", "port", "arc", "driver", "model", "sign-off", "diff"))
-    for corner, name, kind, driver, model, signoff, difference in exact:
-        print("%-6s %-20s %-6s %8.1f %9.1f %9.1f %+9.1f" % (corner, name, kind, driver, model, signoff, difference))
+                library, pins, supplies = liberty_pins(os.path.join(handoff, name))
+                attributes = library[2]
+                missing = sorted(set(ports) - set(pins))
+                extra = sorted(set(pins) - set(ports))
+                wrong = sorted(bit for bit in set(ports) & set(pins) if pins[bit]["direction"] != ports[bit])
+                untimed = sorted({base_name(bit) for bit in ports if bit != "clk" and not pins.get(bit, {}).get("arcs")})
+                print("Liberty %s: library %s, %s V, %s C; %d pins; missing %d, extra %d, wrong direction %d; "
+                      "supplies %s; without an arc to clk: %s" % (
+                          name, library[1][0], attributes.get("nom_voltage"), attributes.get("nom_temperature"),
+                          len(pins), len(missing), len(extra), len(wrong),
+                          ", ".join("%s %s" % item for item in sorted(supplies.items())) or "none",
+                          ", ".join(untimed) or "none"))
+                if missing or extra or wrong:
+                    fail("%s ports differ from the RTL: missing %s extra %s direction %s" % (
+                        name, missing[:5], extra[:5], wrong[:5]))
+                if sorted(supplies) != ["VDD", "VSS"]:
+                    fail("%s supply pins %s" % (name, sorted(supplies)))
+                if untimed != untimed_by_mode[mode]:
+                    fail("%s leaves %s without an arc, expected %s" % (name, untimed, untimed_by_mode[mode]))
 
     # sign-off's margins at the ports
     print("\nSign-off's worst slack at the ports, in ps (setup / hold):")

@@ -1,4 +1,4 @@
-# Hand-off views of the final block: abstract and LVS netlist, the constraints of one mode, or the timing model of one corner
+# Hand-off views of the final block: abstract and LVS netlist, the constraints of one mode, or the timing models of one mode and corner
 source $::env(ORFS_VARS)
 set view $::env(HANDOFF_VIEW)
 set handoff $::env(HANDOFF_DIR)
@@ -38,9 +38,12 @@ if {$view eq "abstract"} {
 }
 
 # Liberty of the corners that the view needs, standard cells first, so that times are in ps and loads in fF
-switch $view {
-    func - shift { set corners {slow fast} }
-    slow - fast { set corners [list $view] }
+# A model view is named after its mode and corner (func_slow, shift_fast and so on).
+if {$view in {func shift}} {
+    set corners {slow fast}
+} else {
+    lassign [split $view _] mode corner
+    set corners [list $corner]
 }
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 if {[llength $corners] == 1} {
@@ -71,40 +74,166 @@ proc read_parasitics {} {
 set_operating_conditions -analysis_type on_chip_variation
 read_parasitics
 
-# A model leaves the port drivers out, since write_timing_model would count the clock port's driver into every arc.
-if {$view in {slow fast}} {
-    proc set_driving_cell {args} {}
-}
-
 # The constraints pick the register nearest the mean clock arrival from the extracted clock tree.
 # The timer keeps each net's reduced model once the SDC has asked for an arrival, so the loads that the SDC
 # sets count only after the parasitics are read once more.
-set ::clock_tree_built 1
 if {$view in {func shift}} {
+    set ::clock_tree_built 1
     read_sdc constraints/$view.sdc
     write_sdc -no_timestamp $handoff/uwb_acq_$view.sdc
     exit
 }
-read_sdc constraints/func.sdc
+
+# Timing model of one mode and corner
+# The model's arcs count from the edge at the clk pin, so the budgets are read against the clock
+# (no reference register) and then replaced by zero delays at every port. No port gets a driving cell,
+# which write_timing_model would count into every arc; clk and the inputs get the slews of the
+# hand-off's convention instead (HANDOFF_CLOCK_SLEW, HANDOFF_INPUT_SLEW, in ps by corner).
+proc set_driving_cell {args} {}
+set ::clock_tree_built 0
+read_sdc constraints/$mode.sdc
 read_parasitics
-
-set names {slow ss fast ff}
-set model $handoff/uwb_acq_[dict get $names $view].lib
-write_timing_model -library_name uwb_acq_[dict get $names $view] -cell_name uwb_acq $model.full
-
-# The tool writes the supply pins as plain inputs; they become supply pins at the corner's voltage.
-set input [open $model.full]
-set text [read $input]
-close $input
-regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage
-regsub {(\n\s*nom_voltage[^\n]*\n)} $text "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0);\n" text
-foreach {supply type} {VDD primary_power VSS primary_ground} {
-    if {![regsub "pin\\(\"$supply\"\\) \\{\[^\}\]*\\}" $text \
-            "pg_pin(\"$supply\") {\n      voltage_name : \"$supply\";\n      pg_type : $type;\n    }" text]} {
-        error "no pin $supply in the model"
+set_propagated_clock [get_clocks clk]
+set names {slow SS fast FF}
+set corner_name [dict get $names $corner]
+set clock_slew [dict get [string map {= " " , " "} $::env(HANDOFF_CLOCK_SLEW)] $corner_name]
+set input_slew [dict get [string map {= " " , " "} $::env(HANDOFF_INPUT_SLEW)] $corner_name]
+set_input_transition $clock_slew [get_ports clk]
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_name $port] ni {clk rst_n}} {
+        lappend data_inputs $port
     }
 }
-set output [open $model w]
-puts -nonewline $output $text
-close $output
+set_input_transition $input_slew $data_inputs
+set_input_delay -clock clk 0 $data_inputs
+set_output_delay -clock clk 0 [all_outputs]
+set_load 5 [all_outputs]
+read_parasitics
+
+set library uwb_acq_[expr {$mode eq "shift" ? "shift_" : ""}][string tolower $corner_name]
+set model $handoff/$library.lib
+write_timing_model -library_name $library -cell_name uwb_acq $model.full
+
+# write_timing_model leaves set_timing_derate out: its arcs are the underated delays of the block's clock and
+# data paths. Every arc is therefore taken from the derated timer here. Setup and hold come from the
+# slack of each port against the clock edge at the pin, without the clock uncertainty, which stays
+# the chip's. Clock to output is the late figure in the model and the early one in its _early copy,
+# each table scaled by the derate and moved to the timer's figure at the 5 fF of the constraints.
+set period [get_property [get_clocks clk] period]
+# uncertainties and derates of the constraints
+set setup_uncertainty 27
+set hold_uncertainty 8
+set derate_late 1.05
+set derate_early 0.95
+proc port_slack {port side edge} {
+    set slack [get_property [get_ports $port] slack_${side}_$edge]
+    if {![string is double -strict $slack] || abs($slack) > 1e9} {
+        error "no $side path through port $port ($edge) for its model arc"
+    }
+    return $slack
+}
+
+proc load_value {indexes values load} {
+    for {set i 0} {$i < [llength $indexes] - 1} {incr i} {
+        set low [lindex $indexes $i]
+        set high [lindex $indexes [expr {$i + 1}]]
+        if {$load >= $low && $load <= $high} {
+            set share [expr {($load - $low) / ($high - $low)}]
+            return [expr {[lindex $values $i] + $share * ([lindex $values [expr {$i + 1}]] - [lindex $values $i])}]
+        }
+    }
+    error "load $load outside the table $indexes"
+}
+
+set input [open $model.full]
+set lines [split [read $input] "\n"]
+close $input
+set late {}
+set early {}
+set pin ""
+set type ""
+set table ""
+set index {}
+set changed 0
+set skip 0
+foreach line $lines {
+    # rst_n is asynchronous and bounded inside the block, so the model gives it no arc.
+    if {$pin eq "rst_n" && ($skip || [regexp {^\s*timing\(\)} $line])} {
+        incr skip [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+        continue
+    }
+    set early_line $line
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set type ""
+    } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
+    } elseif {[regexp {^\s*(\w+)\((scalar|template_\d+)\)} $line -> table]} {
+        set index {}
+    } elseif {[regexp {index_1\("([^"]+)"\)} $line -> numbers]} {
+        set index [split [string map {" " ""} $numbers] ,]
+    } elseif {[regexp {^(\s*values\(")([^"]+)("\).*)$} $line -> head numbers tail]} {
+        set edge [expr {[string match rise* $table] || $table eq "cell_rise" ? "rise" : "fall"}]
+        set values [split [string map {" " ""} $numbers] ,]
+        switch -glob -- "$type/$table" {
+            setup_rising/*_constraint {
+                set value [expr {$period - $setup_uncertainty - [port_slack $pin max $edge]}]
+                set line "$head[format %.5f $value]$tail"
+                set early_line $line
+                incr changed
+            }
+            hold_rising/*_constraint {
+                set value [expr {-$hold_uncertainty - [port_slack $pin min $edge]}]
+                set line "$head[format %.5f $value]$tail"
+                set early_line $line
+                incr changed
+            }
+            rising_edge/cell_* {
+                set at_load [load_value $index $values 5]
+                set timer_late [expr {$period - $setup_uncertainty - [port_slack $pin max $edge]}]
+                set timer_early [expr {[port_slack $pin min $edge] + $hold_uncertainty}]
+                set late_values {}
+                set early_values {}
+                foreach value $values {
+                    lappend late_values [format %.5f [expr {$derate_late * ($value - $at_load) + $timer_late}]]
+                    lappend early_values [format %.5f [expr {$derate_early * ($value - $at_load) + $timer_early}]]
+                }
+                set line "$head[join $late_values ,]$tail"
+                set early_line "$head[join $early_values ,]$tail"
+                incr changed
+            }
+            min_clock_tree_path/cell_* {
+                set line "$head[format %.5f [expr {$derate_early * $numbers}]]$tail"
+                set early_line $line
+            }
+            max_clock_tree_path/cell_* {
+                set line "$head[format %.5f [expr {$derate_late * $numbers}]]$tail"
+                set early_line $line
+            }
+        }
+    }
+    lappend late $line
+    lappend early $early_line
+}
+puts "model $library: $changed tables from the derated timer"
+if {$changed == 0} {
+    error "no arc of the model was replaced"
+}
+
+# The tool writes the supply pins as plain inputs; they become supply pins at the corner's voltage.
+proc finish_model {text name path} {
+    regsub {library \([^)]*\)} $text "library ($name)" text
+    regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage
+    regsub {(\n\s*nom_voltage[^\n]*\n)} $text "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0);\n" text
+    foreach {supply type} {VDD primary_power VSS primary_ground} {
+        if {![regsub "pin\\(\"$supply\"\\) \\{\[^\}\]*\\}" $text \
+                "pg_pin(\"$supply\") {\n      voltage_name : \"$supply\";\n      pg_type : $type;\n    }" text]} {
+            error "no pin $supply in the model"
+        }
+    }
+    set output [open $path w]
+    puts -nonewline $output $text
+    close $output
+}
+finish_model [join $late "\n"] $library $model
+finish_model [join $early "\n"] ${library}_early $handoff/${library}_early.lib
 file delete $model.full
