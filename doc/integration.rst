@@ -13,7 +13,9 @@ block is built is in the specification.
 Figures come from run r8, the signed-off run, and from the hand-off views of
 runs r7 and r8, each with a record in ``runs/`` ("Run r8", "Run r7" and
 "Hand-off views of runs r7 and r8 and their read-back"). r7 and r8 gave the
-same final database.
+same final database. The timing models and the harness figures come from
+r8's final database with the model generation that the read-back record
+describes.
 
 Placement and pins
 ------------------
@@ -167,10 +169,12 @@ Clock
 -----
 
 The clock enters on the west edge and reaches 17,273 registers, the nine
-macros and the clock gates through a buffered tree on M4 to M7. In r8, seen
-from the ``clk`` pin without a driver, the tree's insertion delay is 362 to
-464 ps at SS and 220 to 280 ps at FF, rise and fall (the models' clock tree
-arcs). With the BUFx2 driver of sign-off, the mean arrival is the 457.9 ps
+macros and the clock gates through a buffered tree on M4 to M7. In r8, from
+a rising edge at the ``clk`` pin with the slews of "Timing models", the
+registers' clock arrives 363.7 to 470.2 ps later at SS and 214.0 to 285.9 ps
+later at FF, early and late with the derates (the models' clock tree arcs),
+and 414.4 ps (SS) and 245.6 ps (FF) later on average. With the BUFx2 driver
+of sign-off, whose own delay comes on top, the mean arrival is the 458.1 ps
 (SS) and 261.0 ps (FF) given above. The skew is 47.8 ps over the registers, as
 sign-off measures it. Over every register and macro clock pin it is 52.5 ps at
 SS and 41.7 ps at FF (``make clock-skew``), against 80 ps allowed. The
@@ -178,20 +182,66 @@ registers on port paths lie within 24.0 ps of the mean, against the 44.5 ps
 that sign-off allows.
 
 The ``clk`` pin loads its driver with 15.7 fF at SS (16.0 fF at FF).
-Sign-off's BUFx2 gives it a slew of about 130 ps at SS (r7, the read-back's
-own ``sta`` session). The chip's driver should give a slew no worse than that,
-since the tree's first buffers were timed with it. At the register clock pins
-the worst slew is 55.4 ps at TT, against a limit of 60.
+Sign-off's BUFx2 gives it a slew of 130 ps at SS and 58 ps at FF, and the
+timing models are written for these slews. At the register clock pins the
+worst slew is 55.4 ps at TT, against a limit of 60.
 
-The Liberty models carry the tree as two arcs on ``clk``
-(``min_clock_tree_path`` and ``max_clock_tree_path``) with the figures above.
-They carry setup and hold at each input, and clock to output at each output,
-all relative to the edge at the ``clk`` pin. They were written without the
-BUFx2 on ``clk``, so the chip's own driver and tree add to them. They were
-written with the block's 5% derates in force, so the chip should not derate
-the ``uwb_acq`` instance again. In a chip-level tree the block is a sink whose
-insertion delay is the model's, and the chip balances its other sinks
-against it.
+Timing models
+-------------
+
+The Liberty models give every arc against the clock edge at the ``clk`` pin.
+The block's own clock tree is inside every arc, so the chip must not add a
+latency for the block. It propagates its clock to the ``clk`` pin and times
+the model from that arrival. The chip's registers that talk to the block
+should get their clock edge where the budgets count from, which is the
+``clk`` pin arrival plus the block's mean register latency (414.4 ps at SS
+and 245.6 ps at FF in r8). The two clock tree arcs of ``clk``
+(``min_clock_tree_path`` and ``max_clock_tree_path``) give the earliest and
+latest register arrival for a chip tree that balances against the block.
+
+The arcs include the block's 5% on-chip derates, early and late, but no clock
+uncertainty. The chip must therefore not derate the ``uwb_acq`` instance
+again, and it applies its own uncertainty. Each model has an ``_early`` copy
+that differs only in its clock-to-output tables, which give the early figure
+for hold paths. In OpenSTA, for example::
+
+    read_liberty -max uwb_acq_ss.lib
+    read_liberty -min uwb_acq_ss_early.lib
+    set_timing_derate -early 1.0 [get_cells u_uwb_acq]
+    set_timing_derate -late 1.0 [get_cells u_uwb_acq]
+
+The models are written for these conditions at the ports, and are exact
+there:
+
+===========================  ==========  ==========
+Condition                    SS          FF
+===========================  ==========  ==========
+``clk`` slew                 130 ps      58 ps
+input slew                   15 ps       8 ps
+output load                  5 fF        5 fF
+===========================  ==========  ==========
+
+Setup and hold are single values, so they do not follow the chip's ``clk``
+slew. In r8 at SS, a ``clk`` slew of 60 ps instead of 130 ps moved every arc
+by 5.6 to 9.7 ps, with input setup and output hold optimistic. The chip's
+driver should therefore give ``clk`` about the slew in the table. The
+clock-to-output tables follow the load, and at 20 fF they stay within 5.5 ps
+of the netlist.
+
+The shift mode has models of its own (``uwb_acq_shift_ss.lib`` and
+``uwb_acq_shift_ff.lib``, with their ``_early`` copies), written from the
+shift constraints with ``scan_en`` free. Only these carry arcs on
+``scan_en``, since the func models hold it at 0. ``rst_n`` has no arc in any
+model, because it is asynchronous.
+
+``make read-handoff`` checks the models in a chip-level harness. Every port
+bit of the block gets an ideal register outside it, clocked so that the
+specification's budget stands exactly at the pin. The harness is timed once
+with the models and once with the final netlist and sign-off's parasitics,
+at SS and FF, in func and shift. An arc passes when the model is within 5 ps
+of the netlist or pessimistic by at most 10 ps. In r8 all 3,820 arcs passed,
+with the model minus the netlist between -2.1 and +2.0 ps, so the chip needs
+no margin for the models beyond the port budgets.
 
 Reset
 -----
@@ -286,11 +336,13 @@ how they read back.
    * - ``uwb_acq_ss.spef``, ``uwb_acq_tt.spef``, ``uwb_acq_ff.spef``
      - Sign-off's extraction of the final layout, one for each corner that it times. The kit has
        one set of extraction rules, so the three files are the same.
-   * - ``uwb_acq_ss.lib``
-     - Timing model at SS (0.63 V, 100 C), written in a session with only SS loaded, from the
-       func constraints without port drivers.
-   * - ``uwb_acq_ff.lib``
+   * - ``uwb_acq_ss.lib``, ``uwb_acq_ss_early.lib``
+     - Timing model at SS (0.63 V, 100 C) and its early copy, written in a session with only SS
+       loaded, from the func constraints with the port slews of "Timing models".
+   * - ``uwb_acq_ff.lib``, ``uwb_acq_ff_early.lib``
      - The same at FF (0.77 V, 0 C).
+   * - ``uwb_acq_shift_ss.lib``, ``uwb_acq_shift_ff.lib`` and their ``_early`` copies
+     - The same from the shift constraints.
    * - ``uwb_acq_func.sdc``, ``uwb_acq_shift.sdc``
      - Constraints of each mode as sign-off reads them, written out after reading the project's
        constraints on the final database with the SS and FF parasitics. Times are in ps and
@@ -313,14 +365,6 @@ macro, so the port timing and the models' arcs do not depend on it.
 Open items
 ----------
 
-- The models and sign-off disagree. In r8 at SS the models are optimistic by
-  up to 54 ps in input setup (the feedthrough inputs) and up to 35 ps in input
-  hold; at FF by up to 33 ps in input setup and 13 ps in input hold. They are
-  pessimistic by 11 to 32 ps in clock to output (r7: up to 56 ps setup,
-  24 ps hold, 26 to 37 ps clock to output; run record of the hand-off
-  views). The cause has not been traced. Until it is, the chip should keep
-  56 ps of setup margin and 35 ps of hold margin at the block's inputs, or
-  time the block flat from its netlist, SPEF and SDC.
-- The models have no arc on ``scan_en``, since they are written from the func
-  constraints, where it is held at 0; sign-off times it in the shift mode.
+- The models' setup and hold do not follow the ``clk`` slew (see "Timing
+  models").
 - The GDS has no SRAM layout (see "Views").

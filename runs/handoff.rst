@@ -81,8 +81,9 @@ because the functional constraints hold it at 0.
 
 Against sign-off (model minus sign-off, in ps; sign-off's figures are
 brought to a clock edge at the ``clk`` pin without its driver, as the script
-prints; each row compares the worst port of the group on each side; clock to
-output at 5 fF):
+of 9d56ce0 prints; each row compares the worst port of the group on each
+side; clock to output at 5 fF). This comparison has since been replaced, see
+"Timing models against the netlist in a harness" below:
 
 ======  ====================  ============  =========  =========  =========
 Corner  Ports                 Arc           Model      Sign-off   Diff
@@ -157,8 +158,134 @@ Not checked
   netlist.
 - The GDS has no SRAM layout, and no check can see one until the chip's
   SRAM cells replace the empty ones.
-- The models were not timed in a chip-level session. The table above
-  compares their arcs with sign-off's figures and nothing more.
-- ``scan_en`` has no arc in either model, since the models are written from
-  the func constraints; sign-off times it in the shift mode (worst slack
-  +6,414 ps setup at SS, +77.3 ps hold at FF in r7).
+- r7's and r8's models were not timed in a chip-level session (the harness
+  of the next section came later and was run on r8's views only).
+
+Timing models against the netlist in a harness
+----------------------------------------------
+
+The comparison above gave model minus sign-off of -20 to -56 ps in input
+setup and up to -35 ps in input hold, a gap that moved with each sign-off
+session's reference register. The setup gaps at SS are close to 5% of the SS
+clock latency and the hold gaps at FF close to 5% of the FF latency, and that
+is the cause. ``write_timing_model`` ignores ``set_timing_derate``. On r8's
+final netlist with sign-off's SS parasitics, in one ``sta`` session with the
+port budgets replaced by zero delays against the clock, ``rx_valid`` reads
+(ps, worst of rise and fall):
+
+==============================================================  =========  =========
+Source                                                          setup      hold
+==============================================================  =========  =========
+r8's model ``uwb_acq_ss.lib``                                   -245.70    289.21
+``write_timing_model``, 5% derates set                          -245.70    289.21
+``write_timing_model``, derates unset                           -245.70    289.21
+timer, derates unset                                            -245.70    289.21
+timer, derates set                                              -219.32    315.99
+timer, derates set, ``clk`` slew 130 ps, input slew 15 ps       -230.73    330.12
+==============================================================  =========  =========
+
+The model is the underated timer, whatever the derates. It misses 5% of the
+capture clock latency (19.9 ps of 398 ps) and 5% of the data delay (6.5 ps of
+130 ps) in setup, and the same in hold. The clock-to-output tables miss the
+late 5% as well, about 36 ps of 720 ps at SS. The old comparison hid the
+latter, since it showed the models pessimistic by 11 to 32 ps in clock to
+output. Its conversion of sign-off's output slacks to the ``clk`` pin was not
+traced further once the harness below had replaced it.
+
+Fix. The model sessions (``flow/scripts/handoff.tcl``, views
+``func_slow`` to ``shift_fast``, one mode and corner each) now read the
+mode's constraints against the clock edge rather than a reference register,
+give ``clk`` and the inputs fixed slews instead of driving cells (130 and
+15 ps at SS, 58 and 8 ps at FF, set in ``flow/backend.mk``), and let
+``write_timing_model`` write the model's form. Every setup, hold and
+clock-to-output value in it is then replaced by the derated timer's, taken
+from the slack of each port against the clock edge at the pin, without the
+clock uncertainty. The clock-to-output tables keep the tool's load slope,
+scaled by 1.05 (0.95 in the ``_early`` copy) and moved to the timer's figure
+at 5 fF. ``rst_n`` gets no arc. The shift mode gets its own pair of models.
+``make handoff`` builds eight model files in four sessions of about two
+minutes each.
+
+Harness. ``scripts/model_harness.py`` writes a top that instantiates the
+block with an ideal register on every port bit (no clock to output, no setup
+or hold, 15 ps or 8 ps output slew, 5 fF on the data pin), each on an ideal
+clock of its budget, so that the budget of the specification stands exactly
+at the pin, counted from the mean register arrival of the block. The block's
+parasitics are moved to the top, with each port node on its register's pin,
+since ``read_spef -path`` stops a port net at the block's pin and leaves the
+outside pin unannotated (480 port nets in a first trial). ``sta`` times the
+top once with the models (``-max`` the model, ``-min`` its ``_early`` copy,
+no derate) and once with the final netlist and sign-off's parasitics (5%
+derates, SRAMs 10%), in func and shift, at SS and FF. An arc passes when the
+netlist's slack minus the model's lies between -5 and +10 ps. Missing files,
+ports without two slacks, unannotated nets and lines that do not parse are
+failures. It is ``make read-handoff``'s comparison now, and ``make
+model-harness`` runs it alone.
+
+Before and after on r8's final database (model minus netlist in ps, least
+and most of each group, positive where the model is pessimistic; before is
+r8's own models, read as one library each, func only since r8 has no shift
+models):
+
+=====  ======  ====================  =============================  =============================
+Mode   Corner  Ports                 before, setup / hold           after, setup / hold
+=====  ======  ====================  =============================  =============================
+func   SS      rx_valid, rx_data     -17.6..-13.8 / -42.6..-40.0    0.0 / 0.0
+func   SS      feedthrough_in        -20.2..-15.7 / -46.8..-40.7    0.0..+1.1 / -1.0..0.0
+func   SS      report outputs        -55.3..-48.2 / -98.8..-26.5    -0.3..-0.2 / +0.2..+0.3
+func   SS      feedthrough_out       -50.9..-45.5 / -30.1..-23.3    -0.4..-0.2 / +0.2..+0.3
+func   SS      scan_out              -58.2..-46.5 / -43.1..-23.9    -2.1..-0.3 / +0.2..+2.0
+func   FF      rx_valid, rx_data     -14.7..-12.8 / -20.2..-18.2    0.0 / 0.0
+func   FF      feedthrough_in        -15.5..-13.3 / -21.6..-18.9    0.0..+0.8 / -0.8..0.0
+func   FF      report outputs        -28.1..-21.4 / -90.3..-19.3    -0.3..-0.2 / +0.2..+0.3
+func   FF      scan_out              -28.6..-21.7 / -28.9..-17.9    -2.0..-0.2 / +0.2..+1.9
+shift  SS      scan_en               no arc                         +0.5 / -1.8
+shift  FF      scan_en               no arc                         +0.9 / -0.4
+=====  ======  ====================  =============================  =============================
+
+Before, all 1,908 func arcs failed. After, the read-back of r8's views
+(``make read-handoff HANDOFF_RUN_NAME=r8``, 4 minutes on four cores) ended::
+
+    HARNESS on r8: PASS, 3820 arcs within -5 to +10 ps
+    READ-BACK: every view read as stated
+
+These views were built by ``make handoff`` in a build folder that links r8's
+final database and sign-off's parasitics (nothing of the flow or sign-off
+ran). The eight model files came out byte for byte the same in two builds,
+and the read-back found each with all 480 port bits and its supply pins, and
+without an arc only on ``rst_n`` (func also ``scan_en``)::
+
+    Liberty uwb_acq_shift_ss.lib: library uwb_acq_shift_ss, 0.63 V, 100.0 C; 480 pins; missing 0, extra 0, wrong direction 0; supplies VDD primary_power, VSS primary_ground; without an arc to clk: rst_n
+
+The mean register arrival behind the ``clk`` pin, which the harness counts
+the budgets from, was 414.4 ps at SS and 245.6 ps at FF. In the shift mode
+every group shows the same differences as in func, and ``scan_en``, which
+only the shift models carry, is in the table. The bad input, ``make check-fail-model``, moves the
+setup arc of ``rx_data[5]`` by 20 ps in a copy of the func SS model::
+
+    FAIL func SS rx_data[5] setup: netlist 286.517578, model 266.488953, model minus netlist +20.0
+    HARNESS on r8 with rx_data[5] setup moved by 20 ps: failed on exactly that arc (func SS model minus netlist +20.0), 953 arcs passed
+
+Two more runs of the harness on r8's new func SS model measured how far the
+models' conditions carry. At 20 fF on every output instead of 5 fF, 952 of
+954 arcs passed and the worst was ``scan_out[27]`` setup at -5.5 ps. With a
+``clk`` slew of 60 ps instead of 130 ps, 477 arcs failed, every input setup
+and output hold arc by -5.6 to -8.9 ps, since setup and hold are single
+values in the models.
+
+One more model run of the harness (func, SS) set the chip's 5% derates on
+everything and 1.0 on the block's instance, as the integration notes show
+it. Its slacks equalled those without any derate within 0.0001 ps, so
+OpenSTA takes the instance's derate over the global one.
+
+Not run or not checked:
+
+- No chip-level clock tree. The harness's outside registers are ideal and
+  clocked at the block's mean register arrival; a chip's registers have
+  their own clock to output and setup, which cancel between model and
+  netlist.
+- The models' setup and hold do not follow the ``clk`` slew or the input
+  slew. The harness drives both with the models' own slews, so it checks the
+  model only at those conditions.
+- TT has no model, as before.
+- r7's views were not judged in the harness.

@@ -42,12 +42,25 @@ built by `make signoff` into `build/handoff` (sizes of r8's, in bytes):
 | netlist, LVS netlist | `uwb_acq.v`, `uwb_acq_lvs.v` | 17,660,808, 31,962,339 |
 | parasitics at SS, TT, FF | `uwb_acq_ss.spef`, `_tt`, `_ff` | 185,790,858 each |
 | constraints | `uwb_acq_func.sdc`, `uwb_acq_shift.sdc` | 221,648, 222,086 |
-| timing models at SS, FF | `uwb_acq_ss.lib`, `uwb_acq_ff.lib` | 407,466, 406,499 |
+| timing models at SS, FF | `uwb_acq_ss.lib`, `uwb_acq_ff.lib` | 407,225, 406,257 (r8's: 407,466, 406,499) |
+| their early copies | `uwb_acq_ss_early.lib`, `uwb_acq_ff_early.lib` | 407,230, 406,263 |
+| shift-mode models at SS, FF | `uwb_acq_shift_ss.lib`, `uwb_acq_shift_ff.lib` | 407,708, 406,740 |
+| their early copies | `uwb_acq_shift_ss_early.lib`, `uwb_acq_shift_ff_early.lib` | 407,713, 406,746 |
+
+The timing models in this table were built again from r8's database with the
+current model generation; r8's own `make signoff` wrote only the first pair,
+without the derates.
 | scan chain order | `uwb_acq_scan_chains.txt` | 910,482 |
 
 `make handoff` alone builds the views again from a final database and
 sign-off's extraction in `build/signoff_full`; `make read-handoff
-HANDOFF_RUN_NAME=...` reads them back. The abstract blocks M1 to M8, not M1
+HANDOFF_RUN_NAME=...` reads them back and times the timing models against
+the netlist in a chip-level harness. r8's own models, as released in 1.0,
+miss the OCV derates (run record "Hand-off views of runs r7 and r8 and
+their read-back", section "Timing models against the netlist in a
+harness"). The models of the current generation, built again from r8's
+database, pass the harness on every port bit in both modes at SS and FF.
+The abstract blocks M1 to M8, not M1
 to M7, since the block's own grid puts M8 straps over the macros and M8 pads
 under every M9 strap. `doc/integration.rst` gives what the chip needs to
 place, connect, time, test and power the block, and `runs/handoff.rst` how
@@ -130,10 +143,9 @@ Known weaknesses, found and left open:
 - The ECO's path swaps look cells up by their full name as a pattern, so a
   name with brackets could match more than one cell or none; the hold-buffer
   step escapes them, the swaps do not.
-- The hand-off read-back compares the timing model's port arcs with
-  sign-off's port timing only when sign-off's reports hold an input-port path
-  through the reference register; r7's and r8's do not, so that comparison
-  did not run (`runs/handoff.rst`).
+- The timing models' setup and hold are single values, valid at the `clk`
+  slew that they are written for (130 ps at SS, 58 ps at FF). At 60 ps at SS
+  they are up to 9.7 ps off (integration notes, section "Timing models").
 
 ## Layout of the repository
 
