@@ -14,3 +14,6 @@ include ci.mk
 
 # clock tree, routing, ECO, final views, hand-off and sign-off
 include flow/backend.mk
+
+# release 1.1, the strongest-cell decision, on a patched copy
+include eco.mk

@@ -1,0 +1,124 @@
+# Release 1.1, the strongest-cell decision: the patch in eco/ on a copy of the checkout, its bench, its
+# case files against release 1.0's, and its function sign-off. Release 1.0's own targets never read the copy.
+
+ECO1_BUILD := build/eco1
+ECO1_SRC := $(ECO1_BUILD)/src
+ECO1_PATCH := eco/strongest.patch
+ECO1_THREADS ?= 3
+ECO1_NEW_CASES := strongest_pair strongest_decided strongest_discard strongest_tie strongest_commit
+RELEASE_CASES := $(basename $(notdir $(wildcard tests/cases/*.out)))
+ECO1_MAKE = $(MAKE) --no-print-directory
+
+.PHONY: eco1-function eco1-source eco1-copy-exists eco1-bench eco1-cases eco1-generator \
+	check-fail-eco1-cases eco1-signoff-function
+
+eco1-function:
+	@start=$$(date +%s); \
+	for step in eco1-source eco1-bench eco1-cases eco1-generator check-fail-eco1-cases eco1-signoff-function; do \
+	  $(ECO1_MAKE) $$step || exit 1; \
+	done; \
+	echo "eco1-function: passed in $$(( $$(date +%s) - start )) s"
+
+# patched copy of the tracked tree
+# An offset or fuzz fails the apply too, so that the patch always fits the release exactly.
+eco1-source:
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	git ls-files -z | rsync -a --from0 --files-from=- ./ $(ECO1_SRC)/
+	patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -d $(ECO1_SRC) < $(ECO1_PATCH) \
+		> $(ECO1_BUILD)/patch.log 2>&1 || { cat $(ECO1_BUILD)/patch.log; exit 1; }
+	@if grep -E -i 'offset|fuzz|hunk|reject' $(ECO1_BUILD)/patch.log; then \
+		echo "eco1-source: $(ECO1_PATCH) does not apply cleanly"; exit 1; fi
+	@echo "eco1-source: $$(grep -c '^patching file' $(ECO1_BUILD)/patch.log) files patched in $(ECO1_SRC)"
+
+eco1-copy-exists:
+	@test -f $(ECO1_BUILD)/patch.log || { echo "no patched copy in $(ECO1_SRC): make eco1-source"; exit 1; }
+
+# Bench of the copy, built in its own build folder. Each case runs alone, and then the two runs that the
+# sign-off configuration makes of several cases in a row.
+ECO1_BENCH := $(ECO1_SRC)/build/bench
+ECO1_COMMA := ,
+ECO1_SPACE := $() $()
+ECO1_RUNS := $(addsuffix :,$(BENCH_RUNS) $(ECO1_NEW_CASES)) small:small,wrap \
+	strongest:$(subst $(ECO1_SPACE),$(ECO1_COMMA),$(ECO1_NEW_CASES))
+
+eco1-bench: eco1-copy-exists
+	@mkdir -p $(ECO1_BENCH)
+	cd $(ECO1_SRC) && verilator --binary --timing -Wno-fatal -j $(ECO1_THREADS) --x-assign unique \
+		--x-initial unique --top-module uwb_acq_tb -Mdir build/bench/obj -o uwb_acq_tb tb/uwb_acq_tb.sv \
+		$$(ls rtl/*.sv | sort) $$(ls tb/models/*.sv | sort) > build/bench.log 2>&1 \
+		|| { tail -30 build/bench.log; exit 1; }
+	@status=0; for run in $(ECO1_RUNS); do \
+	  test=$${run%%:*}; cases=$${run#*:}; log=$$test; \
+	  [ -n "$$cases" ] && log=$$test.together || cases=$$test; \
+	  (cd $(ECO1_SRC) && build/bench/obj/uwb_acq_tb +verilator+quiet +test=$$test +case=$$cases \
+	    +period_ns=0.889) > $(ECO1_BENCH)/$$log.log 2>&1; \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $(ECO1_BENCH)/$$log.log | tail -1); \
+	  printf '%-20s %s %s\n' $$log "$$last" "$$(grep -h '^FIGURE' $(ECO1_BENCH)/$$log.log | tr '\n' ' ')"; \
+	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+# The copy's model writes the expected reports of every case again from its stimulus: release 1.0's
+# must come out byte for byte as committed, and the new ones as the patch holds them.
+ECO1_MODEL ?= $(ECO1_SRC)/model
+ECO1_CASES_OUT ?= $(ECO1_BUILD)/cases
+
+eco1-cases: eco1-copy-exists
+	rm -rf $(ECO1_CASES_OUT) && mkdir -p $(ECO1_CASES_OUT)/release $(ECO1_CASES_OUT)/new
+	python3 eco/rerun_cases.py --model $(ECO1_MODEL) --cases tests/cases --out $(ECO1_CASES_OUT)/release \
+		$(RELEASE_CASES)
+	python3 eco/rerun_cases.py --model $(ECO1_MODEL) --cases $(ECO1_SRC)/tests/cases \
+		--out $(ECO1_CASES_OUT)/new $(ECO1_NEW_CASES)
+	@status=0; \
+	for name in $(RELEASE_CASES); do \
+	  cmp -s tests/cases/$$name.out $(ECO1_CASES_OUT)/release/$$name.out \
+	    || { echo "eco1-cases: $$name.out differs from release 1.0"; status=1; }; \
+	done; \
+	for name in $(ECO1_NEW_CASES); do \
+	  cmp -s $(ECO1_SRC)/tests/cases/$$name.out $(ECO1_CASES_OUT)/new/$$name.out \
+	    || { echo "eco1-cases: $$name.out differs from the patch"; status=1; }; \
+	done; \
+	[ $$status = 0 ] && echo "eco1-cases: $(words $(RELEASE_CASES)) outputs of release 1.0 and \
+	$(words $(ECO1_NEW_CASES)) new ones written again byte for byte"; exit $$status
+
+# The copy's generator writes every case file again, stimulus and reports, and they must match release
+# 1.0's and the patch's.
+eco1-generator: eco1-copy-exists
+	rm -rf $(ECO1_BUILD)/generated && mkdir -p $(ECO1_BUILD)/generated
+	python3 $(ECO1_SRC)/model/gen_cases.py --out $(ECO1_BUILD)/generated > $(ECO1_BUILD)/generated.log 2>&1 \
+		|| { tail -20 $(ECO1_BUILD)/generated.log; exit 1; }
+	@status=0; \
+	for file in $(addprefix tests/cases/,$(addsuffix .in,$(RELEASE_CASES)) $(addsuffix .out,$(RELEASE_CASES))); do \
+	  cmp -s $$file $(ECO1_BUILD)/generated/$$(basename $$file) || { echo "eco1-generator: $$file differs"; status=1; }; \
+	done; \
+	for file in $(addprefix $(ECO1_SRC)/tests/cases/,$(addsuffix .in,$(ECO1_NEW_CASES)) $(addsuffix .out,$(ECO1_NEW_CASES))); do \
+	  cmp -s $$file $(ECO1_BUILD)/generated/$$(basename $$file) || { echo "eco1-generator: $$file differs"; status=1; }; \
+	done; \
+	written=$$(ls $(ECO1_BUILD)/generated | wc -l); \
+	[ $$written = $(words $(RELEASE_CASES) $(RELEASE_CASES) $(ECO1_NEW_CASES) $(ECO1_NEW_CASES)) ] \
+	  || { echo "eco1-generator: $$written files written"; status=1; }; \
+	[ $$status = 0 ] && echo "eco1-generator: $$written case files written again, all equal"; exit $$status
+
+# The comparison must fail on two bad models, each in a copy. One has bit 1 of field 0x08 at 1 after
+# reset, which no release 1.0 case can show, because each writes the field before its first commit. The
+# other sets bit 1 at every write of the field, which changes the reports of release 1.0's sweep and corners.
+ECO1_FAIL := $(ECO1_BUILD)/fail
+
+check-fail-eco1-cases: eco1-copy-exists
+	rm -rf $(ECO1_FAIL) && mkdir -p $(ECO1_FAIL)
+	for bad in reset_one written_one; do \
+	  cp -r $(ECO1_SRC)/model $(ECO1_FAIL)/$$bad && rm -rf $(ECO1_FAIL)/$$bad/__pycache__ && \
+	  patch -s -p2 --fuzz=0 -d $(ECO1_FAIL)/$$bad < eco/bad_model_$$bad.patch || exit 1; \
+	  ! $(ECO1_MAKE) eco1-cases ECO1_MODEL=$(ECO1_FAIL)/$$bad ECO1_CASES_OUT=$(ECO1_FAIL)/$$bad.cases \
+	    > $(ECO1_FAIL)/$$bad.log 2>&1 || exit 1; \
+	done
+	test "$$(grep -c 'differs' $(ECO1_FAIL)/reset_one.log)" = 1
+	grep -q '^eco1-cases: strongest_pair.out differs from the patch' $(ECO1_FAIL)/reset_one.log
+	test "$$(grep -c 'differs' $(ECO1_FAIL)/written_one.log)" -ge 2
+	grep -q '^eco1-cases: sweep.out differs from release 1.0' $(ECO1_FAIL)/written_one.log
+	grep -q '^eco1-cases: corners.out differs from release 1.0' $(ECO1_FAIL)/written_one.log
+	@echo "check-fail-eco1-cases: the comparison failed on both bad models"
+
+# function checks of release 1.1 on the copy
+eco1-signoff-function: eco1-copy-exists
+	signoff run signoff/uwb_acq_eco1.toml -j $(ECO1_THREADS) --only lock,design,bench,mutants,coverage \
+		--out build/signoff_eco1_function
