@@ -53,6 +53,28 @@ under every M9 strap. `doc/integration.rst` gives what the chip needs to
 place, connect, time, test and power the block, and `runs/handoff.rst` how
 the views read back.
 
+## Release 1.1, functional part
+
+Release 1.1 adds a per-search choice to end a search on the strongest cell
+(bit 1 of context field 0x08, `strongest`), for a preamble strong enough to
+lift two neighbouring cells above the upper threshold, where release 1.0
+never decides. It is built as an ECO on release 1.0. The RTL, bench, model,
+cases and documents of the release stay as they are, and every change to
+them is the patch `eco/strongest.patch` (`eco/README.rst` says how it is
+made). The layout ECO is not yet written.
+
+    make eco1-function
+
+applies the patch to a copy of the tracked tree in `build/eco1/src`, builds
+and runs the copy's bench (the twelve cases of release 1.0, five new ones
+and the two runs that sign-off makes of several cases), writes every case's
+expected reports again with the copy's model and compares release 1.0's byte
+for byte, sees that comparison fail on two bad models, and runs
+`signoff run signoff/uwb_acq_eco1.toml --only lock,design,bench,mutants,coverage`
+on the copy. It passed in 285 s at three cores, beside two place-and-route
+runs: mutants 30 of 30 and 20 of 20, coverage 99.67% of lines and 99.24% of
+branches. `make ci` and `make bench` do not run it.
+
 ## RTL freeze
 
 The RTL was frozen at commit 34b55cf. Since then it has changed once, for the
@@ -148,6 +170,8 @@ Known weaknesses, found and left open:
 | `scripts/` | own checks: floorplan, scan chains, utilization, clock skew, SLVT share |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review |
+| `eco/` | release 1.1's patch on release 1.0, its note and the bad inputs of its check |
+| `designs/` | the design description of release 1.1's patched copy, for sign-off |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Tools
