@@ -71,9 +71,12 @@ and the two runs that sign-off makes of several cases), writes every case's
 expected reports again with the copy's model and compares release 1.0's byte
 for byte, sees that comparison fail on two bad models, and runs
 `signoff run signoff/uwb_acq_eco1.toml --only lock,design,bench,mutants,coverage`
-on the copy. It passed in 285 s at three cores, beside two place-and-route
+on the copy. It passed in 289 s at three cores, beside two place-and-route
 runs: mutants 30 of 30 and 20 of 20, coverage 99.67% of lines and 99.24% of
-branches. `make ci` and `make bench` do not run it.
+branches. A second draw, `--only mutants --seed 2`, caught 28 of 30 and 19
+of 20; its three survivors lie in release 1.0's logic and are listed, not
+yet answered, in the design review (T-4). `make ci` and `make bench` do
+not run it.
 
 ## RTL freeze
 
