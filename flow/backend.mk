@@ -2,6 +2,7 @@
 # It uses the stage rule and the names of flow/flow.mk, so it is included after that file.
 
 CTS_ODB := $(FLOW_BUILD)/cts/4_cts.odb
+SPLIT_ODB := $(FLOW_BUILD)/split/4_1_split.odb
 GRT_ODB := $(FLOW_BUILD)/grt/5_1_grt.odb
 ROUTED_ODB := $(FLOW_BUILD)/route/5_route.odb
 ECO_ODB := $(FLOW_BUILD)/eco/5_eco.odb
@@ -19,7 +20,8 @@ final: $(FINAL_GDS)
 
 # stages
 $(eval $(call flow_stage,cts,$(PLACED_ODB),$(CTS_ODB),flow/scripts/measure.tcl flow/scripts/clock_tools.tcl))
-$(eval $(call flow_stage,grt,$(CTS_ODB),$(GRT_ODB),flow/scripts/measure.tcl flow/scripts/split_nets.tcl flow/scripts/groups.tcl))
+$(eval $(call flow_stage,split,$(CTS_ODB),$(SPLIT_ODB),flow/scripts/split_nets.tcl flow/scripts/groups.tcl))
+$(eval $(call flow_stage,grt,$(SPLIT_ODB),$(GRT_ODB),flow/scripts/measure.tcl))
 $(eval $(call flow_stage,route,$(GRT_ODB),$(ROUTED_ODB),flow/scripts/measure.tcl))
 $(eval $(call flow_stage,eco,$(ROUTED_ODB),$(ECO_ODB),flow/scripts/measure.tcl flow/scripts/clock_tools.tcl))
 $(eval $(call flow_stage,final,$(ECO_ODB),$(FINAL_ODB),flow/scripts/measure.tcl))

@@ -63,7 +63,57 @@ mirrors after other work in its own session.
 Two builds
 ----------
 
-To be completed with runs r9 and r9b.
+Commit 0019162 carries the mirroring fix. It was built twice from an empty
+``build/`` in two fresh clones started together at 03:56 on 2026-12-23, both
+at eight threads: r9, ``make signoff`` on cores 0 to 7 (the run of record of
+release 1.0.1, ``runs/run_r9.rst``), and r9b, ``make global-route`` on cores
+11 to 14. Their databases are byte-equal through the tree stage and part in
+global route:
+
+=================  ============  ============
+stage              r9 (8 cores)  r9b (4 cores)
+=================  ============  ============
+synthesis          7482b9ccfb5e  same
+floorplan          be888b31be3e  same
+macros             22870ce8768b  same
+pins               b91ea0aaad32  same
+grid               a2a6ba51396f  same
+scan               e868f8542b64  same
+global placement   80000838ce53  same
+stitch             ca4444441a17  same
+placement          dd2262b7b512  same
+tree               ed1d013361db  same
+global route       97633edc195a  85f936aa5fff
+=================  ============  ============
+
+The first ten equal those of r7 and r8 through the stitch, and differ after
+it only by the moved mirroring. The two global-route logs are equal but for
+run times, and so are their reports (SS setup -21.7 ps, TNS -7,346.4 ps, as
+in r8). Their placement digests are equal, and so are their DEFs and their
+global-route guides. They differ in the router's pin access, which the
+stage runs at eight threads after the net split: one inverter,
+``_186688_`` (INVx1, in lane 13's accumulator), has its preferred access
+points on M1 at y = 81 nm of the cell in r9 and at y = 45 nm in r9b, on both
+pins.
+
+``pin_access`` alone was then run on the database saved just before it
+(session ``x4``, 2026-12-23), each time in a fresh session at eight threads:
+on cores 8 to 11, on cores 12 to 14 and on cores 12 and 13. All three chose
+r9's pattern, and the first two saved byte-equal databases. As with the
+mirroring, the step gives one result in a fresh session and can give
+another after other work in its session; three fresh runs cannot rule out a
+rare race between its threads.
+
+The fix on main splits the global-route stage in two: a split stage
+(mirroring, then the net split) and the global-route stage, which now runs
+``pin_access`` first after reading the database. Both were run on r9's tree
+database at eight threads, on cores 8 to 11 and on cores 12 to 14 (session
+``x6``): the two split databases are byte-equal (11a78a6cb4c8...; 119 nets
+split, as in r9), and so are the two databases saved right after the
+global-route stage's ``pin_access`` (f08de5931c1c..., the same as the ``x4``
+runs), with r9's pattern on ``_186688_``. The rest of the global-route stage
+was not run on them. The fix is not in r9, whose layout stays release
+1.0.1's, and no full build has yet run it.
 
 ECO stage lookups
 -----------------

@@ -5,13 +5,6 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] measure.tcl]
 file delete $::env(FLOW_DIR)/report.txt
 
-# The tree stage's cells are mirrored here, in a session that has done nothing else yet. Run at the end
-# of the tree stage's own session, optimize_mirroring flipped a few cells differently from run to run
-# (41,437 to 41,442 of them on one input at eight threads, on two, four and eight cores), and the
-# builds parted from there on. On the same database read afresh it gave one result at one and at eight
-# threads, on one, two and eight cores (runs/repeatable_build.rst).
-optimize_mirroring
-
 # The M8 and M9 straps lie above the routing layers that load.tcl sets, so the router leaves the grid alone.
 # With 0.25 on every layer, the router of run r2's first try used 39% of M2 and 40% of M3 but 2% of M6
 # and 0.7% of M7, and r1's detailed route spent its first three hours on the crowded lower layers.
@@ -20,8 +13,9 @@ set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4-M7 0.15
 
-source [file join [file dirname [info script]] split_nets.tcl]
-
+# Pin access comes first in the session too, as mirroring does in the split stage. After the net split in
+# the same session it chose another access pattern for one inverter in r9b than in r9 (_186688_, M1 at
+# y 45 against 81), while on the split database read afresh it gave r9's in every run.
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $::env(FLOW_DIR)/congestion.rpt -verbose
 
