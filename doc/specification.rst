@@ -238,10 +238,10 @@ time by the same amount, so a path whose capture clock is early by the full
 The insertion delay matters through the derates. Sign-off times the
 launching branch 5% late and the capturing branch 5% early, so every 100 ps of
 tree that two registers do not share costs up to 10 ps of the period at SS.
-In r8 the tree below the ``clk`` pin is about 400 ps at SS (the mean arrival
-of 458.1 ps less 48 to 65 ps for the BUFx2 that drives the pin in sign-off),
+In r9 the tree below the ``clk`` pin is about 400 ps at SS (the mean arrival
+of 457.9 ps less 48 to 65 ps for the BUFx2 that drives the pin in sign-off),
 which gives the 40 ps above. At FF hold has 8 ps of uncertainty and, on about
-235 ps of tree (r8's 261.0 ps less 20 to 33 ps), up to 24 ps of derates,
+235 ps of tree (r9's 260.9 ps less 20 to 33 ps), up to 24 ps of derates,
 which hold repair has to cover.
 
 Port budgets count from the mean clock arrival at the registers. A register
@@ -252,12 +252,12 @@ pins. An rx input thus has 889 - 355 = 534 ps inside the block, and the
 feedthrough and report ports 444 ps, less the uncertainty and the register's
 offset from the mean.
 
-In r8 the skew over every register and macro clock pin is 52.5 ps at SS and
-41.7 ps at FF on the extracted parasitics, and the 478 port registers of the
-func mode lie within 21.4 ps of the mean at SS. Sign-off's port skew of
-24.0 ps in r8 is that of the shift mode, where it counts every register as a
-port register against a bound of 500 ps. After the ECO stage of r8, setup has
-13.5 ps to spare at SS and hold 5.7 ps at FF.
+In r9 the skew over every register and macro clock pin is 52.0 ps at SS and
+41.3 ps at FF on the extracted parasitics, and the 478 port registers of the
+func mode lie within 21.5 ps of the mean at SS. Sign-off's port skew of
+23.7 ps in r9 is that of the shift mode, where it counts every register as a
+port register against a bound of 500 ps. After the ECO stage of r9, setup has
+11.1 ps to spare at SS and hold 5.1 ps at FF.
 
 Clock gates are ICG cells of the kit behind the ``acq_clock_gate`` wrapper,
 with the test enable on ``scan_en``. They gate each lane's accumulators and
@@ -318,13 +318,13 @@ The die adds four rows (1.08 um) at the south and north and 1.2 times that
 184.140 um. The table gives the figures of run p4, the netlist of the RTL
 freeze, from which the outline was fixed.
 
-The netlist has grown since the freeze, and the outline was kept. In r8 the
+The netlist has grown since the freeze, and the outline was kept. In r9 the
 floorplan reports 16,514.1 um2 of standard cells with the flops at scan size,
 the same 4,293.7 um2 of macros and 125.9 um2 for an estimated 4,317 taps, so
 the frozen core is 52.68% full at the start of placement, within the 1% that
 the utilization check allows. At 52% that area would have asked for 678 rows
-by 4,068 sites. The tap step of r8 inserted 4,262 cells (2,068 end caps and
-2,194 taps), and r8's die measures 220.968 x 184.140 um.
+by 4,068 sites. The tap step of r9 inserted 4,262 cells (2,068 end caps and
+2,194 taps), and r9's die measures 220.968 x 184.140 um.
 
 From west to east: bank A, four macros stacked against the west core edge,
 pins facing east; a channel with the derotator, the read-modify-write logic
@@ -342,15 +342,15 @@ their top.
 
 The channel is 24 um wide, from bank A's east edge (x = 18.016 um) to bank
 B's west edge (42.016 um), and 20 um between the 2 um halos. Its cells do not
-set that width. In r8's placement the channel held 4,952 cells (700 flops)
+set that width. In r9's placement the channel held 4,952 cells (700 flops)
 with 661.5 um2, 36% of its area, which at the 70% density cap that the
 floorplan puts on it would need 10.2 um. These are the cells whose center
 lies in the 20 x 92.88 um between the halos and stacks, not counting its 688
-taps. In r8's final database, with the clock tree and hold buffers, the same
+taps. In r9's final database, with the clock tree and hold buffers, the same
 area holds 5,982 cells with 759.0 um2 (41%), which would need 11.7 um. The
 rest of the width carries the wiring of the 1,104 macro pins that face into
 the channel, 138 on the edge of each macro, on M4 at a pitch of 0.144 um.
-r8's global route found no overflow on any layer.
+r9's global route found no overflow on any layer.
 
 The feedthrough pins are on the south and north edges over bank B's column,
 bit i at the same x on both. Stage-1 flops sit at the south end of that
@@ -371,7 +371,7 @@ M5 grid over its M4 supply stripes, with M8 straps across it that join the
 M9 straps.
 
 The supply is 0.7 V at TT, and each rail may drop 3% of it, 21 mV. On the
-testbench's workload at TT the block takes 80.8 mW in r8, 115 mA. Of that,
+testbench's workload at TT the block takes 80.8 mW in r9, 115 mA. Of that,
 43 mA is in the macros (30.2 mW, an estimate, since sign-off counts only the
 specification's 30 mW for them and 0.15 mW of switching on their outputs)
 and 72 mA in the standard cells (50.6 mW). The M9 straps are taken as fed
@@ -389,15 +389,15 @@ rails and via stacks below the straps:
 
 The average row thus drops under 1 mV, and straps twice as far apart would
 give about 2.5 mV. The 10.8 um pitch (40 rows) leaves the rest of the budget
-for places where the current is far above the average. In r8 each bank macro
+for places where the current is far above the average. In r9 each bank macro
 draws about 4.3 mA (the specification's 3 mW and at most 0.03 mW of switching
 on its outputs) and the statistic macro about 8.6 mA (6 mW), which reach them
 through the M8 straps and the M5 grid above.
 
-In r8 sign-off measured 13.2 mV (1.89%) on VDD, at the clock buffer beside
-bank A where r3's worst point also lay
+In r9 sign-off measured 13.2 mV (1.89%) on VDD, at the clock buffer beside
+bank A where r3's and r8's worst points also lay
 (``clkbuf_1_1__f_u_front.u_buffer.bank_a_clk`` at x = 20.574 um,
-y = 111.51 um). On VSS it measured 8.75 mV (1.25%), at the root buffer of
+y = 111.51 um). On VSS it measured 8.74 mV (1.25%), at the root buffer of
 lane 8's gated accumulator clock just east of bank B (x = 61.29 um,
 y = 82.62 um). Those points have not been broken down into rail, stack and
 macro grid.
