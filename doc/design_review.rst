@@ -309,3 +309,40 @@ Review of run r3
        final netlist and sign-off's parasitics, with sign-off's reference
        register and budgets, when the reports hold none (commit 9d56ce0).
      - ``make read-handoff`` on r7's views: every view read as stated
+   * - R9-1
+     - The build did not repeat from the tree stage on: the tree stage's
+       ``optimize_mirroring`` flipped a few cells differently from run to
+       run (r7, r8, and three probes on r8's placement), so no rebuild gave
+       r8's layout.
+     - serious
+     - Mirroring runs first in the next stage's session, where it gave one
+       result in every run (commit cd98bb8).
+     - r9 and r9b (eight and four cores): byte-equal databases through the
+       tree stage (``runs/repeatable_build.rst``)
+   * - R9-2
+     - In r9b the global-route stage's ``pin_access``, after the net split in
+       the same session, gave one inverter another access pattern than in
+       r9, so the two builds parted at global route.
+     - serious
+     - A split stage does the mirroring and the net split, and global route
+       runs ``pin_access`` first in its session (commit e2ae434). Not in
+       release 1.0.1.
+     - the split stage and pin access on r9's tree database on four and
+       three cores: byte-equal; two full builds are still owed
+   * - R9-3
+     - The timing models ignored the block's OCV derates, since
+       ``write_timing_model`` leaves ``set_timing_derate`` out, and disagreed
+       with sign-off by up to 58 ps.
+     - serious
+     - Every arc takes the derated timer's figure, one mode and corner a
+       session, with early copies and shift-mode models.
+     - ``make read-handoff``: the chip-level harness over every port bit,
+       and ``make check-fail-model`` (``runs/handoff.rst``)
+   * - R9-4
+     - The ECO stage's path swaps took cells and pins by name as a pattern,
+       where brackets read as a class.
+     - minor
+     - Exact lookups (``sta::find_instance``, ``sta::find_pin``), stopping on
+       a missing name (commit a648d04).
+     - the ECO stage on r8's routed database: the same 30 swaps and a
+       byte-equal database

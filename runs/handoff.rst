@@ -1,5 +1,5 @@
-Hand-off views of runs r7 and r8 and their read-back
-====================================================
+Hand-off views of runs r7, r8 and r9 and their read-back
+=========================================================
 
 ``make signoff`` builds the hand-off views in ``build/handoff`` right after
 its sign-off run, from the final database and the sign-off's own extraction
@@ -289,3 +289,36 @@ Not run or not checked:
   model only at those conditions.
 - TT has no model, as before.
 - r7's views were not judged in the harness.
+
+Views of release 1.0.1 (run r9)
+-------------------------------
+
+r9's own ``make signoff`` ran at commit 0019162 and wrote the views with
+release 1.0's model generation (one model a corner, no derates); those
+files are kept outside the project and are not release 1.0.1's. After the
+run, r9's clone was moved to commit db52701, whose only change to any stage
+input against 0019162 is ``flow/scripts/handoff.tcl`` (``git diff --stat``
+over the flow scripts, settings and constraints), and ``make handoff`` built
+every view again from r9's final database and sign-off parasitics in 662 s
+on cores 0 to 7. No stage ran again. ``make read-handoff
+HANDOFF_RUN_NAME=r9`` then took 217 s and ended::
+
+    HARNESS on r9: PASS, 3820 arcs within -5 to +10 ps
+    READ-BACK: every view read as stated
+
+The per-group spread of model minus netlist is the same as r8's within
+0.1 ps: at SS, -2.1 ps (``scan_out[4]`` setup) to +2.0 ps (``scan_out[10]``
+hold), at FF -2.0 to +1.9 ps, and ``scan_en`` in the shift models +0.5 /
+-1.8 ps at SS. The mean register arrival behind the ``clk`` pin was 414.4 ps
+at SS and 245.5 ps at FF. The bad input, ``make check-fail-model
+HANDOFF_RUN_NAME=r9``, ended::
+
+    FAIL func SS rx_data[5] setup: netlist 286.357452, model 266.328857, model minus netlist +20.0
+    HARNESS on r9 with rx_data[5] setup moved by 20 ps: failed on exactly that arc (func SS model minus netlist +20.0), 953 arcs passed
+
+Sizes of r9's views, in bytes: GDS 163,260,906, LEF 80,185, netlist
+17,660,807, LVS netlist 31,962,338, each SPEF 185,711,028, func SDC
+223,560, shift SDC 223,998, func models 407,225 (SS) and 406,256 (FF),
+their early copies 407,230 and 406,262, shift models 407,708 and 406,739,
+their early copies 407,713 and 406,745, chain order 910,482. The load and
+slew runs of the section above were not repeated on r9.

@@ -4,9 +4,9 @@ Runs
 Each row is one run of the flow on the full-size design. Slack is in ps at the
 stage reached: for p1 to p4 at the SS corner with the flow's wire estimate at
 placement (no tree, ideal clocks); for r6 at global route after its repair, on
-the global-route estimate (r7 at 97db7b5 stopped in that stage); for r1 to r4, r7 and r8 setup at SS and the worst
+the global-route estimate (r7 at 97db7b5 stopped in that stage, r9b was built only that far); for r1 to r4 and r7 to r9 setup at SS and the worst
 hold of SS and FF on the parasitics extracted from the routed layout, before
-the ECO stage (r2's hold miss is at SS, r3's at FF); for r2, r3, r4, r7 and r8 at sign-off, the sign-off
+the ECO stage (r2's hold miss is at SS, r3's at FF); for r2, r3, r4 and r7 to r9 at sign-off, the sign-off
 run's worst setup and hold over both modes and all corners. DRC is the router's marker count. Area is the standard-cell area in um2 as the run reports it. A record of
 each run that decided something is linked in the last column.
 
@@ -30,9 +30,14 @@ r7     2026-12-22  9552d29   detailed route   -12.4     -13.1       -9.9   0    
 r7     2026-12-22  9552d29   sign-off         +11.1     0.0         +5.1   0         0    22,101  run_r7.rst
 r8     2026-12-22  9552d29   detailed route   -9.7      -14.7       -10.3  0         0    22,101  run_r8.rst
 r8     2026-12-23  463dc0f   sign-off         +13.5     0.0         +5.7   0         0    22,101  run_r8.rst
+r9b    2026-12-23  0019162   global route     -21.7     -7,346.4    +14.4  0         n/a  n/a     repeatable_build.rst
+r9     2026-12-23  0019162   detailed route   -12.4     -13.1       -9.9   0         0    22,101  run_r9.rst
+r9     2026-12-23  0019162   sign-off         +11.1     0.0         +5.1   0         0    22,101  run_r9.rst
 =====  ==========  ========  ===============  ========  ==========  =====  ========  ===  ======  ===================
 
-r8 is the run of record: one ``make signoff`` from an empty ``build/``, which
-ended SIGNOFF PASS (``runs/run_r8.rst``). Its clone was brought from 9552d29
-to 463dc0f during global placement; the two commits differ only in the
-sign-off configuration.
+r9 is the run of record of release 1.0.1: one ``make signoff`` from an empty
+``build/`` at commit 0019162, which ended SIGNOFF PASS (``runs/run_r9.rst``).
+r8 is release 1.0's: its clone was brought from 9552d29 to 463dc0f during
+global placement; the two commits differ only in the sign-off configuration.
+r9b is the same commit as r9 built on four cores through global route
+(``runs/repeatable_build.rst``).

@@ -7,11 +7,11 @@ uwb_acq,core_area_um2,39740.1
 uwb_acq,die_area_um2,40689
 uwb_acq,excepted_endpoints,4
 uwb_acq,exceptions,5
-uwb_acq,hold_slack_ns,0.005665
+uwb_acq,hold_slack_ns,0.005099
 uwb_acq,max_delays_ns,0.889
 uwb_acq,period_ns,0.889
-uwb_acq,power_mw,80.7662
-uwb_acq,setup_slack_ns,0.013511
+uwb_acq,power_mw,80.765
+uwb_acq,setup_slack_ns,0.011101
 uwb_acq,synth_cells,119999
 uwb_acq,timed_endpoints,88569
-uwb_acq,wire_length_um,698749
+uwb_acq,wire_length_um,698739

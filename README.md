@@ -9,62 +9,97 @@ the 1,016 delay and bin cells in a `fakeram_256x128`, reporting when exactly one
 cell stays above the upper threshold. It is hardened flat in ASAP7 at 1.125 GHz
 (889 ps) on one clock, with a 160-bit feedthrough bus from south to north.
 
-![routed layout](runs/layout_r8.png)
+![routed layout](runs/layout_r9.png)
 
-The design is **signed off**: run r8 (`runs/run_r8.rst`), one `make signoff
-FLOW_THREADS=8 SIGNOFF_ARGS=--record` from an empty `build/` in a fresh clone,
-ended `SIGNOFF PASS` with `signoff/pending` empty, and every own check of
-the project passed on its final database. r8 started on commit 9552d29 and
-its clone was brought to 463dc0f during global placement; 463dc0f changes
-only the sign-off configuration (the reset crossing in the shift mode), so no
-stage's input differs between the two commits. The target table below is
-r8's. Run r7 (`runs/run_r7.rst`), the working run before it, found the two
-faults that r8 carries the fixes for (a tree repaired into 82.6 ps of skew,
-and the reset crossing unlisted in the shift mode) and gave databases equal
-to r8's through placement and figures within a few ps after it.
+The design is **signed off** as release 1.0.1: run r9 (`runs/run_r9.rst`),
+one `make signoff SIGNOFF_ARGS=--record` from an empty `build/` in a fresh
+clone of commit 0019162, ended `SIGNOFF PASS` with `signoff/pending` empty,
+and every own check of the project passed on its final database. The target
+table below is r9's. Release 1.0 was run r8 (`runs/run_r8.rst`).
 
-## Release 1.0
+## Releases
 
-Release 1.0 (tag `v1.0`) is the block of run r8, commit 463dc0f's flow and
-sign-off configuration; the tag stands on the commit that records it. The
-release bars, `signoff run signoff/uwb_acq.toml --release`, passed on r8's
-databases: `SIGNOFF PASS uwb_acq: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults` (its record check read r7's figures, since
-it ran beside r8's own sign-off; `runs/run_r8.rst`). Rebuilding it from an
-empty `build/` with `make signoff` took 3 h 3 min in r8 on seven cores (eight threads), with exit status 0,
-with a peak of 41.7 GB in detailed route. The views for chip integration,
-built by `make signoff` into `build/handoff` (sizes of r8's, in bytes):
+| Release | Flow and sign-off configuration | Record | Run | Verdict |
+|---|---|---|---|---|
+| 1.0 | 463dc0f (r8 started at 9552d29, which differs only in the sign-off configuration) | 6360bbc | r8 | SIGNOFF PASS, 28 passed; release bars 29 passed |
+| 1.0.1 | 0019162 | the commit that adds `runs/run_r9.rst` | r9 | SIGNOFF PASS, 28 passed; release bars 29 passed |
+
+Each release is rebuilt with `git checkout` of its flow commit and `make
+signoff` from an empty `build/`. The flow on main after 0019162 has one
+change that reaches a stage, the split stage of commit e2ae434
+(`runs/repeatable_build.rst`), so `make` on main no longer rebuilds release
+1.0.1's layout, and that change waits for a release of its own with two
+full builds.
+
+## Release 1.0.1
+
+Release 1.0.1 is release 1.0's RTL, bench and constraints, built by a flow
+whose mirroring runs in a fresh session, with an ECO stage that looks cells
+up by exact name and hand-off timing models that agree with sign-off. Its
+layout is run r9's. Its placement equals run r7's, placement digest
+ea2fdb20... (`runs/run_r9.rst`, section "Identity", with the tool versions).
+r9's reports after global route equal r8's, its routed figures r7's, and its
+sign-off figures lie within 2.4 ps of r8's.
+
+Two builds of commit 0019162 from an empty `build/`, r9 on eight cores and
+r9b on four, both at eight threads, gave byte-equal databases through the
+tree stage. Their global-route databases differ in one inverter's pin access
+pattern, chosen by the router's `pin_access` after the net split in the same
+session; the placement, guides and reports are equal. The split stage on
+main (commit e2ae434) runs `pin_access` in a fresh session, and gave
+byte-equal databases there on two core counts, but no full build has run it
+(`runs/repeatable_build.rst`). Whether the detailed route repeats on
+another core count is not shown yet (`runs/repeatable_build.rst`).
+
+The views for chip integration, built by `make handoff` from r9's final
+database and sign-off extraction with the model generation of commit
+db52701 (sizes in bytes):
 
 | View | File | Size |
 |---|---|---|
-| layout | `uwb_acq.gds` | 163,309,830 |
+| layout | `uwb_acq.gds` | 163,260,906 |
 | abstract | `uwb_acq.lef` | 80,185 |
-| netlist, LVS netlist | `uwb_acq.v`, `uwb_acq_lvs.v` | 17,660,808, 31,962,339 |
-| parasitics at SS, TT, FF | `uwb_acq_ss.spef`, `_tt`, `_ff` | 185,790,858 each |
-| constraints | `uwb_acq_func.sdc`, `uwb_acq_shift.sdc` | 221,648, 222,086 |
-| timing models at SS, FF | `uwb_acq_ss.lib`, `uwb_acq_ff.lib` | 407,225, 406,257 (r8's: 407,466, 406,499) |
-| their early copies | `uwb_acq_ss_early.lib`, `uwb_acq_ff_early.lib` | 407,230, 406,263 |
-| shift-mode models at SS, FF | `uwb_acq_shift_ss.lib`, `uwb_acq_shift_ff.lib` | 407,708, 406,740 |
-| their early copies | `uwb_acq_shift_ss_early.lib`, `uwb_acq_shift_ff_early.lib` | 407,713, 406,746 |
-
-The timing models in this table were built again from r8's database with the
-current model generation; r8's own `make signoff` wrote only the first pair,
-without the derates.
+| netlist, LVS netlist | `uwb_acq.v`, `uwb_acq_lvs.v` | 17,660,807, 31,962,338 |
+| parasitics at SS, TT, FF | `uwb_acq_ss.spef`, `_tt`, `_ff` | 185,711,028 each |
+| constraints | `uwb_acq_func.sdc`, `uwb_acq_shift.sdc` | 223,560, 223,998 |
+| timing models at SS, FF | `uwb_acq_ss.lib`, `uwb_acq_ff.lib` | 407,225, 406,256 |
+| their early copies | `uwb_acq_ss_early.lib`, `uwb_acq_ff_early.lib` | 407,230, 406,262 |
+| shift-mode models at SS, FF | `uwb_acq_shift_ss.lib`, `uwb_acq_shift_ff.lib` | 407,708, 406,739 |
+| their early copies | `uwb_acq_shift_ss_early.lib`, `uwb_acq_shift_ff_early.lib` | 407,713, 406,745 |
 | scan chain order | `uwb_acq_scan_chains.txt` | 910,482 |
 
-`make handoff` alone builds the views again from a final database and
-sign-off's extraction in `build/signoff_full`; `make read-handoff
-HANDOFF_RUN_NAME=...` reads them back and times the timing models against
-the netlist in a chip-level harness. r8's own models, as released in 1.0,
-miss the OCV derates (run record "Hand-off views of runs r7 and r8 and
-their read-back", section "Timing models against the netlist in a
-harness"). The models of the current generation, built again from r8's
-database, pass the harness on every port bit in both modes at SS and FF.
-The abstract blocks M1 to M8, not M1
-to M7, since the block's own grid puts M8 straps over the macros and M8 pads
-under every M9 strap. `doc/integration.rst` gives what the chip needs to
-place, connect, time, test and power the block, and `runs/handoff.rst` how
-the views read back.
+`make signoff` builds these views after the sign-off; `make handoff` alone
+builds them again from a final database and sign-off's extraction in
+`build/signoff_full`, and `make read-handoff HANDOFF_RUN_NAME=...` reads
+them back and times every port bit of the timing models against the final
+netlist and sign-off's parasitics in a chip-level harness, in both modes at
+SS and FF. Each model is written in a session with one mode and one corner,
+counts from an ideal clock edge at the `clk` pin with the block's tree
+inside its arcs, and carries sign-off's 5% derates; its `_early` copy holds
+the early clock-to-output figures for the chip's hold analysis. On r9's
+views the harness passed all 3,820 arcs, with the model between 2.1 ps
+below and 2.0 ps above the netlist (`runs/handoff.rst`). r9's own
+`make signoff` ran at 0019162 and wrote the first pair of models of release
+1.0's generation, without the derates; the views above replace them. The
+abstract blocks M1 to M8, not M1 to M7, since the block's own grid puts M8
+straps over the macros and M8 pads under every M9 strap.
+`doc/integration.rst` gives what the chip needs to place, connect, time,
+test and power the block, and `runs/handoff.rst` how the views read back.
+
+## Release 1.0
+
+Release 1.0 is the block of run r8, at commit 463dc0f's flow and sign-off
+configuration (r8's clone was brought from 9552d29 to 463dc0f during global
+placement; the two differ only in the sign-off configuration). The release
+bars passed on r8's databases (`SIGNOFF PASS uwb_acq: 29 passed`), with its
+record check reading r7's figures, since it ran beside r8's own sign-off.
+r8's `make signoff` took 3 h 3 min. A rebuild at its commit need not give
+its layout: its tree stage's mirroring chose six cells' orientation
+differently from r7's, and the step's choice varied from run to run. Its
+placement digest, 923abda2..., was made from the kept database after the
+release (`runs/run_r8.rst`). Its timing models
+miss the OCV derates and disagree with sign-off by up to 58 ps
+(`runs/handoff.rst`); release 1.0.1 replaces them.
 
 ## Release 1.1, functional part
 
@@ -113,46 +148,46 @@ hold it as goals. Figures of the freeze (run p4) and of the current netlist
 
 ## Targets and results
 
-Figures come from run r8 (`runs/run_r8.rst`, `runs/runs.rst`): the sign-off
+Figures come from run r9 (`runs/run_r9.rst`, `runs/runs.rst`): the sign-off
 run `signoff run signoff/uwb_acq.toml --record` into `build/signoff_full`
 (every check, both modes, SS, TT and FF; its figures are `runs/signoff.csv`)
 and the project's own checks on the final database, both made by `make
-signoff`. r7's sign-off and own checks gave figures within a few ps of these
-(`runs/run_r7.rst`).
+signoff`. Release 1.0's run r8 gave figures within 2.4 ps of these
+(`runs/run_r8.rst`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS | 889 ps, WNS >= 0 after routing | +13.5 ps (func SS); +160.0 TT, +202.6 FF; shift +843.3 | r8, signoff |
-| Hold at SS, TT and FF | >= 0 after routing | +9.7 ps (SS), +11.3 (TT), +5.7 (FF), both modes | r8, signoff |
-| Slew, capacitance | Liberty and SDC limits | no miss; worst slew 291.1 ps at SS (`u_feedthrough.dout[63]`, D) and 272.2 ps at FF against 320 ps; worst load 17.4 fF of 23.0 | r8, signoff electrical |
-| Cells | about 50,000 (estimate); locked ceiling 100,000 planned, 150,000 synthesized | 119,999 synthesized, 17,273 flops; 128,203 placed and routed (29,252 buffers and inverters, 2,049 clock buffers) | r8, signoff size, placement |
-| Utilization at the start of placement | 52% | 52.68% | r8 (`make utilization`) |
-| Outline | rectangle, 1.2:1 east-west | core 218.376 x 181.980 um, die 220.968 x 184.140 um | r8, signoff goals |
-| SLVT share | at most 32% of cells | 14.13% of the routed cells | r8 (`make slvt-share`) |
-| Clock skew | at most 80 ps, every register and macro clock pin | 52.5 ps at SS, 41.7 ps at FF, extracted; 47.8 ps in sign-off's figure | r8 (`make clock-skew`), signoff |
-| Port skew | registers on port paths near the mean arrival | 24.0 ps | r8, signoff clocks |
-| Routing | M1 to M7 for signals, no marker | no global-route overflow; router markers 0 after seven iterations; no short, open or rule violation; 698,749 um, 1,231,785 vias | r8, signoff routing |
-| DRC, LVS | kit deck, no class beyond a stock block's; every pin on its net | DRC: no marker outside the classes that stock blocks also break; LVS trace: no short, no open | r8, signoff drc, lvs |
-| Static IR drop | 3% per rail | 1.89% at worst (13.2 mV) | r8, signoff ir |
-| Clock slew | 60 ps at TT | 55.4 ps at worst | r8, signoff clocks |
-| Power | from the workload, with the locked macro powers | 80.8 mW at TT on the workload run (macros 30.2 mW, clock 11.0 mW, leakage 0.24 mW) | r8, signoff power |
-| Equivalence, gate simulation | final netlist equal to synthesis and RTL; bench on both netlists | pass (scan_en = 0); 24 of 24 gate runs | r8, signoff equiv, rtl, gatesim |
-| Clock-domain crossings | every crossing listed with its scheme | the reset pin into its two-flop synchronizer, in both modes | r8, signoff crossings |
-| Scan | full scan, 32 chains, shift through every chain | 32 chains of 539 to 540 flops; shift simulation of the final netlist passes (1,112 cycles) | r8 (`make scan-sim`) |
-| Four-state | no control output unknown after reset | passes on `tests/cases/small` (3,814 cycles) | r8 (`make fourstate`), CI |
-| Pass length | 128 cycles plus stalls, every run | 128 in all twelve bench runs | r8, signoff bench |
-| Grid length | at most 1,024 cycles | 1,024 | r8, signoff bench |
-| Feedthrough latency | exactly 2 cycles, bit for bit | 2 | r8, signoff bench |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r8, signoff mutants; CI |
-| Coverage | 90% of lines and branches | 99.67% of lines, 99.23% of branches | r8, signoff coverage; CI |
-| Constraints | as the locked limits | sdc, constrained and exceptions pass; the lock passes | r8, signoff |
+| Clock, setup at SS | 889 ps, WNS >= 0 after routing | +11.1 ps (func SS); +157.8 TT, +203.7 FF; shift +843.3 | r9, signoff |
+| Hold at SS, TT and FF | >= 0 after routing | +9.5 ps (SS), +11.2 (TT), +5.1 (FF), both modes | r9, signoff |
+| Slew, capacitance | Liberty and SDC limits | no miss; worst slew 291.1 ps at SS (`u_feedthrough.dout[63]`, D) and 278.2 ps at FF against 320 ps; worst load 17.5 fF of 23.0 | r9, signoff electrical |
+| Cells | about 50,000 (estimate); locked ceiling 100,000 planned, 150,000 synthesized | 119,999 synthesized, 17,273 flops; 128,203 placed and routed (29,252 buffers and inverters, 2,049 clock buffers) | r9, signoff size, placement |
+| Utilization at the start of placement | 52% | 52.68% | r9 (`make utilization`) |
+| Outline | rectangle, 1.2:1 east-west | core 218.376 x 181.980 um, die 220.968 x 184.140 um | r9, signoff goals |
+| SLVT share | at most 32% of cells | 14.13% of the routed cells | r9 (`make slvt-share`) |
+| Clock skew | at most 80 ps, every register and macro clock pin | 52.0 ps at SS, 41.3 ps at FF, extracted; 47.3 ps in sign-off's figure | r9 (`make clock-skew`), signoff |
+| Port skew | registers on port paths near the mean arrival | 23.7 ps | r9, signoff clocks |
+| Routing | M1 to M7 for signals, no marker | no global-route overflow; router markers 0 after seven iterations; no short, open or rule violation; 698,739 um, 1,231,357 vias | r9, signoff routing |
+| DRC, LVS | kit deck, no class beyond a stock block's; every pin on its net | DRC: no marker outside the classes that stock blocks also break; LVS trace: no short, no open | r9, signoff drc, lvs |
+| Static IR drop | 3% per rail | 1.89% at worst (13.2 mV) | r9, signoff ir |
+| Clock slew | 60 ps at TT | 55.2 ps at worst | r9, signoff clocks |
+| Power | from the workload, with the locked macro powers | 80.8 mW at TT on the workload run (macros 30.2 mW, clock 11.0 mW, leakage 0.24 mW) | r9, signoff power |
+| Equivalence, gate simulation | final netlist equal to synthesis and RTL; bench on both netlists | pass (scan_en = 0); 24 of 24 gate runs | r9, signoff equiv, rtl, gatesim |
+| Clock-domain crossings | every crossing listed with its scheme | the reset pin into its two-flop synchronizer, in both modes | r9, signoff crossings |
+| Scan | full scan, 32 chains, shift through every chain | 32 chains of 539 to 540 flops; shift simulation of the final netlist passes (1,112 cycles) | r9 (`make scan-sim`) |
+| Four-state | no control output unknown after reset | passes on `tests/cases/small` (3,814 cycles) | r9 (`make fourstate`), CI |
+| Pass length | 128 cycles plus stalls, every run | 128 in all twelve bench runs | r9, signoff bench |
+| Grid length | at most 1,024 cycles | 1,024 | r9, signoff bench |
+| Feedthrough latency | exactly 2 cycles, bit for bit | 2 | r9, signoff bench |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r9, signoff mutants; CI |
+| Coverage | 90% of lines and branches | 99.67% of lines, 99.23% of branches | r9, signoff coverage; CI |
+| Constraints | as the locked limits | sdc, constrained and exceptions pass; the lock passes | r9, signoff |
 
 The margins that the design review asks for after the ECO stage, at least
-r3's +8.4 ps of setup at SS and +3.2 ps of hold at FF, hold: +13.5 and
-+5.7 ps (r7: +11.1 and +5.1). The ECO stage aims at +10 and +5 ps. The worst setup paths lie in the
-detector (the drain index into the drained word, the prior word into the
-statistic), and the worst hold paths run from a lane's accumulator to its
-result register (`runs/run_r8.rst`).
+r3's +8.4 ps of setup at SS and +3.2 ps of hold at FF, hold: +11.1 and
++5.1 ps (r8: +13.5 and +5.7). The ECO stage aims at +10 and +5 ps. The worst
+setup paths lie in the detector (the drain index into the drained word, the
+prior word into the statistic), and the worst hold paths run from a lane's
+accumulator to its result register (`runs/run_r9.rst`).
 
 The synthesized count is more than twice the plan's estimate. The lanes cause
 it: each holds 806 flops and 16 saturating 19-bit adders, which the fast
@@ -162,12 +197,13 @@ carry map of the flow builds from about 3,800 cells. The lane count stays at
 Known weaknesses, found and left open:
 
 - Global route's `repair_timing` swaps cells of the clock tree to SLVT
-  (16 in r7 and r8), which took the spread at SS to 82.6 ps on its estimate.
+  (16 in r7, r8 and r9), which took the spread at SS to 82.6 ps on its estimate.
   The ECO stage gives them back their LVT before anything else; keeping them
   out of the repair itself needs a run of its own (design review R6-1).
-- The ECO's path swaps look cells up by their full name as a pattern, so a
-  name with brackets could match more than one cell or none; the hold-buffer
-  step escapes them, the swaps do not.
+- Builds of release 1.0.1's commit repeat through the tree stage only; the
+  router's pin access in global route chose one cell's pattern differently
+  on four cores (r9b). The split stage on main mends that on the evidence
+  of stage runs, and waits for two full builds (`runs/repeatable_build.rst`).
 - The timing models' setup and hold are single values, valid at the `clk`
   slew that they are written for (130 ps at SS, 58 ps at FF). At 60 ps at SS
   they are up to 9.7 ps off (integration notes, section "Timing models").
@@ -232,7 +268,8 @@ builds everything from the sources: synthesis, floorplan, scan, placement,
 clock tree, global route, detailed route, the ECO stage, the final database
 with its DEF, netlist, parasitics and GDS, and the hand-off views in
 `build/handoff` (GDS, abstract LEF, netlist, SPEF, constraints, and Liberty
-models at SS and FF, each written in a session with only its corner loaded).
+models of both modes at SS and FF with their early copies, each written in
+a session with only its mode and corner loaded).
 It then runs `signoff run signoff/uwb_acq.toml` (every check, both modes, SS,
 TT and FF) into `build/signoff_full`, and the project's own checks on the
 final database: the scan shift through every chain, the four-state run, the
@@ -242,9 +279,14 @@ the placed database (and sees it fail on a square core) and every own check on
 its bad input (`make check-scripts-fail`). `SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`. Each stage saves its database under `build/flow`
 and runs again only when the content of its inputs changes; the thread count
-is pinned at eight (`FLOW_THREADS`). At eight threads r7 and r8 gave
-byte-equal databases through placement, but not from the tree stage on,
-where one legalization differed slightly (`runs/run_r8.rst`). It
+is pinned at eight (`FLOW_THREADS`). Mirroring, and on main the router's
+pin access, run first in their stages' sessions, since after other work in
+the same session they chose differently from run to run. At release 1.0.1's
+commit two builds on eight and four cores were byte-equal through the tree
+stage; the split stage on main is meant to carry that through global route
+and has not yet had a full build (`runs/repeatable_build.rst`). `make
+signoff` also prints the placement digest of the final database (`make
+placement-digest`), to compare a rebuild with a release's run record. It
 runs outside CI. In run r1 the stages took: synthesis 7 minutes, floorplan
 to legal placement about 45, tree 17, global route 45, detailed route about
 4 hours 45 (of it about 100 minutes in iterations that changed nothing,
