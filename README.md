@@ -22,7 +22,7 @@ table below is r9's. Release 1.0 was run r8 (`runs/run_r8.rst`).
 | Release | Flow and sign-off configuration | Record | Run | Verdict |
 |---|---|---|---|---|
 | 1.0 | 463dc0f (r8 started at 9552d29, which differs only in the sign-off configuration) | 6360bbc | r8 | SIGNOFF PASS, 28 passed; release bars 29 passed |
-| 1.0.1 | 0019162 | the commit that adds `runs/run_r9.rst` | r9 | SIGNOFF PASS, 28 passed; release bars 29 passed |
+| 1.0.1 | 0019162 | 3d48ace | r9 | SIGNOFF PASS, 28 passed; release bars 29 passed |
 
 Each release is rebuilt with `git checkout` of its flow commit and `make
 signoff` from an empty `build/`. The flow on main after 0019162 has one
