@@ -123,8 +123,8 @@ on the copy. It passed in 289 s at three cores, beside two place-and-route
 runs: mutants 30 of 30 and 20 of 20, coverage 99.67% of lines and 99.24% of
 branches. A second draw, `--only mutants --seed 2`, caught 28 of 30 and 19
 of 20; its three survivors lie in release 1.0's logic and are listed, not
-yet answered, in the design review (T-4). `make ci` and `make bench` do
-not run it.
+yet answered, in the design review (T-4). `make ci` runs it; `make bench`
+does not.
 
 ## RTL freeze
 
@@ -244,7 +244,8 @@ and takes the flow from synthesis through placement in a folder of its own,
 the floorplan check on a square core, the flow on a constraint that matches
 nothing and on an unconstrained endpoint (`make check-fail-constraints`, with
 broken copies of the flow constraints in `tests/cases/`), and the five own
-checks (`make check-scripts-fail`). `.ci/run` calls it.
+checks (`make check-scripts-fail`). It also runs release 1.1's functional
+part on its patched copy (`make eco1-function`, below). `.ci/run` calls it.
 
 CI sets `FLOW_PLACEMENT=untimed`, and global placement then runs without
 timing and keeps the synthesis buffers. Timing-driven global placement took
@@ -256,8 +257,9 @@ judged in CI. The release flow leaves the variable empty and builds in
 stages at four threads beside the sign-off run. `.ci/run` took 1,045 s on five
 cores (synthesis 433 s, untimed global placement 61 s, place stage 315 s) with
 an empty HOME, in a fresh clone of commit 61f88d2 (2026-12-22), and
-1,334 s at commit b7473e2 beside the r6 run, and 791 s at commit 9552d29
-beside r7's detailed route.
+1,334 s at commit b7473e2 beside the r6 run, 791 s at commit 9552d29
+beside r7's detailed route, and 1,143 s with `make eco1-function` at commit
+db52701 on three cores beside r9's global route.
 `make bench` runs the twelve bench runs alone in about 20 seconds.
 
 ## Build to GDS and sign-off
