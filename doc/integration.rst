@@ -5,17 +5,23 @@ Integration of uwb_acq
 from the receive sequencer on its west edge, reports detections on its east
 edge, and carries the 160-bit channel-estimate bus from the estimator on its
 south edge to the ranging engine on its north edge. It runs on one clock,
-``clk``, at 889 ps. It contains nine SRAM macros and about 128,200 cells. This
-page gives what the chip needs to place, connect, time, test and power it.
-What happens at the ports cycle by cycle is in the interface page. How the
-block is built is in the specification.
+``clk``, at 889 ps. It contains nine SRAM macros and, in r9, about 128,200
+cells. This page gives what the chip needs to place, connect, time, test and
+power it. What happens at the ports cycle by cycle is in the interface page.
+How the block is built is in the specification.
 
-Figures come from run r8, the signed-off run, and from the hand-off views of
-runs r7 and r8, each with a record in ``runs/`` ("Run r8", "Run r7" and
-"Hand-off views of runs r7 and r8 and their read-back"). r7 and r8 gave the
-same final database. The timing models and the harness figures come from
-r8's final database with the model generation that the read-back record
-describes.
+Figures come from run r9, the run of record of release 1.0.1, and from its
+hand-off views, each with a record in ``runs/`` ("Run r9: the run of record
+of release 1.0.1" and "Hand-off views of runs r7, r8 and r9 and their
+read-back", section "Views of release 1.0.1 (run r9)"). r9 is one ``make
+signoff`` from an empty build at commit 0019162, and it ended SIGNOFF PASS.
+Its views were then built again from r9's final database and sign-off
+parasitics by ``make handoff`` at commit db52701, with the model generation
+that the read-back record describes, and read back with ``make read-handoff``.
+The timing models and the harness figures below are those views'. The
+figures on the models' ``clk`` slew and output load come from two more runs
+of the harness on r9's views (func, SS), one with a ``clk`` slew of 60 ps and
+one with 20 fF on every output.
 
 Placement and pins
 ------------------
@@ -118,10 +124,10 @@ Port timing
 
 Every port budget is the time outside the block. It counts from the mean
 arrival of the clock at the block's registers, not from the ``clk`` pin. In
-r8 that mean arrival is 458.1 ps after the edge at the ``clk`` pin at SS,
-331.2 ps at TT and 261.0 ps at FF. Those figures include the BUFx2 that drives
+r9 that mean arrival is 457.9 ps after the edge at the ``clk`` pin at SS,
+331.1 ps at TT and 260.9 ps at FF. Those figures include the BUFx2 that drives
 ``clk`` in sign-off, which adds 48 to 65 ps at SS and 20 to 33 ps at FF
-(early and late, r8's read-back). For
+(early and late, from r9's sign-off path reports). For
 example, an rx word must reach the ``rx_data`` pins within 355 ps of the
 block's mean register clock edge that launches it, which leaves 534 ps inside
 the block.
@@ -145,46 +151,48 @@ BUFx2 and loads every output with 5 fF. ``rst_n`` has no budget, since it is
 asynchronous. Inside the block its wire to the synchronizer is bounded to
 889 ps.
 
-Sign-off measured these margins in r8 (worst slack of each group, setup and
+Sign-off measured these margins in r9 (worst slack of each group, setup and
 hold, in ps):
 
 =====================  ===============  ===============  ===============
 Ports                  func SS          func TT          func FF
 =====================  ===============  ===============  ===============
-rx_valid, rx_data      232.5 / 43.5     326.3 / 19.6     375.7 / 10.4
-report_ready           179.2 / 46.2     251.5 / 31.9     288.7 / 22.0
-report outputs         79.0 / 107.2     160.0 / 73.2     202.6 / 50.7
-feedthrough_in         67.6 / 69.9      184.5 / 37.0     249.2 / 18.9
-feedthrough_out        173.0 / 102.9    258.9 / 73.6     307.1 / 51.6
-scan_in                316.3 / 16.2     388.1 / 13.3     428.4 / 9.9
-scan_out               274.3 / 106.2    355.5 / 71.1     403.5 / 47.8
+rx_valid, rx_data      229.4 / 40.6     328.7 / 22.1     374.9 / 9.8
+report_ready           176.4 / 43.4     254.1 / 34.5     288.2 / 21.4
+report outputs         82.1 / 110.3     157.8 / 71.0     203.7 / 51.6
+feedthrough_in         64.4 / 67.9      186.9 / 40.1     248.6 / 18.7
+feedthrough_out        176.2 / 106.0    256.6 / 70.7     307.9 / 51.9
+scan_in                313.3 / 13.1     390.5 / 16.0     427.7 / 9.6
+scan_out               274.1 / 110.4    350.5 / 69.5     402.2 / 49.1
 =====================  ===============  ===============  ===============
 
-In shift mode the setup slack of every group is above 6.4 ns, and hold is the
-same as in func. ``scan_en``, timed in shift only, has 6,418.6 ps of setup at
-SS and 77.1 ps of hold at FF. ``rst_n`` has 843 ps of its 889 ps bound left at
-SS.
+In r9's shift mode the setup slack of every group is above 6.4 ns, and hold
+is the same as in func. ``scan_en``, timed in shift only, has 6,414.4 ps of
+setup at SS and 77.3 ps of hold at FF. ``rst_n`` has 843 ps of its 889 ps
+bound left at SS in r9.
 
 Clock
 -----
 
 The clock enters on the west edge and reaches 17,273 registers, the nine
-macros and the clock gates through a buffered tree on M4 to M7. In r8, from
+macros and the clock gates through a buffered tree on M4 to M7. In r9, from
 a rising edge at the ``clk`` pin with the slews of "Timing models", the
-registers' clock arrives 363.7 to 470.2 ps later at SS and 214.0 to 285.9 ps
+registers' clock arrives 363.6 to 469.6 ps later at SS and 214.0 to 285.5 ps
 later at FF, early and late with the derates (the models' clock tree arcs),
-and 414.4 ps (SS) and 245.6 ps (FF) later on average. With the BUFx2 driver
-of sign-off, whose own delay comes on top, the mean arrival is the 458.1 ps
-(SS) and 261.0 ps (FF) given above. The skew is 47.8 ps over the registers, as
-sign-off measures it. Over every register and macro clock pin it is 52.5 ps at
-SS and 41.7 ps at FF (``make clock-skew``), against 80 ps allowed. The
-registers on port paths lie within 24.0 ps of the mean, against the 44.5 ps
-that sign-off allows.
+and 414.4 ps (SS) and 245.5 ps (FF) later on average. With the BUFx2 driver
+of sign-off, whose own delay comes on top, the mean arrival is the 457.9 ps
+(SS) and 260.9 ps (FF) given above. The skew is 47.3 ps over the registers, as
+r9's sign-off measures it. Over every register and macro clock pin it is
+52.0 ps at SS and 41.3 ps at FF (r9, ``make clock-skew``), against 80 ps
+allowed. The 478 registers on port paths of the func mode lie within 21.5 ps
+of the mean at SS, against the 44.5 ps that sign-off allows. Sign-off's port
+skew figure of 23.7 ps in r9 is that of the shift mode, which counts every
+register as a port register and allows 500 ps.
 
-The ``clk`` pin loads its driver with 15.7 fF at SS (16.0 fF at FF).
+In r9 the ``clk`` pin loads its driver with 15.7 fF at SS (16.0 fF at FF).
 Sign-off's BUFx2 gives it a slew of 130 ps at SS and 58 ps at FF, and the
 timing models are written for these slews. At the register clock pins the
-worst slew is 55.4 ps at TT, against a limit of 60.
+worst slew is 55.2 ps at TT in r9, against a limit of 60.
 
 Timing models
 -------------
@@ -195,7 +203,7 @@ latency for the block. It propagates its clock to the ``clk`` pin and times
 the model from that arrival. The chip's registers that talk to the block
 should get their clock edge where the budgets count from, which is the
 ``clk`` pin arrival plus the block's mean register latency (414.4 ps at SS
-and 245.6 ps at FF in r8). The two clock tree arcs of ``clk``
+and 245.5 ps at FF in r9). The two clock tree arcs of ``clk``
 (``min_clock_tree_path`` and ``max_clock_tree_path``) give the earliest and
 latest register arrival for a chip tree that balances against the block.
 
@@ -222,11 +230,13 @@ output load                  5 fF        5 fF
 ===========================  ==========  ==========
 
 Setup and hold are single values, so they do not follow the chip's ``clk``
-slew. In r8 at SS, a ``clk`` slew of 60 ps instead of 130 ps moved every arc
-by 5.6 to 9.7 ps, with input setup and output hold optimistic. The chip's
-driver should therefore give ``clk`` about the slew in the table. The
-clock-to-output tables follow the load, and at 20 fF they stay within 5.5 ps
-of the netlist.
+slew. In r9 at SS, a ``clk`` slew of 60 ps instead of 130 ps moved every arc
+by 5.6 to 9.7 ps, with input setup and output hold optimistic (477 of the
+harness's 954 func arcs failed). The chip's driver should
+therefore give ``clk`` about the slew in the table. The clock-to-output
+tables follow the load, and at 20 fF on every output they stay within 5.5 ps
+of the netlist in r9 (952 of 954 arcs passed, the worst ``scan_out[10]``
+setup at -5.5 ps).
 
 The shift mode has models of its own (``uwb_acq_shift_ss.lib`` and
 ``uwb_acq_shift_ff.lib``, with their ``_early`` copies), written from the
@@ -239,7 +249,7 @@ bit of the block gets an ideal register outside it, clocked so that the
 specification's budget stands exactly at the pin. The harness is timed once
 with the models and once with the final netlist and sign-off's parasitics,
 at SS and FF, in func and shift. An arc passes when the model is within 5 ps
-of the netlist or pessimistic by at most 10 ps. In r8 all 3,820 arcs passed,
+of the netlist or pessimistic by at most 10 ps. In r9 all 3,820 arcs passed,
 with the model minus the netlist between -2.1 and +2.0 ps, so the chip needs
 no margin for the models beyond the port budgets.
 
@@ -269,7 +279,8 @@ section "Reset", gives the exact cycles.
 Scan
 ----
 
-The block has full scan with mux-D flops in 32 chains of 539 to 540 flops.
+The block has full scan with mux-D flops in 32 chains, of 539 to 540 flops
+each in r9's netlist.
 Chain i runs from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the
 east edge. The chains were stitched after placement, clock-gate group by
 group, so a chain is not a straight band of the core. The macros are in no
@@ -296,11 +307,11 @@ VDD straps at x = 8.596 + 10.8k um, for k = 0 to 19. The chip feeds each strap
 from above or with its own M9 straps at the same x.
 
 Each rail may drop 3% of the supply, 21 mV. Sign-off measured a static drop of
-13.2 mV (1.89%) on the worst rail in r8, with every strap fed as an ideal
-source (r3: 13.5 mV on VDD, at a clock buffer beside bank A, and 10.1 mV on
-VSS). The chip's own grid drop comes on top of that.
+13.2 mV (1.89%) on the worst rail in r9, with every strap fed as an ideal
+source. That rail is VDD, at a buffer of bank A's clock, and VSS drops
+8.74 mV. The chip's own grid drop comes on top of that.
 
-The workload run of the testbench (889 ps, TT) takes 80.8 mW in r8: 11.0 mW
+The workload run of the testbench (889 ps, TT) takes 80.8 mW in r9: 11.0 mW
 in the clock tree, 16.3 mW in the registers, 23.3 mW in the other cells and
 30.2 mW in the macros. Leakage is 0.24 mW of the total. The macros' share is
 the 30 mW that the specification states for them (3 mW for each of the eight
@@ -313,8 +324,8 @@ Views
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
 database. It runs after sign-off, since it copies sign-off's parasitics.
-The run record "Hand-off views of runs r7 and r8 and their read-back" gives
-how they read back.
+The run record "Hand-off views of runs r7, r8 and r9 and their read-back"
+gives how r9's views read back.
 
 .. list-table::
    :header-rows: 1
