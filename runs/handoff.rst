@@ -320,5 +320,12 @@ Sizes of r9's views, in bytes: GDS 163,260,906, LEF 80,185, netlist
 17,660,807, LVS netlist 31,962,338, each SPEF 185,711,028, func SDC
 223,560, shift SDC 223,998, func models 407,225 (SS) and 406,256 (FF),
 their early copies 407,230 and 406,262, shift models 407,708 and 406,739,
-their early copies 407,713 and 406,745, chain order 910,482. The load and
-slew runs of the section above were not repeated on r9.
+their early copies 407,713 and 406,745, chain order 910,482.
+
+The load and slew runs of the section above were repeated on r9's func SS
+model, one job each at two threads. At 20 fF on every output, 952 of 954
+arcs passed and the worst was ``scan_out[10]`` setup at -5.5 ps. With a
+``clk`` slew of 60 ps instead of 130 ps, 477 of 954 arcs failed, by 5.6 to
+9.7 ps. On r8 the 20 fF run's worst arc was given above as ``scan_out[27]``;
+that name is the one the harness's group line prints beside the group's
+best arc, so r8's worst arc is not known by name.
