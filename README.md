@@ -25,7 +25,9 @@ table below is r9's. Release 1.0 was run r8 (`runs/run_r8.rst`).
 | 1.0.1 | 0019162 | 3d48ace | r9 | SIGNOFF PASS, 28 passed; release bars 29 passed |
 
 Each release is rebuilt with `git checkout` of its flow commit and `make
-signoff` from an empty `build/`. The flow on main after 0019162 has one
+signoff` from an empty `build/`. Release 1.0.1's hand-off views then come
+from `make handoff` at commit db52701 on that build, which changes no stage
+input and writes the derated timing models (below). The flow on main after 0019162 has one
 change that reaches a stage, the split stage of commit e2ae434
 (`runs/repeatable_build.rst`), so `make` on main no longer rebuilds release
 1.0.1's layout, and that change waits for a release of its own with two
