@@ -206,6 +206,10 @@ Known weaknesses, found and left open:
   router's pin access in global route chose one cell's pattern differently
   on four cores (r9b). The split stage on main mends that on the evidence
   of stage runs, and waits for two full builds (`runs/repeatable_build.rst`).
+- Release 1.1's patch also edits the interface page, the specification and
+  the design review, which main keeps changing for release 1.0.x. A change
+  near the lines it touches stops `make eco1-source` (and CI) until the
+  patch is made again, as happened once with the design review's R9 items.
 - The timing models' setup and hold are single values, valid at the `clk`
   slew that they are written for (130 ps at SS, 58 ps at FF). At 60 ps at SS
   they are up to 9.7 ps off (integration notes, section "Timing models").
