@@ -42,9 +42,11 @@ sign-off           1,360 s   SIGNOFF PASS, 28 checks passed (below)
 =================  ========  ==========================================================
 
 The reports after global route equal r8's, and the detailed route's marker
-counts, wire length and via count equal r7's. The final placement digest
-equals r7's (below), so release 1.0.1 has r7's placement, which r8 missed by
-the mirroring of a few cells.
+counts, wire length and via count equal r7's. The routed databases of r7
+and r9 differ as files, but the DEF that ``write_def`` writes of each, with
+every wire, is byte-equal, and so are the final placement digests (below).
+Release 1.0.1 therefore has r7's layout, which r8 missed by the mirroring
+of a few cells.
 
 Sign-off
 --------
