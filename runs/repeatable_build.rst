@@ -115,6 +115,34 @@ runs), with r9's pattern on ``_186688_``. The rest of the global-route stage
 was not run on them. The fix is not in r9, whose layout stays release
 1.0.1's, and no full build has yet run it.
 
+Detailed route on another core count
+------------------------------------
+
+r9's global-route database was routed again by the route stage of the same
+commit at eight threads on cores 0 to 14 (session ``x5``, 2026-12-23, 07:25
+to 08:28, 3,791 s, 40.6 GB), where r9 routed it on cores 0 to 7. The router
+ran its own pin access again at the start of its session. The marker counts
+were r9's in every iteration (27,767, 2,265, 1,118, 22, 9, 9, 0), the
+stage's report equals r9's, and the routed database is byte-equal to r9's
+(SHA-256 e2e1ebbd8587...). So the detailed route repeats across core counts
+from an equal input at eight threads.
+
+r9's routed database also gives, through ``write_def`` with every wire, a
+DEF byte-equal to that of r7's routed database, although the two database
+files differ, and the final placement digests of r7 and r9 are equal. r9 has
+rebuilt r7's layout.
+
+Where this leaves the build
+---------------------------
+
+At commit 0019162 (release 1.0.1) the stages repeat through the tree stage
+(r9, r9b) and the detailed route repeats on an equal input (``x5``); the
+global-route stage can part on one cell's pin access (r9b). On main the
+split stage moves that pin access into a fresh session, where it repeated
+on every core count tried, but two full builds of main from an empty
+``build/`` have not been made, so byte-equal databases through detailed
+route from two empty builds are still not shown.
+
 ECO stage lookups
 -----------------
 

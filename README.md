@@ -50,8 +50,10 @@ pattern, chosen by the router's `pin_access` after the net split in the same
 session; the placement, guides and reports are equal. The split stage on
 main (commit e2ae434) runs `pin_access` in a fresh session, and gave
 byte-equal databases there on two core counts, but no full build has run it
-(`runs/repeatable_build.rst`). Whether the detailed route repeats on
-another core count is not shown yet (`runs/repeatable_build.rst`).
+(`runs/repeatable_build.rst`). The route stage, run again on r9's
+global-route database on fifteen cores, gave a database byte-equal to r9's
+on eight, and r9's routed layout is r7's (their DEFs, wires included, are
+byte-equal).
 
 The views for chip integration, built by `make handoff` from r9's final
 database and sign-off extraction with the model generation of commit
