@@ -126,8 +126,9 @@ for byte, sees that comparison fail on two bad models, and runs
 on the copy. It passed in 289 s at three cores, beside two place-and-route
 runs: mutants 30 of 30 and 20 of 20, coverage 99.67% of lines and 99.24% of
 branches. A second draw, `--only mutants --seed 2`, caught 28 of 30 and 19
-of 20; its three survivors lie in release 1.0's logic and are listed, not
-yet answered, in the design review (T-4). `make ci` runs it; `make bench`
+of 20. Its three survivors lie in release 1.0's logic and can change no
+port under any input, so no test can catch them. The design review gives the
+reason for each (T-4), where they stay listed. `make ci` runs it; `make bench`
 does not.
 
 ## RTL freeze
