@@ -122,3 +122,68 @@ check-fail-eco1-cases: eco1-copy-exists
 eco1-signoff-function: eco1-copy-exists
 	signoff run signoff/uwb_acq_eco1.toml -j $(ECO1_THREADS) --only lock,design,bench,mutants,coverage \
 		--out build/signoff_eco1_function
+
+# Layout of release 1.1: the copy is synthesized into a folder of its own with release 1.0's flow, and
+# three stages patch release 1.0's final database (eco1), route the opened nets (eco1_route) and write
+# the final views (eco1_final).
+ECO1_FLOW := build/eco1/flow
+export ECO1_SYNTH := $(ECO1_FLOW)/synth/1_synth.v
+ECO1_ODB := $(FLOW_BUILD)/eco1/7_1_eco1.odb
+ECO1_ROUTED_ODB := $(FLOW_BUILD)/eco1_route/7_2_eco1_route.odb
+ECO1_FINAL_ODB := $(FLOW_BUILD)/eco1_final/6_final.odb
+ECO1_FINAL_GDS := $(FLOW_BUILD)/eco1_final/6_final.gds
+# final placement of release 1.0.1 (run r9)
+export ECO1_START_DIGEST := ea2fdb20026136ffee2f5a61dc8d45c7c4aefe1fe74fe05463d25d52b7e72331
+
+.PHONY: eco1-synth eco1-layout
+
+eco1-synth: eco1-source
+	$(ECO1_MAKE) -C $(ECO1_SRC) synth FLOW_BUILD=$(CURDIR)/$(ECO1_FLOW) ORFS_WORK=$(CURDIR)/build/eco1/orfs
+
+$(ECO1_SYNTH): eco1-synth
+
+$(eval $(call flow_stage,eco1,$(FINAL_ODB),$(ECO1_ODB),flow/scripts/measure.tcl flow/scripts/eco1_cones.py \
+	scripts/placement_digest.tcl $(FLOW_BUILD)/final/6_final.spef $(ECO1_SYNTH)))
+$(FLOW_BUILD)/eco1/inputs.sha: $(ECO1_SYNTH)
+$(FLOW_BUILD)/eco1/inputs.sha: export STAMP_TEXT = $(ECO1_START_DIGEST)
+$(eval $(call flow_stage,eco1_route,$(ECO1_ODB),$(ECO1_ROUTED_ODB),flow/scripts/measure.tcl))
+$(eval $(call flow_stage,eco1_final,$(ECO1_ROUTED_ODB),$(ECO1_FINAL_ODB),flow/scripts/final.tcl flow/scripts/measure.tcl))
+$(ECO1_FINAL_GDS) $(FLOW_BUILD)/eco1_final/6_final.v $(FLOW_BUILD)/eco1_final/6_final.spef: $(ECO1_FINAL_ODB)
+
+eco1-layout: $(ECO1_FINAL_GDS)
+
+# Sign-off of release 1.1, its own checks on the ECO's database and its hand-off views. make signoff
+# runs it after release 1.0's.
+ECO1_HANDOFF := build/handoff_eco1
+ECO1_SIGNOFF := build/signoff_eco1
+ECO1_CHECKS = -f checks.mk CHECK_BUILD=build/checks_eco1 FOURSTATE_RTL=$(ECO1_SRC)/rtl \
+	SCAN_INPUT=$(ECO1_FINAL_ODB) SKEW_INPUT=$(ECO1_FINAL_ODB) SKEW_SPEF=$(FLOW_BUILD)/eco1_final/6_final.spef \
+	SLVT_INPUT=$(ECO1_FINAL_ODB)
+ECO1_HANDOFF_ARGS = HANDOFF_FINAL=$(FLOW_BUILD)/eco1_final HANDOFF=$(ECO1_HANDOFF) \
+	HANDOFF_PARASITICS=$(ECO1_SIGNOFF)/parasitics
+
+.PHONY: eco1-signoff eco1-handoff eco1-read-handoff eco1-image
+
+eco1-signoff: $(MACRO_VIEWS) $(ECO1_FINAL_GDS)
+	signoff run signoff/uwb_acq_eco1.toml --out $(ECO1_SIGNOFF) $(SIGNOFF_ARGS); status=$$?; \
+	$(ECO1_MAKE) eco1-handoff || status=1; \
+	$(ECO1_MAKE) placement-digest DIGEST_INPUT=$(ECO1_FINAL_ODB) DIGEST_LIST=build/eco1/placement_digest.txt \
+		|| status=1; \
+	$(ECO1_MAKE) -k $(ECO1_CHECKS) fourstate scan-sim clock-skew slvt-share || status=1; exit $$status
+
+eco1-handoff:
+	$(ECO1_MAKE) handoff $(ECO1_HANDOFF_ARGS)
+
+eco1-read-handoff:
+	$(ECO1_MAKE) read-handoff $(ECO1_HANDOFF_ARGS) HANDOFF_SIGNOFF=$(ECO1_SIGNOFF)
+
+# pictures of release 1.1's block and of the ECO's area, with its new cells highlighted
+eco1-image: $(FLOW_BUILD)/eco1_final/layout.png $(FLOW_BUILD)/eco1_final/eco_area.png
+
+$(FLOW_BUILD)/eco1_final/layout.png: $(ECO1_FINAL_ODB) flow/scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_INPUT=$(ECO1_FINAL_ODB) FLOW_IMAGE=$@ \
+		$(OPENROAD) flow/scripts/layout_image.tcl > $(FLOW_BUILD)/eco1_final/image.log 2>&1
+
+$(FLOW_BUILD)/eco1_final/eco_area.png: $(ECO1_FINAL_ODB) flow/scripts/eco1_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_INPUT=$(ECO1_FINAL_ODB) FLOW_IMAGE=$@ \
+		$(OPENROAD) flow/scripts/eco1_image.tcl > $(FLOW_BUILD)/eco1_final/eco_area.log 2>&1

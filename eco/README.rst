@@ -52,3 +52,67 @@ The first bad model changes no report of release 1.0's cases, because each of
 them writes field 0x08 before its first commit. The check therefore fails on
 it through ``strongest_pair``, whose first search leaves the field at its
 reset value. The second changes the reports of ``sweep`` and ``corners``.
+
+Layout
+------
+
+The layout of release 1.1 is release 1.0's final database with the change
+patched in. The copy is synthesized into ``build/eco1/flow`` with release
+1.0's flow (``make eco1-synth``), and three stages then work on release
+1.0's final database:
+
+================  ===================================================================
+Stage             Work
+================  ===================================================================
+``eco1``          reports whether the start's placement digest is release 1.0.1's,
+                  adds the new registers and their input cones, patches the decision
+                  registers, stitches scan, places the new cells on filler sites and
+                  routes the opened nets globally
+``eco1_route``    routes the opened nets in a scratch session, splices their wires
+                  into the database, fills again and extracts
+``eco1_final``    writes the final views, as release 1.0's final stage does
+================  ===================================================================
+
+The new registers and the cells of their input cones come from the copy's
+synthesis. ``flow/scripts/eco1_cones.py`` finds every register of the copy's
+netlist that release 1.0 lacks (``shadow_strongest``, ``active_strongest``,
+``field_strongest``, ``grid_strongest`` and ``tail_strongest``) and copies
+the gates of its D input cone, back to nets that the start already has: a
+register's output, a port, or a net whose name both netlists share.
+Synthesis buffers are left out. It also lists the registers of the start
+whose next state reads a new register, and the stage stops unless these are
+exactly the decision registers that it patches by hand (``hold_end``,
+``hold_report``, ``report_outcome``, ``report_delay``, ``report_bin`` and
+``report_statistic``). Each of these takes the strongest-cell value when
+``strongest_found`` is set and keeps its release 1.0 next state otherwise:
+
+.. code-block:: text
+
+   strongest_found = tail_strongest & (upper_count != 0)
+                   = AOI21(upper_count[0].QN, upper_count[1].QN, tail_strongest.QN)
+
+   hold_end, hold_report, report_outcome[0]   D = old D | strongest_found
+   report_outcome[1]                          D = old D & ~strongest_found
+   report_delay, report_bin, report_statistic D = strongest_found ? largest : old D
+
+``strongest_found`` and its complement reach their 43 and 45 loads through
+one buffer for each group of twelve. Sign-off's equivalence check compares
+the result with the copy's synthesis, register by register.
+
+Every new flop is a scan flop like its release 1.0 twin (the register with
+``report_every`` for ``strongest``), on the twin's clock net and scan
+enable, placed on the nearest free sites beside it, and stitched right after
+it in its chain. The other new cells go to the middle of their placed
+neighbours. A cell takes out exactly the fillers under it; no other cell
+moves. The final route stage fills the gaps again under the prefix
+``ECO1_FILLER_``.
+
+The router reroutes the whole die when it is started on a routed block. On
+release 1.0.1's database with the ECO it took 34 GB within the first fifth
+of its first pass, about what the full route takes. So the stage writes a
+DEF in which every net that keeps its wires is a special net with its
+shapes as special wires, routes the opened nets there in a scratch session
+(global and detailed route), and replaces those nets' entries in a DEF of
+the ECO's database, which is then read back. A marker between an opened
+net and a held one opens the held net too, and the route runs again, at
+most three times.

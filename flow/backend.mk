@@ -36,6 +36,9 @@ $(FINAL_GDS) $(FLOW_BUILD)/final/6_final.v $(FLOW_BUILD)/final/6_final.spef: $(F
 # and each timing model from a session with its mode and corner alone. A model comes with an _early copy
 # that differs only in its clock-to-output tables, for the chip's hold paths.
 HANDOFF_PARASITICS ?= build/signoff_full/parasitics
+# the final stage whose database the views are written from (release 1.1 gives its own)
+HANDOFF_FINAL ?= $(FLOW_BUILD)/final
+HANDOFF_ODB := $(HANDOFF_FINAL)/6_final.odb
 HANDOFF_MODELS := $(foreach mode,uwb_acq uwb_acq_shift,$(foreach corner,ss ff,$(mode)_$(corner).lib $(mode)_$(corner)_early.lib))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,uwb_acq.gds uwb_acq.v uwb_acq_lvs.v uwb_acq.lef \
 	uwb_acq_ss.spef uwb_acq_tt.spef uwb_acq_ff.spef uwb_acq_func.sdc uwb_acq_shift.sdc \
@@ -45,38 +48,38 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,uwb_acq.gds uwb_acq.v uwb_acq_lvs.v uwb
 # about as a BUFx2 drives a port. The harness of read-handoff times the chip side with the same figures.
 HANDOFF_CLOCK_SLEW := SS=130,FF=58
 HANDOFF_INPUT_SLEW := SS=15,FF=8
-HANDOFF_RUN = FLOW_INPUT=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
+HANDOFF_RUN = FLOW_INPUT=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
 	HANDOFF_CLOCK_SLEW=$(HANDOFF_CLOCK_SLEW) HANDOFF_INPUT_SLEW=$(HANDOFF_INPUT_SLEW) \
 	$(OPENROAD) flow/scripts/handoff.tcl
-HANDOFF_TIMED := $(FINAL_ODB) flow/scripts/handoff.tcl $(HANDOFF_PARASITICS)/SS.spef $(HANDOFF_PARASITICS)/FF.spef
+HANDOFF_TIMED := $(HANDOFF_ODB) flow/scripts/handoff.tcl $(HANDOFF_PARASITICS)/SS.spef $(HANDOFF_PARASITICS)/FF.spef
 
 handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF)/uwb_acq.gds: $(FINAL_GDS)
+$(HANDOFF)/uwb_acq.gds: $(HANDOFF_FINAL)/6_final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/uwb_acq.v: $(FLOW_BUILD)/final/6_final.v
+$(HANDOFF)/uwb_acq.v: $(HANDOFF_FINAL)/6_final.v
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
 # Parasitics older than the final database belong to an earlier layout.
 define copy_parasitics
 	@mkdir -p $(HANDOFF)
-	@test $< -nt $(FINAL_ODB) || { echo "$< is older than $(FINAL_ODB): run the sign-off first"; exit 1; }
+	@test $< -nt $(HANDOFF_ODB) || { echo "$< is older than $(HANDOFF_ODB): run the sign-off first"; exit 1; }
 	cp $< $@
 endef
 
-$(HANDOFF)/uwb_acq_ss.spef: $(HANDOFF_PARASITICS)/SS.spef $(FINAL_ODB)
+$(HANDOFF)/uwb_acq_ss.spef: $(HANDOFF_PARASITICS)/SS.spef $(HANDOFF_ODB)
 	$(copy_parasitics)
 
-$(HANDOFF)/uwb_acq_tt.spef: $(HANDOFF_PARASITICS)/TT.spef $(FINAL_ODB)
+$(HANDOFF)/uwb_acq_tt.spef: $(HANDOFF_PARASITICS)/TT.spef $(HANDOFF_ODB)
 	$(copy_parasitics)
 
-$(HANDOFF)/uwb_acq_ff.spef: $(HANDOFF_PARASITICS)/FF.spef $(FINAL_ODB)
+$(HANDOFF)/uwb_acq_ff.spef: $(HANDOFF_PARASITICS)/FF.spef $(HANDOFF_ODB)
 	$(copy_parasitics)
 
-$(HANDOFF)/uwb_acq.lef $(HANDOFF)/uwb_acq_lvs.v &: $(FINAL_ODB) flow/scripts/handoff.tcl
+$(HANDOFF)/uwb_acq.lef $(HANDOFF)/uwb_acq_lvs.v &: $(HANDOFF_ODB) flow/scripts/handoff.tcl
 	@mkdir -p $(HANDOFF)
 	HANDOFF_VIEW=abstract $(HANDOFF_RUN) > $(HANDOFF)/abstract.log 2>&1 || { tail -20 $(HANDOFF)/abstract.log; exit 1; }
 
@@ -96,9 +99,9 @@ $(eval $(call handoff_model,uwb_acq_shift,shift,ss,slow))
 $(eval $(call handoff_model,uwb_acq_shift,shift,ff,fast))
 
 # scan chain order, traced from the final database
-$(HANDOFF)/uwb_acq_scan_chains.txt: $(FINAL_ODB) flow/scripts/scan_order.tcl
+$(HANDOFF)/uwb_acq_scan_chains.txt: $(HANDOFF_ODB) flow/scripts/scan_order.tcl
 	@mkdir -p $(HANDOFF)
-	FLOW_INPUT=$(FINAL_ODB) SCAN_ORDER=$@ $(OPENROAD) flow/scripts/scan_order.tcl \
+	FLOW_INPUT=$(HANDOFF_ODB) SCAN_ORDER=$@ $(OPENROAD) flow/scripts/scan_order.tcl \
 		> $(HANDOFF)/scan_order.log 2>&1 || { tail -20 $(HANDOFF)/scan_order.log; exit 1; }
 
 # Read-back of the views against the RTL, the die and sign-off's reports, then the timing models in a
@@ -115,7 +118,7 @@ HARNESS_RUN = $(PYTHON_EXE) scripts/model_harness.py --handoff $(HANDOFF) \
 read-handoff: $(HANDOFF_VIEWS)
 	status=0; \
 	$(PYTHON_EXE) scripts/read_handoff.py --run $(HANDOFF_RUN_NAME) --handoff $(HANDOFF) \
-		--signoff $(HANDOFF_SIGNOFF) --def $(FLOW_BUILD)/final/6_final.def || status=1; \
+		--signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_FINAL)/6_final.def || status=1; \
 	$(HARNESS_RUN) --run $(HANDOFF_RUN_NAME) --work $(HARNESS)/$(HANDOFF_RUN_NAME) || status=1; \
 	exit $$status
 
@@ -155,7 +158,8 @@ build/views/%.lib: scripts/macro_liberty.py
 signoff signoff-early ci-signoff: $(MACRO_VIEWS)
 
 # Sign-off of the whole block from the sources, then the project's own checks on the routed database,
-# the floorplan check of the placed database, and every own check on its bad input.
+# the floorplan check of the placed database, and every own check on its bad input. Release 1.1 follows
+# (eco1-signoff in eco.mk).
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_ARGS ?=
 signoff: $(FLOW_BUILD)/synth/1_synth.v $(FINAL_GDS)
@@ -163,4 +167,5 @@ signoff: $(FLOW_BUILD)/synth/1_synth.v $(FINAL_GDS)
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory placement-digest || status=1; \
 	$(MAKE) --no-print-directory -k own-checks check-floorplan test-check-floorplan check-fail-constraints check-scripts-fail SKEW_INPUT=$(FINAL_ODB) SKEW_SPEF=$(FLOW_BUILD)/final/6_final.spef \
-		SCAN_INPUT=$(FINAL_ODB) SLVT_INPUT=$(FINAL_ODB) || status=1; exit $$status
+		SCAN_INPUT=$(FINAL_ODB) SLVT_INPUT=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; exit $$status

@@ -4,7 +4,19 @@ include = "signoff/uwb_acq.limits.toml"
 design = "designs/uwb_acq_eco1.json"
 patience = 4
 
-# The design and bench are the patched copy that `make eco1-source` writes into build/eco1/src.
+# The design and bench are the patched copy that `make eco1-source` writes into build/eco1/src, its
+# synthesis is the copy's own, and the layout is release 1.0's final database after the ECO stages.
+[files]
+synth = "build/eco1/flow/synth/1_synth.v"
+odb = "build/flow/eco1_final/6_final.odb"
+gds = "build/flow/eco1_final/6_final.gds"
+
+# The ECO takes fillers out only under its new cells and fills again with its own prefix.
+[frozen]
+start = "build/flow/final/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "filler cells of release 1.0 under the ECO's new cells are taken out; every other cell keeps its place"
 
 [[mode]]
 name = "func"
@@ -18,9 +30,11 @@ sdc = ["build/eco1/src/constraints/shift.sdc"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["build/eco1/src/tb/models/fakeram7_128x64.sv"]
+lib = { slow = "build/views/fakeram7_128x64.lib", typical = "build/views/fakeram7_128x64.lib", fast = "build/views/fakeram7_128x64.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
+lib = { slow = "build/views/fakeram_256x128.lib", typical = "build/views/fakeram_256x128.lib", fast = "build/views/fakeram_256x128.lib" }
 
 # reset pin into its two-flop synchronizer
 [[crossing]]
@@ -41,7 +55,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
 
-# Layout ECO, not yet written: [files] (the patched copy's synthesis, the ECO's database and GDS), the
-# macros' Liberty views as in release 1.0's configuration, [frozen] against release 1.0's final database
-# (ports, pins, pin order, outline, and placement with filler cells excepted) and the goals on cells
-# added and nets rerouted. Until then only the function checks run from this file.
+
+# ECO size, from the first trial on release 1.0.1's database
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000

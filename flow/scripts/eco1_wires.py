@@ -1,0 +1,148 @@
+"""Wires of release 1.1's ECO route, in openroad -python.
+
+hold:   every routed signal net outside the ECO's list becomes a special net with its shapes as special
+        wires, so that the router of a scratch session takes them as fixed, and the scratch DEF is written.
+splice: the listed nets' entries of the ECO's DEF are replaced by the scratch route's, since the wire
+        decoder's patches (RECT) can't be read from Python.
+"""
+
+import os
+import sys
+
+import odb
+
+
+def read(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    if block is None:
+        sys.exit(f"{path} holds no block")
+    return db, block
+
+
+def listed_nets(path):
+    with open(path) as handle:
+        return [line.strip() for line in handle if line.strip()]
+
+
+def wire_shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                yield (box.getTechVia() or box.getVia(), box.getViaXY(), box.xMin(), box.yMin(), box.xMax(),
+                       box.yMax())
+            else:
+                yield (box.getTechLayer(), None, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def hold(source, names, windows, def_out, list_out):
+    """Nets listed, unrouted, or with a shape in a window stay open; every other signal net is held."""
+    db, block = read(source)
+    keep = set(names)
+    held = shapes = 0
+    open_nets = []
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        boxes = list(wire_shapes(wire)) if wire is not None else []
+        near = any(box[2] <= x2 and box[4] >= x1 and box[3] <= y2 and box[5] >= y1
+                   for box in boxes for x1, y1, x2, y2 in windows)
+        if net.getName() in keep or wire is None or near:
+            if net.getITermCount() + net.getBTermCount() > 1:
+                open_nets.append(net.getName())
+            continue
+        swire = odb.dbSWire_create(net, "ROUTED")
+        for owner, at, x1, y1, x2, y2 in boxes:
+            if at is not None:
+                odb.dbSBox_create(swire, owner, at[0], at[1], "NONE")
+            else:
+                odb.dbSBox_create(swire, owner, x1, y1, x2, y2, "NONE")
+            shapes += 1
+        odb.dbWire_destroy(wire)
+        net.setSpecial()
+        held += 1
+    # The DEF reader refuses the soft and partial placement blockage that the writer puts out, and the
+    # scratch route places nothing.
+    for blockage in list(block.getBlockages()):
+        odb.dbBlockage_destroy(blockage)
+    odb.write_def(block, def_out)
+    with open(list_out, "w") as handle:
+        handle.write("\n".join(sorted(open_nets)) + "\n")
+    unlisted = len(set(open_nets) - keep)
+    print(f"held {held} nets as special wires ({shapes} shapes); {len(open_nets)} nets left to route, "
+          f"{unlisted} of them not listed (without a wire, or near a marker of the last round)")
+
+
+def def_sections(path):
+    with open(path) as handle:
+        text = handle.read()
+    nets_start = text.index("\nNETS ")
+    nets_end = text.index("\nEND NETS", nets_start)
+    body = text[text.index("\n", nets_start + 1):nets_end]
+    entries = {}
+    for entry in body.split("\n    - ")[1:]:
+        entries[entry.split(None, 1)[0].replace("\\", "")] = entry
+    return text, nets_start, nets_end, entries
+
+
+def via_section(text):
+    if "\nVIAS " not in text:
+        return {}
+    start = text.index("\nVIAS ")
+    body = text[text.index("\n", start + 1):text.index("\nEND VIAS", start)]
+    return {entry.split(None, 1)[0]: entry for entry in body.split("\n    - ")[1:]}
+
+
+def splice(main_def, routed_def, names, def_out):
+    """The ECO's DEF with the listed nets' entries, wiring and patches, taken from the scratch route's DEF."""
+    names = [name.replace("\\", "") for name in names]
+    text, nets_start, nets_end, entries = def_sections(main_def)
+    routed_text, _, _, routed = def_sections(routed_def)
+    for name in names:
+        if name not in entries or name not in routed:
+            sys.exit(f"net {name} is missing from one of the DEFs")
+        if "+ ROUTED" not in routed[name]:
+            sys.exit(f"the scratch route left {name} without a wire")
+        entries[name] = routed[name]
+    vias = via_section(text)
+    for name, entry in via_section(routed_text).items():
+        if name in vias and vias[name] != entry:
+            sys.exit(f"via {name} differs between the DEFs")
+        vias[name] = entry
+    header = text[:nets_start]
+    if "\nVIAS " in header:
+        start = header.index("\nVIAS ")
+        end = header.index("\nEND VIAS", start) + len("\nEND VIAS")
+        header = header[:start] + f"\nVIAS {len(vias)} ;\n    - " + "\n    - ".join(vias.values()) + "\nEND VIAS" + header[end:]
+    elif vias:
+        sys.exit("the scratch route made vias and the ECO's DEF has no VIAS section")
+    # The DEF reader refuses the place stage's soft, partial blockage as written, so it is read back
+    # partial and made soft again.
+    header = header.replace("+ SOFT + PARTIAL", "+ PARTIAL")
+    with open(def_out, "w") as handle:
+        handle.write(header)
+        handle.write(f"\nNETS {len(entries)} ;\n    - " + "\n    - ".join(entries.values()))
+        handle.write(text[nets_end:])
+    print(f"wires of {len(names)} nets spliced from the scratch route")
+
+
+if __name__ == "__main__":
+    mode = os.environ["ECO1_WIRES"]
+    names = listed_nets(os.environ["ECO1_NETS"])
+    if mode == "hold":
+        windows = []
+        if os.environ.get("ECO1_WINDOWS"):
+            with open(os.environ["ECO1_WINDOWS"]) as handle:
+                windows = [tuple(int(value) for value in line.split()) for line in handle if line.strip()]
+        hold(os.environ["FLOW_INPUT"], names, windows, os.environ["ECO1_DEF"], os.environ["ECO1_OPEN_NETS"])
+    elif mode == "splice":
+        splice(os.environ["ECO1_MAIN_DEF"], os.environ["ECO1_ROUTED_DEF"], names, os.environ["ECO1_DEF"])
+    else:
+        sys.exit(f"unknown mode {mode}")
