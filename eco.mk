@@ -169,7 +169,8 @@ eco1-signoff: $(MACRO_VIEWS) $(ECO1_FINAL_GDS)
 	$(ECO1_MAKE) eco1-handoff || status=1; \
 	$(ECO1_MAKE) placement-digest DIGEST_INPUT=$(ECO1_FINAL_ODB) DIGEST_LIST=build/eco1/placement_digest.txt \
 		|| status=1; \
-	$(ECO1_MAKE) -k $(ECO1_CHECKS) fourstate scan-sim clock-skew slvt-share || status=1; exit $$status
+	$(ECO1_MAKE) -k $(ECO1_CHECKS) fourstate scan-sim clock-skew slvt-share || status=1; \
+	$(ECO1_MAKE) check-fail-eco1-cones || status=1; exit $$status
 
 eco1-handoff:
 	$(ECO1_MAKE) handoff $(ECO1_HANDOFF_ARGS)
@@ -187,3 +188,19 @@ $(FLOW_BUILD)/eco1_final/layout.png: $(ECO1_FINAL_ODB) flow/scripts/layout_image
 $(FLOW_BUILD)/eco1_final/eco_area.png: $(ECO1_FINAL_ODB) flow/scripts/eco1_image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_INPUT=$(ECO1_FINAL_ODB) FLOW_IMAGE=$@ \
 		$(OPENROAD) flow/scripts/eco1_image.tcl > $(FLOW_BUILD)/eco1_final/eco_area.log 2>&1
+
+# The cone copy must stop on a patched netlist whose new register has no twin in the start: here
+# tail_strongest is renamed tail_strongest_copy, so that no tail_report_every_copy exists.
+ECO1_CONES_FAIL := build/eco1/fail_cones
+
+.PHONY: check-fail-eco1-cones
+
+check-fail-eco1-cones: $(ECO1_ODB)
+	rm -rf $(ECO1_CONES_FAIL) && mkdir -p $(ECO1_CONES_FAIL)
+	sed 's/tail_strongest\$$_DFFE_PP_/tail_strongest_copy$$_DFFE_PP_/' $(ECO1_SYNTH) > $(ECO1_CONES_FAIL)/bad.v
+	! grep -q 'tail_strongest\$$_DFFE_PP_' $(ECO1_CONES_FAIL)/bad.v
+	! python3 flow/scripts/eco1_cones.py --new $(ECO1_CONES_FAIL)/bad.v --old $(FLOW_BUILD)/eco1/start.v \
+		--lef $$(ls $(FLOW_HOME)/platforms/asap7/lef/*.lef) --out $(ECO1_CONES_FAIL)/cones.tcl \
+		> $(ECO1_CONES_FAIL)/cones.log 2>&1
+	grep -q 'tail_strongest_copy.* has no twin' $(ECO1_CONES_FAIL)/cones.log
+	@echo "check-fail-eco1-cones: the cone copy stopped on a new register without a twin"
