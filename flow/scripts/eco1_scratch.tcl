@@ -24,6 +24,14 @@ if {$::env(ECO1_SCRATCH) eq "read"} {
     exit
 }
 
+# The global router finds the clock nets through the timer, so that they keep to the clock layers.
+set ::clock_tree_built 1
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+}
+read_sdc $::env(FLOW_SDC)
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $::env(FLOW_DIR)/scratch_congestion.rpt -verbose
 detailed_route -output_drc $::env(ECO1_DRC_REPORT) -drc_report_iter_step 1 -droute_end_iter 12 -verbose 1
