@@ -132,8 +132,8 @@ ECO1_ODB := $(FLOW_BUILD)/eco1/7_1_eco1.odb
 ECO1_ROUTED_ODB := $(FLOW_BUILD)/eco1_route/7_2_eco1_route.odb
 ECO1_FINAL_ODB := $(FLOW_BUILD)/eco1_final/6_final.odb
 ECO1_FINAL_GDS := $(FLOW_BUILD)/eco1_final/6_final.gds
-# final placement of release 1.0.1 (run r9)
-export ECO1_START_DIGEST := ea2fdb20026136ffee2f5a61dc8d45c7c4aefe1fe74fe05463d25d52b7e72331
+# final placement digest of release 1.0.1 (run r9), which the eco1 stage compares its start with
+export ECO1_START_DIGEST := eco/start_digest.txt
 
 .PHONY: eco1-synth eco1-layout
 
@@ -142,10 +142,11 @@ eco1-synth: eco1-source
 
 $(ECO1_SYNTH): eco1-synth
 
+# A target-specific STAMP_TEXT here would reach every stage of release 1.0 as a prerequisite and
+# change their stamps, so the digest is a file.
 $(eval $(call flow_stage,eco1,$(FINAL_ODB),$(ECO1_ODB),flow/scripts/measure.tcl flow/scripts/eco1_cones.py \
-	scripts/placement_digest.tcl $(FLOW_BUILD)/final/6_final.spef $(ECO1_SYNTH)))
+	scripts/placement_digest.tcl $(FLOW_BUILD)/final/6_final.spef $(ECO1_SYNTH) $(ECO1_START_DIGEST)))
 $(FLOW_BUILD)/eco1/inputs.sha: $(ECO1_SYNTH)
-$(FLOW_BUILD)/eco1/inputs.sha: export STAMP_TEXT = $(ECO1_START_DIGEST)
 $(eval $(call flow_stage,eco1_route,$(ECO1_ODB),$(ECO1_ROUTED_ODB),flow/scripts/measure.tcl))
 $(eval $(call flow_stage,eco1_final,$(ECO1_ROUTED_ODB),$(ECO1_FINAL_ODB),flow/scripts/final.tcl flow/scripts/measure.tcl))
 $(ECO1_FINAL_GDS) $(FLOW_BUILD)/eco1_final/6_final.v $(FLOW_BUILD)/eco1_final/6_final.spef: $(ECO1_FINAL_ODB)

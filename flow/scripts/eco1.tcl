@@ -9,7 +9,9 @@ set digest_log [exec env DIGEST_INPUT=$::env(FLOW_INPUT) DIGEST_LIST=$::env(FLOW
 if {![regexp {placement digest (\S+) \((\d+) instances} $digest_log -> start_digest start_instances]} {
     error "no placement digest of $::env(FLOW_INPUT)"
 }
-set released_digest $::env(ECO1_START_DIGEST)
+set channel [open $::env(ECO1_START_DIGEST)]
+set released_digest [string trim [read $channel]]
+close $channel
 set matches [expr {$start_digest eq $released_digest ? "matches" : "DIFFERS FROM"}]
 set digest_line "start placement digest $start_digest ($start_instances instances) $matches release 1.0.1's ($released_digest)"
 puts $digest_line

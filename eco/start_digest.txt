@@ -1,0 +1,1 @@
+ea2fdb20026136ffee2f5a61dc8d45c7c4aefe1fe74fe05463d25d52b7e72331
