@@ -23,10 +23,6 @@ proc step {name command} {
     exec echo $line >> $::report
 }
 
-proc to_dbu {microns} {
-    return [expr {round($microns * 1000)}]
-}
-
 proc read_lines {path} {
     set channel [open $path]
     set lines [split [string trim [read $channel]] \n]
@@ -34,45 +30,22 @@ proc read_lines {path} {
     return $lines
 }
 
-# A marker that stays can't be mended while the wires around it are held, so every net with a shape
-# near a marker of the last round is opened too, in a wider window each round, and the route runs again.
+# One round. Markers that stay go to sign-off's routing and DRC checks, which judge the spliced wires
+# themselves. Opening the nets near each marker and routing again made things worse on both trial
+# databases (runs/eco1_trials.rst).
 set listed [file join [file dirname $eco_input] nets.txt]
-set windows $::env(FLOW_DIR)/windows.txt
-close [open $windows w]
-set margins {1.0 2.5 5.0}
-for {set round 1} {1} {incr round} {
-    set dir $::env(FLOW_DIR)/round_$round
-    file mkdir $dir
-    step hold_$round [list env ECO1_WIRES=hold ECO1_NETS=$listed ECO1_WINDOWS=$windows FLOW_INPUT=$eco_input \
-        ECO1_DEF=$dir/held.def ECO1_OPEN_NETS=$dir/open_nets.txt {*}$time {*}$python]
-    step route_$round [list env ECO1_SCRATCH=route ECO1_DEF=$dir/held.def ECO1_DRC_REPORT=$dir/drc.rpt \
-        ECO1_ROUTED_DEF=$dir/routed.def FLOW_DIR=$dir {*}$time {*}$scratch]
-    exec grep -h "^held" $::env(FLOW_DIR)/hold_$round.log >> $report
-    set boxes {}
-    if {[file exists $dir/drc.rpt]} {
-        foreach line [read_lines $dir/drc.rpt] {
-            if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
-                lappend boxes [list $x1 $y1 $x2 $y2]
-            }
-        }
-    }
-    tee -append -file $report [list puts "round $round: [llength $boxes] router markers"]
-    if {[llength $boxes] == 0} {
-        break
-    }
-    if {$round > [llength $margins]} {
-        error "the ECO's route ends with [llength $boxes] markers, see $dir/drc.rpt"
-    }
-    set margin [lindex $margins [expr {$round - 1}]]
-    set channel [open $windows a]
-    foreach box $boxes {
-        lassign $box x1 y1 x2 y2
-        puts $channel [format "%d %d %d %d" [to_dbu [expr {$x1 - $margin}]] [to_dbu [expr {$y1 - $margin}]] \
-            [to_dbu [expr {$x2 + $margin}]] [to_dbu [expr {$y2 + $margin}]]]
-    }
-    close $channel
-    set listed $dir/open_nets.txt
+set dir $::env(FLOW_DIR)/round_1
+file mkdir $dir
+step hold [list env ECO1_WIRES=hold ECO1_NETS=$listed FLOW_INPUT=$eco_input ECO1_DEF=$dir/held.def \
+    ECO1_OPEN_NETS=$dir/open_nets.txt {*}$time {*}$python]
+step route [list env ECO1_SCRATCH=route ECO1_DEF=$dir/held.def ECO1_DRC_REPORT=$dir/drc.rpt \
+    ECO1_ROUTED_DEF=$dir/routed.def FLOW_DIR=$dir {*}$time {*}$scratch]
+exec grep -h "^held" $::env(FLOW_DIR)/hold.log >> $report
+set markers 0
+if {[file exists $dir/drc.rpt]} {
+    set markers [regexp -all -line {^\s*violation type:} [exec cat $dir/drc.rpt]]
 }
+tee -append -file $report [list puts "scratch route: $markers router markers (see $dir/drc.rpt)"]
 
 # splice
 set main_def $::env(FLOW_DIR)/eco.def

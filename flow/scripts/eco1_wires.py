@@ -41,8 +41,8 @@ def wire_shapes(wire):
                 yield (box.getTechLayer(), None, box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
 
-def hold(source, names, windows, def_out, list_out):
-    """Nets listed, unrouted, or with a shape in a window stay open; every other signal net is held."""
+def hold(source, names, def_out, list_out):
+    """Nets listed or unrouted stay open; every other signal net is held."""
     db, block = read(source)
     keep = set(names)
     held = shapes = 0
@@ -51,15 +51,12 @@ def hold(source, names, windows, def_out, list_out):
         wire = net.getWire()
         if net.getSigType() in ("POWER", "GROUND"):
             continue
-        boxes = list(wire_shapes(wire)) if wire is not None else []
-        near = any(box[2] <= x2 and box[4] >= x1 and box[3] <= y2 and box[5] >= y1
-                   for box in boxes for x1, y1, x2, y2 in windows)
-        if net.getName() in keep or wire is None or near:
+        if net.getName() in keep or wire is None:
             if net.getITermCount() + net.getBTermCount() > 1:
                 open_nets.append(net.getName())
             continue
         swire = odb.dbSWire_create(net, "ROUTED")
-        for owner, at, x1, y1, x2, y2 in boxes:
+        for owner, at, x1, y1, x2, y2 in wire_shapes(wire):
             if at is not None:
                 odb.dbSBox_create(swire, owner, at[0], at[1], "NONE")
             else:
@@ -77,7 +74,7 @@ def hold(source, names, windows, def_out, list_out):
         handle.write("\n".join(sorted(open_nets)) + "\n")
     unlisted = len(set(open_nets) - keep)
     print(f"held {held} nets as special wires ({shapes} shapes); {len(open_nets)} nets left to route, "
-          f"{unlisted} of them not listed (without a wire, or near a marker of the last round)")
+          f"{unlisted} of them without a wire and not in the ECO's list")
 
 
 def def_sections(path):
@@ -137,11 +134,7 @@ if __name__ == "__main__":
     mode = os.environ["ECO1_WIRES"]
     names = listed_nets(os.environ["ECO1_NETS"])
     if mode == "hold":
-        windows = []
-        if os.environ.get("ECO1_WINDOWS"):
-            with open(os.environ["ECO1_WINDOWS"]) as handle:
-                windows = [tuple(int(value) for value in line.split()) for line in handle if line.strip()]
-        hold(os.environ["FLOW_INPUT"], names, windows, os.environ["ECO1_DEF"], os.environ["ECO1_OPEN_NETS"])
+        hold(os.environ["FLOW_INPUT"], names, os.environ["ECO1_DEF"], os.environ["ECO1_OPEN_NETS"])
     elif mode == "splice":
         splice(os.environ["ECO1_MAIN_DEF"], os.environ["ECO1_ROUTED_DEF"], names, os.environ["ECO1_DEF"])
     else:
