@@ -74,7 +74,12 @@ set violations [check_placement -verbose]
 if {$violations > 0} {
     error "$violations placement violations"
 }
+# A database read from DEF has no global connection rules, so the power grid stage's are given again for
+# the ECO's cells and the new fillers.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
+check_supplies
 save_stage
 
 # Extraction drops the router's patches from the database in memory, so it comes after the save.
