@@ -33,6 +33,8 @@ r8     2026-12-23  463dc0f   sign-off         +13.5     0.0         +5.7   0    
 r9b    2026-12-23  0019162   global route     -21.7     -7,346.4    +14.4  0         n/a  n/a     repeatable_build.rst
 r9     2026-12-23  0019162   detailed route   -12.4     -13.1       -9.9   0         0    22,101  run_r9.rst
 r9     2026-12-23  0019162   sign-off         +11.1     0.0         +5.1   0         0    22,101  run_r9.rst
+r10    2026-12-23  ecdb1f1   detailed route   -9.7      -14.7       -10.3  0         0    22,101  run_r10.rst
+r10    2026-12-23  ecdb1f1   sign-off         +13.5     0.0         +5.7   0         0    22,101  run_r10.rst
 =====  ==========  ========  ===============  ========  ==========  =====  ========  ===  ======  ===================
 
 r9 is the run of record of release 1.0.1: one ``make signoff`` from an empty

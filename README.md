@@ -27,11 +27,15 @@ table below is r9's. Release 1.0 was run r8 (`runs/run_r8.rst`).
 Each release is rebuilt with `git checkout` of its flow commit and `make
 signoff` from an empty `build/`. Release 1.0.1's hand-off views then come
 from `make handoff` at commit db52701 on that build, which changes no stage
-input and writes the derated timing models (below). The flow on main after 0019162 has one
-change that reaches a stage, the split stage of commit e2ae434
-(`runs/repeatable_build.rst`), so `make` on main no longer rebuilds release
-1.0.1's layout, and that change waits for a release of its own with two
-full builds.
+input and writes the derated timing models (below). The flow on main after
+0019162 has one change that reaches a stage, the split stage of commit
+e2ae434 (`runs/repeatable_build.rst`). Its first full build, run r10 at
+ecdb1f1 (`runs/run_r10.rst`), ended `SIGNOFF PASS` with every own check
+passing, and its layout is release 1.0's: placement digest 923abda2... and a
+final DEF byte-equal to r8's. So `make` on main rebuilds release 1.0, not
+release 1.0.1. A second full build, to show that it does so every time, is
+still owed, and r10 has not been made a release of its own (the release bars
+were not run on it).
 
 ## Release 1.0.1
 
@@ -105,7 +109,7 @@ release (`runs/run_r8.rst`). Its timing models
 miss the OCV derates and disagree with sign-off by up to 58 ps
 (`runs/handoff.rst`); release 1.0.1 replaces them.
 
-## Release 1.1, functional part
+## Release 1.1 (not released)
 
 Release 1.1 adds a per-search choice to end a search on the strongest cell
 (bit 1 of context field 0x08, `strongest`), for a preamble strong enough to
@@ -113,7 +117,7 @@ lift two neighbouring cells above the upper threshold, where release 1.0
 never decides. It is built as an ECO on release 1.0. The RTL, bench, model,
 cases and documents of the release stay as they are, and every change to
 them is the patch `eco/strongest.patch` (`eco/README.rst` says how it is
-made). The layout ECO is not yet written.
+made and how the layout ECO works).
 
     make eco1-function
 
@@ -130,6 +134,25 @@ of 20. Its three survivors lie in release 1.0's logic and can change no
 port under any input, so no test can catch them. The design review gives the
 reason for each (T-4), where they stay listed. `make ci` runs it; `make bench`
 does not.
+
+The layout is three stages on release 1.0's final database (`eco1`,
+`eco1_route`, `eco1_final`), after the copy's own synthesis (`make
+eco1-synth`). `make eco1-signoff` builds them, signs release 1.1 off with
+`signoff/uwb_acq_eco1.toml` (the same locked limits, a frozen table against
+release 1.0's final database, and goals on the ECO's size) into
+`build/signoff_eco1`, writes its hand-off views into `build/handoff_eco1`,
+and runs the own checks on its database; `make signoff` runs it after
+release 1.0's sign-off. On release 1.0.1's database (r9) and on r10's, the
+patch stage added 115 cells (five scan flops, 28 gates of their input cones,
+46 decision muxes, 28 inverters and eight cells for `strongest_found`),
+took out only the fillers under them (139 on r9) and opened 242 nets; no
+other cell moved. The router reroutes the whole die when started on a
+routed block (34 GB within a fifth of its first pass), so the opened nets
+are routed in a scratch session with every other net held as special wires,
+and spliced back. That route left one or two M2 shorts near new cells on
+both databases, and routing again with the nets around them opened made it
+worse (`runs/eco1_trials.rst`). The state of the release 1.1 candidate on
+r10's build is in that record. Release 1.1 has no run of record yet.
 
 ## RTL freeze
 
@@ -208,7 +231,13 @@ Known weaknesses, found and left open:
 - Builds of release 1.0.1's commit repeat through the tree stage only; the
   router's pin access in global route chose one cell's pattern differently
   on four cores (r9b). The split stage on main mends that on the evidence
-  of stage runs, and waits for two full builds (`runs/repeatable_build.rst`).
+  of stage runs and gave release 1.0's layout in its one full build (r10);
+  a second full build is owed (`runs/repeatable_build.rst`).
+- Release 1.1's route of the opened nets, among held wires, leaves shorts
+  on M2 next to new cells (`runs/eco1_trials.rst`).
+- The eco1 stage compares its start with release 1.0.1's placement digest
+  only. On r10's build, which is release 1.0's layout, it reports that the
+  start differs.
 - Release 1.1's patch also edits the interface page, the specification and
   the design review, which main keeps changing for release 1.0.x. A change
   near the lines it touches stops `make eco1-source` (and CI) until the
@@ -319,6 +348,15 @@ global route 28, detailed route 64 (seven passes, 27,767 markers to none,
 checks about 10, so a whole run from an empty `build/` takes about three
 hours. The detailed route needs about 41 GB at eight threads, so nothing else
 large can run beside it on this machine.
+
+After release 1.0's sign-off and checks, `make signoff` goes on with
+release 1.1 (`make eco1-signoff`, section "Release 1.1" above): the copy's
+synthesis in `build/eco1/flow`, the three ECO stages in `build/flow/eco1*`,
+its sign-off in `build/signoff_eco1`, its views in `build/handoff_eco1`, the
+own checks in `build/checks_eco1` (four-state run on the copy's RTL, scan
+shift, clock skew at SS and FF, SLVT share) and the check that the cone
+copy stops on a new register without a twin. Its verdict adds to the
+target's exit status.
 
 `scan_en` is timed in the `shift` mode as a shift-rate input, with 30% of the
 10 ns period outside the block (setup at SS, hold at FF); the `func` mode
