@@ -11,12 +11,12 @@ synth = "build/eco1/flow/synth/1_synth.v"
 odb = "build/flow/eco1_final/6_final.odb"
 gds = "build/flow/eco1_final/6_final.gds"
 
-# The ECO takes fillers out only under its new cells and fills again with its own prefix.
+# The ECO takes fillers out only under its new cells and fills again with its own prefix. Sign-off's
+# placement comparison leaves filler cells out, so they need no exception (an except of FILLER_* matched
+# no change on r10's build).
 [frozen]
 start = "build/flow/final/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "filler cells of release 1.0 under the ECO's new cells are taken out; every other cell keeps its place"
 
 [[mode]]
 name = "func"

@@ -35,28 +35,59 @@ def wire_shapes(wire):
         while paths.getNextShape(shape):
             box = shape.shape
             if box.isVia():
-                yield (box.getTechVia() or box.getVia(), box.getViaXY(), box.xMin(), box.yMin(), box.xMax(),
-                       box.yMax())
+                via = box.getTechVia() or box.getVia()
+                bottom = via.getBottomLayer().getName()
+                cut = "V1" if bottom == "M1" else "V" + bottom[1:]
+                yield (via, box.getViaXY(), box.xMin(), box.yMin(), box.xMax(), box.yMax(),
+                       (cut, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
             else:
-                yield (box.getTechLayer(), None, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                layer = box.getTechLayer()
+                yield (layer, None, box.xMin(), box.yMin(), box.xMax(), box.yMax(),
+                       (layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 
 
 def hold(source, names, def_out, list_out):
-    """Nets listed or unrouted stay open; every other signal net is held."""
+    """Nets listed or unrouted stay open, and so does every net with a shape on M1, V1 or M2 over a new
+    cell, which the start routed over a filler; every other signal net is held."""
     db, block = read(source)
     keep = set(names)
-    held = shapes = 0
+    tile = 5000
+    new_cells = {}
+    for inst in block.getInsts():
+        if inst.getName().startswith("eco1_") or "strongest$" in inst.getName():
+            box = inst.getBBox()
+            cell = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            for column in range(cell[0] // tile, cell[2] // tile + 1):
+                for row in range(cell[1] // tile, cell[3] // tile + 1):
+                    new_cells.setdefault((column, row), []).append(cell)
+    low_layers = {"M1", "V1", "M2"}
+
+    def over_new_cell(shape):
+        name, x1, y1, x2, y2 = shape
+        if name not in low_layers:
+            return False
+        for column in range(x1 // tile, x2 // tile + 1):
+            for row in range(y1 // tile, y2 // tile + 1):
+                for cx1, cy1, cx2, cy2 in new_cells.get((column, row), ()):
+                    if x1 < cx2 and x2 > cx1 and y1 < cy2 and y2 > cy1:
+                        return True
+        return False
+
+    held = shapes = crossing = 0
     open_nets = []
     for net in block.getNets():
         wire = net.getWire()
         if net.getSigType() in ("POWER", "GROUND"):
             continue
-        if net.getName() in keep or wire is None:
+        boxes = list(wire_shapes(wire)) if wire is not None else []
+        over = net.getName() not in keep and any(over_new_cell(shape[6]) for shape in boxes)
+        crossing += over
+        if net.getName() in keep or wire is None or over:
             if net.getITermCount() + net.getBTermCount() > 1:
                 open_nets.append(net.getName())
             continue
         swire = odb.dbSWire_create(net, "ROUTED")
-        for owner, at, x1, y1, x2, y2 in wire_shapes(wire):
+        for owner, at, x1, y1, x2, y2, _ in boxes:
             if at is not None:
                 odb.dbSBox_create(swire, owner, at[0], at[1], "NONE")
             else:
@@ -74,7 +105,7 @@ def hold(source, names, def_out, list_out):
         handle.write("\n".join(sorted(open_nets)) + "\n")
     unlisted = len(set(open_nets) - keep)
     print(f"held {held} nets as special wires ({shapes} shapes); {len(open_nets)} nets left to route, "
-          f"{unlisted} of them without a wire and not in the ECO's list")
+          f"{unlisted} of them not in the ECO's list, {crossing} of these over new cells")
 
 
 def def_sections(path):
