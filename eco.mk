@@ -147,7 +147,8 @@ $(ECO1_SYNTH): eco1-synth
 $(eval $(call flow_stage,eco1,$(FINAL_ODB),$(ECO1_ODB),flow/scripts/measure.tcl flow/scripts/eco1_cones.py \
 	scripts/placement_digest.tcl $(FLOW_BUILD)/final/6_final.spef $(ECO1_SYNTH) $(ECO1_START_DIGEST)))
 $(FLOW_BUILD)/eco1/inputs.sha: $(ECO1_SYNTH)
-$(eval $(call flow_stage,eco1_route,$(ECO1_ODB),$(ECO1_ROUTED_ODB),flow/scripts/measure.tcl))
+$(eval $(call flow_stage,eco1_route,$(ECO1_ODB),$(ECO1_ROUTED_ODB),flow/scripts/measure.tcl flow/scripts/eco1_wires.py \
+	flow/scripts/eco1_scratch.tcl))
 $(eval $(call flow_stage,eco1_final,$(ECO1_ROUTED_ODB),$(ECO1_FINAL_ODB),flow/scripts/final.tcl flow/scripts/measure.tcl))
 $(ECO1_FINAL_GDS) $(FLOW_BUILD)/eco1_final/6_final.v $(FLOW_BUILD)/eco1_final/6_final.spef: $(ECO1_FINAL_ODB)
 
