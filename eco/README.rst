@@ -109,10 +109,22 @@ moves. The final route stage fills the gaps again under the prefix
 
 The router reroutes the whole die when it is started on a routed block. On
 release 1.0.1's database with the ECO it took 34 GB within the first fifth
-of its first pass, about what the full route takes. So the stage writes a
-DEF in which every net that keeps its wires is a special net with its
-shapes as special wires, routes the opened nets there in a scratch session
-(global and detailed route), and replaces those nets' entries in a DEF of
-the ECO's database, which is then read back. A marker between an opened
-net and a held one opens the held net too, and the route runs again, at
-most three times.
+of its first pass, about what the full route takes. So the route stage
+writes a DEF in which every net that keeps its wires is a special net with
+its shapes as special wires, routes the open nets there in a scratch
+session (global and detailed route, with the slow Liberty and the flow
+constraints read so that clock nets keep to the clock layers), and replaces
+those nets' entries in a DEF of the ECO's database, which is then read back.
+The open nets are the ECO's own and every net with a shape on M1, V1 or M2
+over a new cell, since the start routed those over fillers. A database
+read from DEF has no global connection rules, so the power grid stage's are
+given again before the supplies are checked. The route runs once, and its
+markers are left to sign-off's routing, DRC and LVS checks: routing again
+with the nets around each marker opened gave more markers each round
+(``runs/eco1_trials.rst``).
+
+The route does not yet close. On release 1.0's layout (run r10's build) it
+leaves shorts beside the new ``shadow_strongest`` and ``field_strongest``
+flops, most likely where the new cells cover the access of their neighbours' pins, and
+sign-off's LVS check fails on four of them. Release 1.1 is therefore not
+signed off.

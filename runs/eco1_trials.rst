@@ -1,11 +1,13 @@
-Release 1.1 ECO: trials on release 1.0.1's database
-====================================================
+Release 1.1 ECO: trials
+=======================
 
 The layout ECO of release 1.1 was first tried on run r9's final database
 (release 1.0.1), with the patched copy synthesized by release 1.0's flow.
 The stages ran by hand with ``flow/run_stage.sh`` on cores 9 to 14, beside
-run r10 on cores 0 to 7. These trials set the ECO's goals; they are not a
-run of record.
+run r10 on cores 0 to 7. Then ``make eco1-signoff SIGNOFF_ARGS=--record``
+ran on r10's build (release 1.0's layout, ``runs/run_r10.rst``) at main's
+commits of the day, each time from the stage that had changed. None of
+these is a run of record, and release 1.1 is not signed off.
 
 The patch
 ---------
@@ -99,4 +101,63 @@ taken out (commit 2dd3687). The stage now routes once and reports its
 markers, and sign-off's routing and DRC checks judge the spliced wires,
 since a held shape is the wire's path shape, which need not be exactly what
 the router would see of the same wire in a full route. Whether these shorts
-are real was not known when this record was written.
+are real was not known at that point.
+
+Candidate on r10's build
+------------------------
+
+The eco1 stage reported that its start differs from release 1.0.1's digest;
+its placement is release 1.0's (923abda2...). It added the same 115 cells,
+took out 139 fillers and opened 242 nets (114 s, 4.5 GB). Each sign-off
+run below is ``signoff run signoff/uwb_acq_eco1.toml`` into
+``build/signoff_eco1``:
+
+=======  ==============================  =========================================
+Commit   Change                          Sign-off of the ECO
+=======  ==============================  =========================================
+2dd3687  one route round, 242 nets;      grid failed, 722 supply pins of the new
+         2 router markers                cells and fillers on no net (the database
+                                         read back from DEF has no connection
+                                         rules); stopped after LVS
+6c33f41  supply rules given again        grid passed; frozen failed only because
+                                         its FILLER_* exception matched no change;
+                                         LVS found 4 shorts, two of them the
+                                         router's markers and two that it could
+                                         not see: held wires of the start over
+                                         the new shadow_strongest and
+                                         field_strongest flops
+59131b9  nets with M1, V1 or M2 shapes   13 router markers; frozen passed with no
+         over a new cell opened too      exception; LVS still 4 shorts (below)
+         (341 nets)
+=======  ==============================  =========================================
+
+With the last version every check up to LVS passed, equivalence with the
+copy's synthesis included: placement, size, grid, structure, design, bench,
+macros, coverage, equiv, parasitics, electrical, slack (36 items, both
+modes), corners, crossings and frozen. LVS found::
+
+   4 shorts: _000708_ to eco1_202767_Y to u_front.u_contexts.shadow_report_every,
+   _003873_ to the inside of u_front.u_buffer.field_strongest$_DFF_P_,
+   _047903_ to scan_en_tree_net13018, _001126_ to _047882_ to eco1_strongest_found_n_0
+
+The scratch router reported the same places among its 13 markers, with
+both nets of each short open, and ``_003873_`` against the new flop's own
+obstruction. So the shorts most likely come from where the new cells sit, not
+from held wires: the new flops and the OA211 of ``shadow_strongest``'s cone
+sit where the start's wires reached the pins of their neighbours, and the
+router finds no other access for those pins. This was read from the marker
+report and not traced further. The routing check found what the scratch router had
+not: 47 corner-spacing violations on M2 to M4, between a wire that the
+ECO routed and a held one in the cases read, beside the 7 shorts on M2, and the DRC deck found
+two of them as M3.S.6 (corner-to-corner spacing of 20 nm). The router
+checks a held wire as a special net's, which it seems to exempt from
+corner spacing, so the held-wire route is not clean by construction. A
+further trial on r9's database with three free sites on each side of every
+new cell (where the filler run allowed) opened 355 nets and left the same
+13 markers, so more room beside the new cells alone does not mend it.
+
+The flow's timing after the route, on its
+own extraction, is setup +14.2 ps at SS and hold +9.7 ps at SS and +5.7 ps
+at FF, with the clock spread at 52.6 ps at SS; the touched pins' worst hold
+is +7.0 ps (``tail_strongest``'s D). The eco1_route stage took 773 s with a
+15.9 GB peak.

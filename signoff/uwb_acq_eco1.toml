@@ -56,15 +56,17 @@ stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
 
 
-# ECO size, from the first trial on release 1.0.1's database
+# ECO size. The first full trial, on r10's build (release 1.0's layout), added 115 cells, moved none and
+# rerouted 256 nets; the bounds leave room for a few hold buffers and for the nets that a clean route
+# of the same change may have to open beside the new cells.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 125
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 400

@@ -149,10 +149,13 @@ took out only the fillers under them (139 on r9) and opened 242 nets; no
 other cell moved. The router reroutes the whole die when started on a
 routed block (34 GB within a fifth of its first pass), so the opened nets
 are routed in a scratch session with every other net held as special wires,
-and spliced back. That route left one or two M2 shorts near new cells on
-both databases, and routing again with the nets around them opened made it
-worse (`runs/eco1_trials.rst`). The state of the release 1.1 candidate on
-r10's build is in that record. Release 1.1 has no run of record yet.
+and spliced back. On r10's build (release 1.0's layout) every
+sign-off check of release 1.1 up to LVS passed, equivalence with the copy's
+synthesis, slack in both modes and the frozen table included, but LVS found
+four shorts beside the new `shadow_strongest` and `field_strongest` flops
+and two decision muxes, which the scratch router could not clear
+(`runs/eco1_trials.rst`). Release 1.1 is not signed off and has no run of
+record.
 
 ## RTL freeze
 
@@ -234,7 +237,8 @@ Known weaknesses, found and left open:
   of stage runs and gave release 1.0's layout in its one full build (r10);
   a second full build is owed (`runs/repeatable_build.rst`).
 - Release 1.1's route of the opened nets, among held wires, leaves shorts
-  on M2 next to new cells (`runs/eco1_trials.rst`).
+  on M2 next to new cells, and LVS fails on four of them
+  (`runs/eco1_trials.rst`).
 - The eco1 stage compares its start with release 1.0.1's placement digest
   only. On r10's build, which is release 1.0's layout, it reports that the
   start differs.
