@@ -180,7 +180,7 @@ eco1-handoff:
 eco1-read-handoff:
 	$(ECO1_MAKE) read-handoff $(ECO1_HANDOFF_ARGS) HANDOFF_SIGNOFF=$(ECO1_SIGNOFF)
 
-# pictures of release 1.1's block and of the ECO's area, with its new cells highlighted
+# pictures of release 1.1's block and of the ECO beside the new shadow_strongest flop
 eco1-image: $(FLOW_BUILD)/eco1_final/layout.png $(FLOW_BUILD)/eco1_final/eco_area.png
 
 $(FLOW_BUILD)/eco1_final/layout.png: $(ECO1_FINAL_ODB) flow/scripts/layout_image.tcl

@@ -161,3 +161,38 @@ own extraction, is setup +14.2 ps at SS and hold +9.7 ps at SS and +5.7 ps
 at FF, with the clock spread at 52.6 ps at SS; the touched pins' worst hold
 is +7.0 ps (``tail_strongest``'s D). The eco1_route stage took 773 s with a
 15.9 GB peak.
+
+After the sign-off, ``make eco1-signoff`` wrote release 1.1's hand-off views
+into ``build/handoff_eco1`` and ran the own checks on the ECO's database;
+all passed::
+
+   placement digest ec7703b09674bc3196f0bc457d2ed6a8645164332d1ced52a5920984f107063d (287977 instances, 520 pin shapes)
+   FOURSTATE PASS: 3814 cycles of tests/cases/small, 9 reports, no unknown control output
+   SCAN PASS: 32 chains, 17278 flops, longest 542, 1116 cycles shifted
+   PASS clock skew at slow 52.6 ps, at most 80.0 ps
+   PASS clock skew at fast 41.8 ps, at most 80.0 ps
+   PASS SLVT share 14.12%, at most 32.0%
+   check-fail-eco1-cones: the cone copy stopped on a new register without a twin
+
+The five new flops each lengthen their chain by one (17,273 to 17,278 flops,
+the longest chain 540 to 542). Sign-off's own figures of the ECO: setup
++14.2 ps at SS, hold +5.7 ps at FF, skew 47.9 ps, 80.8 mW, IR drop 1.89%,
+700,558 um of wire and 1,235,136 vias; 115 cells added, none removed,
+resized or moved, 256 nets rerouted. The make ended with exit 2 after
+2,936 s, because the sign-off failed. The hand-off views were not read back
+in release 1.0.1's harness, since they describe a layout that fails LVS.
+``runs/eco1_r10_area.png`` shows the layout beside the new
+``shadow_strongest`` flop, where one of the shorts lies.
+
+Not done
+--------
+
+- A clean route. The next try is the issue's own route, ``global_route
+  -end_incremental`` and ``detailed_route`` over the whole die, with the
+  machine to itself (about 40 GB and an hour, by the first attempt above),
+  or new cells placed where no neighbour's pin access runs over them.
+- A run of record: ``make signoff`` from an empty build at one commit.
+- The read-back of release 1.1's views in the harness of release 1.0.1.
+- The eco1 stage compares its start with release 1.0.1's digest only; on
+  r10's build, which holds release 1.0's layout, it reports a difference.
+

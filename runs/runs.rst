@@ -35,9 +35,12 @@ r9     2026-12-23  0019162   detailed route   -12.4     -13.1       -9.9   0    
 r9     2026-12-23  0019162   sign-off         +11.1     0.0         +5.1   0         0    22,101  run_r9.rst
 r10    2026-12-23  ecdb1f1   detailed route   -9.7      -14.7       -10.3  0         0    22,101  run_r10.rst
 r10    2026-12-23  ecdb1f1   sign-off         +13.5     0.0         +5.7   0         0    22,101  run_r10.rst
+r10e   2026-12-23  009c79d   ECO sign-off     +14.2     0.0         +5.7   0         13   22,113  eco1_trials.rst
 =====  ==========  ========  ===============  ========  ==========  =====  ========  ===  ======  ===================
 
-r9 is the run of record of release 1.0.1: one ``make signoff`` from an empty
+r10e is release 1.1's layout ECO on r10's build, by ``make eco1-signoff``;
+its DRC column is the scratch route's marker count, and its sign-off failed
+routing, DRC and LVS. r9 is the run of record of release 1.0.1: one ``make signoff`` from an empty
 ``build/`` at commit 0019162, which ended SIGNOFF PASS (``runs/run_r9.rst``).
 r8 is release 1.0's: its clone was brought from 9552d29 to 463dc0f during
 global placement; the two commits differ only in the sign-off configuration.

@@ -154,7 +154,9 @@ sign-off check of release 1.1 up to LVS passed, equivalence with the copy's
 synthesis, slack in both modes and the frozen table included, but LVS found
 four shorts beside the new `shadow_strongest` and `field_strongest` flops
 and two decision muxes, which the scratch router could not clear
-(`runs/eco1_trials.rst`). Release 1.1 is not signed off and has no run of
+(`runs/eco1_trials.rst`). The own checks passed on its database (scan
+shift through 32 chains with the five new flops, four-state run, skew 52.6
+and 41.8 ps, SLVT 14.12%). Release 1.1 is not signed off and has no run of
 record.
 
 ## RTL freeze
