@@ -143,6 +143,15 @@ on every core count tried, but two full builds of main from an empty
 ``build/`` have not been made, so byte-equal databases through detailed
 route from two empty builds are still not shown.
 
+Run r10 (commit ecdb1f1, ``runs/run_r10.rst``) was the first full build of
+main from an empty ``build/``. Its final DEF, wires included, is byte-equal
+to release 1.0's (r8), and its placement digest is r8's (923abda2...), not
+release 1.0.1's. During r10 its stitch and place stages were run again by
+mistake, at eight threads on other cores, and the new placed database
+hashed to the stamp that the tree stage had stored, so those two stages
+repeated too. A second full build of main is still owed to show that the
+whole build repeats.
+
 ECO stage lookups
 -----------------
 
