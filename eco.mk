@@ -124,12 +124,13 @@ eco1-signoff-function: eco1-copy-exists
 		--out build/signoff_eco1_function
 
 # Layout of release 1.1: the copy is synthesized into a folder of its own with release 1.0's flow, and
-# three stages patch release 1.0's final database (eco1), route the opened nets (eco1_route) and write
-# the final views (eco1_final).
+# four stages patch release 1.0's final database (eco1), route it again over the whole die (eco1_route),
+# mend the last timing misses by Vt swaps (eco1_repair) and write the final views (eco1_final).
 ECO1_FLOW := build/eco1/flow
 export ECO1_SYNTH := $(ECO1_FLOW)/synth/1_synth.v
 ECO1_ODB := $(FLOW_BUILD)/eco1/7_1_eco1.odb
 ECO1_ROUTED_ODB := $(FLOW_BUILD)/eco1_route/7_2_eco1_route.odb
+ECO1_REPAIRED_ODB := $(FLOW_BUILD)/eco1_repair/7_3_eco1_repair.odb
 ECO1_FINAL_ODB := $(FLOW_BUILD)/eco1_final/6_final.odb
 ECO1_FINAL_GDS := $(FLOW_BUILD)/eco1_final/6_final.gds
 # final placement digest of release 1.0.1 (run r9), which the eco1 stage compares its start with
@@ -147,9 +148,10 @@ $(ECO1_SYNTH): eco1-synth
 $(eval $(call flow_stage,eco1,$(FINAL_ODB),$(ECO1_ODB),flow/scripts/measure.tcl flow/scripts/eco1_cones.py \
 	scripts/placement_digest.tcl $(FLOW_BUILD)/final/6_final.spef $(ECO1_SYNTH) $(ECO1_START_DIGEST)))
 $(FLOW_BUILD)/eco1/inputs.sha: $(ECO1_SYNTH)
-$(eval $(call flow_stage,eco1_route,$(ECO1_ODB),$(ECO1_ROUTED_ODB),flow/scripts/measure.tcl flow/scripts/eco1_wires.py \
-	flow/scripts/eco1_scratch.tcl))
-$(eval $(call flow_stage,eco1_final,$(ECO1_ROUTED_ODB),$(ECO1_FINAL_ODB),flow/scripts/final.tcl flow/scripts/measure.tcl))
+$(eval $(call flow_stage,eco1_route,$(ECO1_ODB),$(ECO1_ROUTED_ODB),flow/scripts/measure.tcl))
+$(eval $(call flow_stage,eco1_repair,$(ECO1_ROUTED_ODB),$(ECO1_REPAIRED_ODB),flow/scripts/eco.tcl \
+	flow/scripts/measure.tcl flow/scripts/clock_tools.tcl))
+$(eval $(call flow_stage,eco1_final,$(ECO1_REPAIRED_ODB),$(ECO1_FINAL_ODB),flow/scripts/final.tcl flow/scripts/measure.tcl))
 $(ECO1_FINAL_GDS) $(FLOW_BUILD)/eco1_final/6_final.v $(FLOW_BUILD)/eco1_final/6_final.spef: $(ECO1_FINAL_ODB)
 
 eco1-layout: $(ECO1_FINAL_GDS)

@@ -1,72 +1,60 @@
-# Release 1.1 ECO: detailed route of the nets that the ECO stage opened, fill and extraction
-set report $::env(FLOW_DIR)/report.txt
-file delete $report
-
-# The router reroutes the whole die when it runs on a routed block: on the ECO's database it took 34 GB
-# at a fifth of its first pass. So the open nets are routed in a scratch session from a DEF in which
-# every other net is held as special wires, and their entries in the ECO's DEF are then replaced.
-set here [file dirname [info script]]
-set eco_input $::env(FLOW_INPUT)
-set time [list /usr/bin/time -f "%e s, %M kB"]
-set python [list openroad -python -no_init -no_splash -exit $here/eco1_wires.py]
-set scratch [list openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit $here/eco1_scratch.tcl]
-
-proc step {name command} {
-    set start [clock seconds]
-    set log $::env(FLOW_DIR)/$name.log
-    if {[catch {exec {*}$command > $log 2>@1} message]} {
-        error "$name failed, see $log"
-    }
-    set usage [lindex [split [string trim [exec tail -n 1 $log]] \n] end]
-    set line "$name: $usage"
-    puts $line
-    exec echo $line >> $::report
-}
-
-proc read_lines {path} {
-    set channel [open $path]
-    set lines [split [string trim [read $channel]] \n]
-    close $channel
-    return $lines
-}
-
-# One round. Markers that stay go to sign-off's routing and DRC checks, which judge the spliced wires
-# themselves. Opening the nets near each marker and routing again made things worse on both trial
-# databases (runs/eco1_trials.rst).
-set listed [file join [file dirname $eco_input] nets.txt]
-set dir $::env(FLOW_DIR)/round_1
-file mkdir $dir
-step hold [list env ECO1_WIRES=hold ECO1_NETS=$listed FLOW_INPUT=$eco_input ECO1_DEF=$dir/held.def \
-    ECO1_OPEN_NETS=$dir/open_nets.txt {*}$time {*}$python]
-step route [list env ECO1_SCRATCH=route ECO1_DEF=$dir/held.def ECO1_DRC_REPORT=$dir/drc.rpt \
-    ECO1_ROUTED_DEF=$dir/routed.def FLOW_DIR=$dir {*}$time {*}$scratch]
-exec grep -h "^held" $::env(FLOW_DIR)/hold.log >> $report
-set markers 0
-if {[file exists $dir/drc.rpt]} {
-    set markers [regexp -all -line {^\s*violation type:} [exec cat $dir/drc.rpt]]
-}
-tee -append -file $report [list puts "scratch route: $markers router markers (see $dir/drc.rpt)"]
-
-# splice
-set main_def $::env(FLOW_DIR)/eco.def
-set spliced_def $::env(FLOW_DIR)/spliced.def
-set spliced $::env(FLOW_DIR)/spliced.odb
-step write_def [list env ECO1_SCRATCH=write FLOW_INPUT=$eco_input ECO1_DEF=$main_def {*}$time {*}$scratch]
-step splice [list env ECO1_WIRES=splice ECO1_NETS=$dir/open_nets.txt ECO1_MAIN_DEF=$main_def \
-    ECO1_ROUTED_DEF=$dir/routed.def ECO1_DEF=$spliced_def {*}$time {*}$python]
-step read_def [list env ECO1_SCRATCH=read ECO1_DEF=$spliced_def FLOW_OUTPUT=$spliced {*}$time {*}$scratch]
-exec grep -h "^wires" $::env(FLOW_DIR)/splice.log >> $report
-set drc_report $dir/drc.rpt
-
+# Release 1.1 ECO: detailed route of the ECO's database over the whole die, fill and extraction
 set ::clock_tree_built 1
 set corners {slow fast}
-set ::env(FLOW_INPUT) $spliced
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] measure.tcl]
+set report $::env(FLOW_DIR)/report.txt
+file delete $report
+set eco_input $::env(FLOW_INPUT)
 
+if {![grt::have_routes]} {
+    error "the database holds no global route"
+}
+
+# The eco1 stage ran the incremental global route, so every net has its guides: the route stage's for
+# the nets that the ECO left alone, new ones for the nets that it opened. The router has no incremental
+# mode on this block. Started on the routed database with the other wires kept (run t11 on r10's build),
+# it took 40 GB and reworked the whole die in every pass, its markers fell only from 1,205 to 544 in two
+# passes, and it stopped twice with DRT-1231 on pins far from the change that the ECO had not touched
+# (lane 12's accumulator[268] SI in the first pass, the detector's drained_q[14] D in the third). So every
+# signal wire is taken out and the die is routed again from its guides, as the route stage did, which
+# 'signoff help closing' gives as the other cure for that stop. Power and ground keep their special wires.
+set taken 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr taken
+    }
+}
+tee -append -file $report [list puts "signal wires taken out ahead of the route: $taken"]
+
+# the route stage's call, with its thread count and passes
+set drc_report $::env(FLOW_DIR)/drc.rpt
+tee -variable route_log [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 \
+    -droute_end_iter 20 -verbose 1]
+set passes [regexp -all -inline -line {Number of violations = \d+} $route_log]
+tee -append -file $report [list puts "router markers by pass: [lmap pass $passes {lindex $pass end}]"]
+
+# antennas, rerouting what the repair touched
+for {set round 0} {$round < 5 && [check_antennas] > 0} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $drc_report -verbose 1
+}
 if {[check_antennas -report_file $::env(FLOW_DIR)/antennas.rpt] > 0} {
     error "antenna violations after the ECO's route"
 }
+if {![design_is_routed]} {
+    error "some nets are not routed"
+}
+set markers 0
+if {[file exists $drc_report]} {
+    set markers [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+}
+tee -append -file $report [list puts "detailed route: $markers router markers (see $drc_report)"]
 
 # fill again, under a prefix of its own
 filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
@@ -74,20 +62,18 @@ set violations [check_placement -verbose]
 if {$violations > 0} {
     error "$violations placement violations"
 }
-# A database read from DEF has no global connection rules, so the power grid stage's are given again for
-# the ECO's cells and the new fillers.
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_supplies
 save_stage
 
 # Extraction drops the router's patches from the database in memory, so it comes after the save.
+# The SPEF takes the route stage's name, since the eco1_repair stage (release 1.0's ECO script) reads it
+# by that name.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(FLOW_DIR)/7_2_eco1_route.spef
+write_spef $::env(FLOW_DIR)/5_route.spef
 foreach corner $corners {
-    read_spef -corner $corner $::env(FLOW_DIR)/7_2_eco1_route.spef
+    read_spef -corner $corner $::env(FLOW_DIR)/5_route.spef
 }
 report_stage "after the ECO's route, extracted"
 set rows {}
