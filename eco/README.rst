@@ -67,9 +67,11 @@ Stage             Work
 ``eco1``          reports whether the start's placement digest is release 1.0.1's,
                   adds the new registers and their input cones, patches the decision
                   registers, stitches scan, places the new cells on filler sites and
-                  routes the opened nets globally
-``eco1_route``    routes the opened nets in a scratch session, splices their wires
-                  into the database, fills again and extracts
+                  routes the opened nets globally (incremental global route)
+``eco1_route``    takes out every signal wire, routes the whole die again in detail
+                  from its guides, fills again and extracts
+``eco1_repair``   release 1.0's ECO script: threshold-voltage swaps for any setup
+                  miss under +10 ps, hold miss under +5 ps, slew or capacitance miss
 ``eco1_final``    writes the final views, as release 1.0's final stage does
 ================  ===================================================================
 
@@ -107,24 +109,19 @@ neighbours. A cell takes out exactly the fillers under it; no other cell
 moves. The final route stage fills the gaps again under the prefix
 ``ECO1_FILLER_``.
 
-The router reroutes the whole die when it is started on a routed block. On
-release 1.0.1's database with the ECO it took 34 GB within the first fifth
-of its first pass, about what the full route takes. So the route stage
-writes a DEF in which every net that keeps its wires is a special net with
-its shapes as special wires, routes the open nets there in a scratch
-session (global and detailed route, with the slow Liberty and the flow
-constraints read so that clock nets keep to the clock layers), and replaces
-those nets' entries in a DEF of the ECO's database, which is then read back.
-The open nets are the ECO's own and every net with a shape on M1, V1 or M2
-over a new cell, since the start routed those over fillers. A database
-read from DEF has no global connection rules, so the power grid stage's are
-given again before the supplies are checked. The route runs once, and its
-markers are left to sign-off's routing, DRC and LVS checks: routing again
-with the nets around each marker opened gave more markers each round
-(``runs/eco1_trials.rst``).
-
-The route does not yet close. On release 1.0's layout (run r10's build) it
-leaves shorts beside the new ``shadow_strongest`` and ``field_strongest``
-flops, most likely where the new cells cover the access of their neighbours' pins, and
-sign-off's LVS check fails on four of them. Release 1.1 is therefore not
-signed off.
+The detailed router has no incremental mode on this block. Started on the
+routed database with every other wire kept (trial t11 in
+``runs/eco1_trials.rst``), it reworked the whole die in every pass at 40 GB,
+its markers fell only from 1,205 to 551 in its second pass, and it stopped
+twice with DRT-1231 on pins far from the change. An earlier route of only
+the opened nets, with every other net held as special wires in a scratch
+session, left shorts and corner-spacing misses beside the new cells, which
+the router did not see against held wires (run r10e). So ``eco1_route``
+takes out every signal wire and routes the die again from its guides, as
+the route stage did: the route stage's guides for the nets that the ECO
+left alone, and new ones from the incremental global route for the nets it
+opened. This is the second cure that ``signoff help closing`` gives for the
+router's stop on a routed block. It costs a full detailed route (about an
+hour and 40 GB at eight threads), and every signal net is routed again, so
+the ECO's wires are not release 1.0's even where nothing changed. Placement
+is the ECO's: no start cell moves.

@@ -184,6 +184,73 @@ in release 1.0.1's harness, since they describe a layout that fails LVS.
 ``runs/eco1_r10_area.png`` shows the layout beside the new
 ``shadow_strongest`` flop, where one of the shorts lies.
 
+The issue's route with the machine to itself (t11)
+-------------------------------------------------
+
+Trial t11 ran ``detailed_route`` over the whole die on r10's ``eco1``
+database with a version of the ``eco1_route`` stage that was not committed
+(eight threads on cores 0 to 7, nothing else running), keeping every wire
+that the ECO had not opened: the incremental global route of the ``eco1`` stage, then the router
+in a session of its own, as ``signoff help closing`` gives for an ECO on a
+routed block. An attempt that stopped with DRT-1231 took that pin's net's
+wire out and started again in a new session from the ECO's database.
+
+=======  ============================================  ==========  =======
+Attempt  Router                                        Time        Memory
+=======  ============================================  ==========  =======
+1        DRT-1231 at 80% of pass 0, on lane 12's       1,229 s     40.2 GB
+         ``accumulator[268]`` SI (net ``_011700_``),
+         a pin far from the ECO that it had not
+         touched; 889 markers by then
+2        pass 0: 1,205 markers (16 min 26 s); pass 1:  stopped at  40.8 GB
+         551 (17 min 13 s); DRT-1231 at 60% of pass    about 40
+         2 on the detector's ``drained_q[14]`` D, again min
+         a pin that the ECO had not touched
+=======  ============================================  ==========  =======
+
+Each pass reworked the whole die at the pace of a pass of the first route
+(the route stage of r10: 27,871 markers after pass 0, 2,348 after pass 1),
+but the markers fell by half a pass where the first route's fell by nine
+tenths. With a third start due and each pass near 17 minutes, the trial was
+stopped. The router has no incremental mode on this block: kept wires only
+give it a start, it reroutes every worker's nets, and it loses the access
+points of pins that the change does not reach.
+
+Every signal wire taken out (t12)
+---------------------------------
+
+Trial t12 ran the committed ``eco1_route`` stage of a5038dd on the same
+database (eight threads on cores 0 to 7; run r11's synthesis, placement,
+tree and global route ran beside it on the other cores). It took out the
+wires of all 128,945 signal nets, kept the guides, and ran the route
+stage's call of the router:
+
+==============================  ==========================================
+router markers by pass          27,759; 2,333; 1,115; 19; 4; 4; 0
+the route stage of r10          27,871; 2,348; 1,096; 23; 11; 11; 0
+stage time and memory           4,139 s, 43.2 GB
+after extraction (flow)         setup +10.5 ps at SS; hold +10.2 at SS and
+                                +4.9 at FF; clock spread 55.7 ps at SS
+==============================  ==========================================
+
+The first pass found nearly as many markers as the first route of the die,
+and every later pass followed that route's, to none in seven passes. The
+``eco1_repair`` stage (release 1.0's ECO script, run by hand on t12's
+database) then made one cell of a hold path a slower Vt, which took hold at
+FF to +5.1 ps (166 s, 4.2 GB), and ``eco1_final`` wrote the views (180 s).
+``signoff run --only frozen,goals`` on the result, with a copy of the
+release 1.1 configuration that names t12's database, passed the frozen
+table (five of five items) and gave::
+
+   cells_added 115, cells_removed 0, cells_resized 1, cells_moved 0, nets_rerouted 46195
+
+Sign-off counts 46,195 nets rerouted, of the 128,945 whose wires the stage
+took out; the router, with the same guides at the same thread count, laid
+most of the others out again as the start had them. The goal of at most 400 rerouted nets, set from r10e's held-wire route, fails
+by two orders of magnitude. The router cannot keep the other wires (t11),
+and a route that holds them is not clean (r10e), so this is the router's
+limit, not the ECO's size.
+
 Not done
 --------
 
