@@ -123,5 +123,15 @@ left alone, and new ones from the incremental global route for the nets it
 opened. This is the second cure that ``signoff help closing`` gives for the
 router's stop on a routed block. It costs a full detailed route (about an
 hour and 40 GB at eight threads), and every signal net is routed again, so
-the ECO's wires are not release 1.0's even where nothing changed. Placement
+many of the ECO's wires differ from release 1.0's even far from the change. Placement
 is the ECO's: no start cell moves.
+
+The route closes: on r10's build it went from 27,759 router markers after
+the first pass to none in seven, and sign-off then passed routing, DRC and
+LVS (trial t12, ``runs/eco1_trials.rst``). Sign-off counts 46,195 nets
+rerouted, against the goal of at most 400 that was set from the held-wire
+route; that goal stays in ``signoff/pending`` as the router's limit. A
+routed database from DEF is no longer read, so the grid's connection rules
+stay those of the power grid stage. ``eco1_repair`` then runs release 1.0's
+ECO script unchanged on the routed ECO; on t12 it made one cell of a hold
+path a slower Vt (hold at FF +4.9 to +5.1 ps).

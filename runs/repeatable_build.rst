@@ -152,6 +152,14 @@ hashed to the stamp that the tree stage had stored, so those two stages
 repeated too. A second full build of main is still owed to show that the
 whole build repeats.
 
+Run r11 (commit a5038dd, ``runs/eco1_trials.rst``) was a second full build
+from an empty ``build/`` in a fresh clone. Its synthesized netlist, placed
+database and tree database are byte-equal to r10's, its global-route report
+is equal to r10's (the database differs in 100 bytes, not traced), and its
+detailed route had r10's 27,871 markers after the first pass. The kernel's
+out-of-memory killer stopped it there, 41 minutes into the detailed route,
+so the second build is still owed from the detailed route on.
+
 ECO stage lookups
 -----------------
 

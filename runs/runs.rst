@@ -36,11 +36,21 @@ r9     2026-12-23  0019162   sign-off         +11.1     0.0         +5.1   0    
 r10    2026-12-23  ecdb1f1   detailed route   -9.7      -14.7       -10.3  0         0    22,101  run_r10.rst
 r10    2026-12-23  ecdb1f1   sign-off         +13.5     0.0         +5.7   0         0    22,101  run_r10.rst
 r10e   2026-12-23  009c79d   ECO sign-off     +14.2     0.0         +5.7   0         13   22,113  eco1_trials.rst
+r11    2026-12-23  a5038dd   detailed route   stopped   n/a         n/a    0         n/a  n/a     eco1_trials.rst
+t12    2026-12-23  a5038dd   ECO sign-off     +10.5     0.0         +5.1   0         0    22,113  eco1_trials.rst
+r10f   2026-12-23  31f750c   ECO sign-off     +10.5     0.0         +5.1   0         0    22,113  eco1_trials.rst
 =====  ==========  ========  ===============  ========  ==========  =====  ========  ===  ======  ===================
 
 r10e is release 1.1's layout ECO on r10's build, by ``make eco1-signoff``;
 its DRC column is the scratch route's marker count, and its sign-off failed
-routing, DRC and LVS. r9 is the run of record of release 1.0.1: one ``make signoff`` from an empty
+routing, DRC and LVS. t12 is the ECO's whole-die route on r10's build, run
+stage by stage by hand, with a sign-off from a copy of the release 1.1
+configuration that names its database: only the goal on rerouted nets
+failed. r11 was to be release 1.1's run of record, one ``make signoff`` from
+an empty build; the kernel's out-of-memory killer stopped its detailed
+route 41 minutes in, when t12's sign-off started beside it. r10f is
+``make eco1-signoff`` on r10's build at 31f750c; it ended SIGNOFF OPEN, with
+the goal on rerouted nets open in ``signoff/pending``. r9 is the run of record of release 1.0.1: one ``make signoff`` from an empty
 ``build/`` at commit 0019162, which ended SIGNOFF PASS (``runs/run_r9.rst``).
 r8 is release 1.0's: its clone was brought from 9552d29 to 463dc0f during
 global placement; the two commits differ only in the sign-off configuration.

@@ -33,9 +33,12 @@ e2ae434 (`runs/repeatable_build.rst`). Its first full build, run r10 at
 ecdb1f1 (`runs/run_r10.rst`), ended `SIGNOFF PASS` with every own check
 passing, and its layout is release 1.0's: placement digest 923abda2... and a
 final DEF byte-equal to r8's. So `make` on main rebuilds release 1.0, not
-release 1.0.1. A second full build, to show that it does so every time, is
-still owed, and r10 has not been made a release of its own (the release bars
-were not run on it).
+release 1.0.1. A second full build, r11, repeated r10 byte for byte through
+the tree stage and was then stopped by the out-of-memory killer in detailed
+route, so a complete second build is still owed, and r10 has not been made a
+release of its own (the release bars were not run on it). Release 1.1 is not
+released: its layout ECO closes every sign-off check but one goal of its own
+(below), and it has no run of record.
 
 ## Release 1.0.1
 
@@ -135,29 +138,53 @@ port under any input, so no test can catch them. The design review gives the
 reason for each (T-4), where they stay listed. `make ci` runs it; `make bench`
 does not.
 
-The layout is three stages on release 1.0's final database (`eco1`,
-`eco1_route`, `eco1_final`), after the copy's own synthesis (`make
-eco1-synth`). `make eco1-signoff` builds them, signs release 1.1 off with
-`signoff/uwb_acq_eco1.toml` (the same locked limits, a frozen table against
-release 1.0's final database, and goals on the ECO's size) into
+The layout is four stages on release 1.0's final database (`eco1`,
+`eco1_route`, `eco1_repair`, `eco1_final`), after the copy's own synthesis
+(`make eco1-synth`). `make eco1-signoff` builds them, signs release 1.1 off
+with `signoff/uwb_acq_eco1.toml` (the same locked limits, a frozen table
+against release 1.0's final database, and goals on the ECO's size) into
 `build/signoff_eco1`, writes its hand-off views into `build/handoff_eco1`,
 and runs the own checks on its database; `make signoff` runs it after
-release 1.0's sign-off. On release 1.0.1's database (r9) and on r10's, the
-patch stage added 115 cells (five scan flops, 28 gates of their input cones,
-46 decision muxes, 28 inverters and eight cells for `strongest_found`),
-took out only the fillers under them (139 on r9) and opened 242 nets; no
-other cell moved. The router reroutes the whole die when started on a
-routed block (34 GB within a fifth of its first pass), so the opened nets
-are routed in a scratch session with every other net held as special wires,
-and spliced back. On r10's build (release 1.0's layout) every
-sign-off check of release 1.1 up to LVS passed, equivalence with the copy's
-synthesis, slack in both modes and the frozen table included, but LVS found
-four shorts beside the new `shadow_strongest` and `field_strongest` flops
-and two decision muxes, which the scratch router could not clear
-(`runs/eco1_trials.rst`). The own checks passed on its database (scan
-shift through 32 chains with the five new flops, four-state run, skew 52.6
-and 41.8 ps, SLVT 14.12%). Release 1.1 is not signed off and has no run of
-record.
+release 1.0's sign-off. The patch stage adds 115 cells (five scan flops, 28
+gates of their input cones, 46 decision muxes, 28 inverters and eight cells
+for `strongest_found`), takes out only the fillers under them (139) and
+opens 242 nets; no other cell moves. The route stage then takes out every
+signal wire and routes the whole die again from its guides, since OpenROAD's
+detailed router has no incremental mode on this block: kept wires made it
+rework the whole die in every pass and stop with DRT-1231 on untouched pins
+(trial t11), and a route of the opened nets among held wires left shorts
+(r10e). The repair stage is release 1.0's ECO script (Vt swaps only).
+
+On r10's build (release 1.0's layout), trial t12 routed the die to no
+router marker in seven passes (4,139 s, 43.2 GB), one Vt swap mended hold,
+and `signoff run` on the result passed 28 checks: routing, DRC (0 markers),
+LVS, equivalence with the copy's synthesis, gate simulation, slack in both
+modes (setup +10.5 ps at SS, hold +5.1 ps at FF), the frozen table (115
+cells added, 1 resized, none moved or removed) and every locked goal. It
+failed one goal of the ECO's own: 46,195 nets rerouted against at most 400,
+a bound set from r10e's held-wire route. That item stands in
+`signoff/pending` with a reason that starts with 'tool:', so sign-off of
+release 1.1 can at best be SIGNOFF OPEN, and the release bars ("nothing may
+be open") cannot pass while the router has no incremental mode
+(`runs/eco1_trials.rst`).
+
+Candidate r10f is `make eco1-signoff SIGNOFF_ARGS=--record` at 31f750c on
+r10's build, which ran the ECO's stages from `eco1_route` on (the `eco1`
+stage and the copy's synthesis were unchanged). It repeated t12's route
+pass for pass (27,759 markers after the first pass, none after the
+seventh; 4,542 s, 43.4 GB), the same Vt swap (167 s) and the final stage
+(185 s), and ended `SIGNOFF OPEN uwb_acq_eco1: 28 passed; open: goals`,
+with the figures of t12: setup +10.5 ps at SS, hold +5.1 at FF, skew 51.1
+ps, 80.8 mW, IR drop 1.89%, 115 cells added, 1 resized, 0 moved, 46,195
+nets rerouted. Its own checks and the read-back of its views are in
+`runs/eco1_trials.rst`. r10f is a candidate on a rebuilt release 1.0, not a
+run of record.
+
+The run of record, r11 (one `make signoff` from an empty build at
+a5038dd), was killed by the kernel's out-of-memory killer 40 minutes into
+its detailed route, when t12's sign-off started beside it; it reached the
+same placement, tree and first-pass router markers (27,871) as r10. Release
+1.1 is not signed off and has no run of record.
 
 ## RTL freeze
 
@@ -237,10 +264,14 @@ Known weaknesses, found and left open:
   router's pin access in global route chose one cell's pattern differently
   on four cores (r9b). The split stage on main mends that on the evidence
   of stage runs and gave release 1.0's layout in its one full build (r10);
-  a second full build is owed (`runs/repeatable_build.rst`).
-- Release 1.1's route of the opened nets, among held wires, leaves shorts
-  on M2 next to new cells, and LVS fails on four of them
-  (`runs/eco1_trials.rst`).
+  a second full build (r11) repeated it byte for byte through the tree stage
+  and was stopped by the out-of-memory killer in detailed route, so the
+  second build is still owed from there (`runs/repeatable_build.rst`).
+- Release 1.1's layout ECO routes the whole die again, since the router
+  cannot route incrementally here: 46,195 nets rerouted against the goal of
+  400, listed in `signoff/pending` as the router's limit
+  (`runs/eco1_trials.rst`). Many of its wires therefore differ from release
+  1.0's even far from the change, though placement, pins and outline do not.
 - The eco1 stage compares its start with release 1.0.1's placement digest
   only. On r10's build, which is release 1.0's layout, it reports that the
   start differs.
