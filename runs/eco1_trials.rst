@@ -219,8 +219,9 @@ points of pins that the change does not reach.
 Every signal wire taken out (t12)
 ---------------------------------
 
-Trial t12 ran the committed ``eco1_route`` stage of a5038dd on the same
-database (eight threads on cores 0 to 7; run r11's synthesis, placement,
+Trial t12 ran the ``eco1_route`` stage of a5038dd on the same database
+(started a minute before that commit, which then renamed the stage's SPEF
+file and added a comment) (eight threads on cores 0 to 7; run r11's synthesis, placement,
 tree and global route ran beside it on the other cores). It took out the
 wires of all 128,945 signal nets, kept the guides, and ran the route
 stage's call of the router:
@@ -246,20 +247,98 @@ table (five of five items) and gave::
 
 Sign-off counts 46,195 nets rerouted, of the 128,945 whose wires the stage
 took out; the router, with the same guides at the same thread count, laid
-most of the others out again as the start had them. The goal of at most 400 rerouted nets, set from r10e's held-wire route, fails
-by two orders of magnitude. The router cannot keep the other wires (t11),
+most of the others out again as the start had them. The goal of at most 400
+rerouted nets, set from r10e's held-wire route, fails by two orders of
+magnitude. The router cannot keep the other wires (t11),
 and a route that holds them is not clean (r10e), so this is the router's
 limit, not the ECO's size.
+
+A full ``signoff run`` of the same copy of the configuration (six jobs on
+cores 9 to 14, 2,105 s) then ended ``SIGNOFF FAIL t12_goals: 28 passed;
+failed: goals, record``. The record check failed because the copy's name
+has no row in ``runs/signoff.csv``; goals failed only on nets_rerouted.
+Every other check passed, among them:
+
+============  =============================================================
+routing       6 of 6 items, no router marker
+drc           3 of 3 items, 0 violations
+lvs           7 of 7 items
+equiv, rtl    passed, against the copy's synthesis and RTL
+gatesim       24 of 24 items
+slack         36 of 36 items: setup +10.5 ps at SS, hold +5.1 at FF, +10.2
+              at SS, +12.2 at TT, in both modes
+frozen        5 of 5 items (ports, pins, pin_order, outline, placement)
+figures       skew 51.1 ps, 80.8 mW, IR drop 1.89%, 700,530 um of wire and
+              1,233,864 vias
+============  =============================================================
+
+The run of record that was stopped (r11)
+---------------------------------------
+
+Run r11 was started at a5038dd as release 1.1's run of record: one ``make
+signoff SIGNOFF_ARGS=--record`` from an empty build in a fresh clone, on
+cores 0 to 14, beside trial t12. Its synthesis, placement and tree came out
+byte-equal to r10's (``1_synth.v``, ``3_3_place.odb``, ``4_cts.odb``), and
+its global-route report was equal to r10's, though the database differs
+from r10's in 100 bytes (not traced). Its detailed route found the same
+27,871 markers after pass 0 as r10's. When t12's repair, final and
+sign-off stages ran beside it, the machine ran out of memory, and the
+kernel killed the router (39.9 GB resident) 41 minutes in; make stopped
+with exit 2 after 6,703 s. A second full run could not finish within the
+session, so there is no run of record of release 1.1.
+
+Candidate on r10's build through make (r10f)
+--------------------------------------------
+
+``make eco1-signoff SIGNOFF_ARGS=--record`` at 31f750c on r10's build, on
+cores 0 to 14 with the flow at eight threads, ran the ECO's stages from
+``eco1_route`` on, since the ``eco1`` stage and the copy's synthesis kept
+their stamps. It repeated t12:
+
+==============  ============================================================
+eco1_route      4,542 s, 43.4 GB; markers by pass 27,759, 2,333, 1,115, 19,
+                4, 4, 0
+eco1_repair     167 s, 4.2 GB; one Vt swap for hold, hold at FF +4.9 to
+                +5.1 ps
+eco1_final      185 s, 3.5 GB
+sign-off        ``SIGNOFF OPEN uwb_acq_eco1 (not signed off): 28 passed;
+                open: goals``; nets_rerouted 46,195 (at most 400) is the
+                open item, listed in ``signoff/pending``
+figures         setup +10.5 ps at SS, hold +5.1 at FF, +10.2 at SS, +12.2
+                at TT; skew 51.1 ps; 80.8 mW; IR drop 1.89%; DRC 0; 115
+                cells added, 1 resized, none moved or removed
+==============  ============================================================
+
+The make then wrote the hand-off views into ``build/handoff_eco1`` and ran
+the own checks on the ECO's database, all of which passed, and ended with
+exit 0 after 7,187 s::
+
+   placement digest 2cc2a951343a809aaf1a2720584f79fdcaec7ddbff638f2597b191cf4d011010 (287977 instances, 520 pin shapes)
+   FOURSTATE PASS: 3814 cycles of tests/cases/small, 9 reports, no unknown control output
+   SCAN PASS: 32 chains, 17278 flops, longest 542, 1116 cycles shifted
+   PASS clock skew at slow 55.7 ps, at most 80.0 ps
+   PASS clock skew at fast 42.7 ps, at most 80.0 ps
+   PASS SLVT share 14.12%, at most 32.0%
+   check-fail-eco1-cones: the cone copy stopped on a new register without a twin
+
+The read-back of these views in release 1.0.1's harness (``make
+eco1-read-handoff HANDOFF_RUN_NAME=r10f``) was started at the end of the
+session and stopped unfinished when the session landed: its SPEF and SDC
+read without an unannotated driver or unconstrained endpoint, and its
+comparison with sign-off's port slacks and the timing harness did not run
+to the end, so the read-back is not done. ``runs/eco1_r10f_area.png`` shows r10f's layout beside the new
+``shadow_strongest`` flop and ``runs/layout_r10f.png`` the whole block.
+
 
 Not done
 --------
 
-- A clean route. The next try is the issue's own route, ``global_route
-  -end_incremental`` and ``detailed_route`` over the whole die, with the
-  machine to itself (about 40 GB and an hour, by the first attempt above),
-  or new cells placed where no neighbour's pin access runs over them.
-- A run of record: ``make signoff`` from an empty build at one commit.
-- The read-back of release 1.1's views in the harness of release 1.0.1.
+- A run of record of release 1.1: ``make signoff`` from an empty build at
+  one commit, with the machine to itself from the detailed route on (two
+  detailed routes of 40 GB each cannot share its 48 GB).
+- The goal on rerouted nets, which the router cannot meet (see
+  ``signoff/pending``). With it open, release 1.1's sign-off can be
+  SIGNOFF OPEN at best, and the release bars cannot pass.
+- The read-back of release 1.1's views in release 1.0.1's harness.
 - The eco1 stage compares its start with release 1.0.1's digest only; on
   r10's build, which holds release 1.0's layout, it reports a difference.
-
