@@ -322,11 +322,9 @@ exit 0 after 7,187 s::
    check-fail-eco1-cones: the cone copy stopped on a new register without a twin
 
 The read-back of these views in release 1.0.1's harness (``make
-eco1-read-handoff HANDOFF_RUN_NAME=r10f``) was started at the end of the
-session and stopped unfinished when the session landed: its SPEF and SDC
-read without an unannotated driver or unconstrained endpoint, and its
-comparison with sign-off's port slacks and the timing harness did not run
-to the end, so the read-back is not done. ``runs/eco1_r10f_area.png`` shows r10f's layout beside the new
+eco1-read-handoff HANDOFF_RUN_NAME=r10f``, 8 cores) read the SPEF and SDC
+with no unannotated driver and no unconstrained endpoint, and ended
+``HARNESS on r10f: PASS, 3820 arcs within -5 to +10 ps`` with exit 0. ``runs/eco1_r10f_area.png`` shows r10f's layout beside the new
 ``shadow_strongest`` flop and ``runs/layout_r10f.png`` the whole block.
 
 
@@ -339,6 +337,5 @@ Not done
 - The goal on rerouted nets, which the router cannot meet (see
   ``signoff/pending``). With it open, release 1.1's sign-off can be
   SIGNOFF OPEN at best, and the release bars cannot pass.
-- The read-back of release 1.1's views in release 1.0.1's harness.
 - The eco1 stage compares its start with release 1.0.1's digest only; on
   r10's build, which holds release 1.0's layout, it reports a difference.
