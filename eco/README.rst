@@ -109,9 +109,8 @@ neighbours. A cell takes out exactly the fillers under it; no other cell
 moves. The final route stage fills the gaps again under the prefix
 ``ECO1_FILLER_``.
 
-The detailed router has no incremental mode on this block. Started on the
-routed database with every other wire kept (trial t11 in
-``runs/eco1_trials.rst``), it reworked the whole die in every pass at 40 GB,
+Started on the routed database with every other wire kept (trial t11 in
+``runs/eco1_trials.rst``), the detailed router reworked the whole die in every pass at 40 GB,
 its markers fell only from 1,205 to 551 in its second pass, and it stopped
 twice with DRT-1231 on pins far from the change. An earlier route of only
 the opened nets, with every other net held as special wires in a scratch
@@ -130,7 +129,12 @@ The route closes: on r10's build it went from 27,759 router markers after
 the first pass to none in seven, and sign-off then passed routing, DRC and
 LVS (trial t12, ``runs/eco1_trials.rst``). Sign-off counts 46,195 nets
 rerouted, against the goal of at most 400 that was set from the held-wire
-route; that goal stays in ``signoff/pending`` as the router's limit. A
+route; that goal stays in ``signoff/pending``. Trial t13 later found why
+the kept wires made the router rework the die: it measured the tree's root
+nets, which carry non-default rules, against the rails at the rules'
+spacing. With those rules off for the route, the kept-wire route closed in
+four passes and changed the geometry of 258 nets; the stage has not taken
+that method yet (``runs/eco1_trials.rst``). A
 routed database from DEF is no longer read, so the grid's connection rules
 stay those of the power grid stage. ``eco1_repair`` then runs release 1.0's
 ECO script unchanged on the routed ECO; on t12 it made one cell of a hold

@@ -328,14 +328,100 @@ with no unannotated driver and no unconstrained endpoint, and ended
 ``shadow_strongest`` flop and ``runs/layout_r10f.png`` the whole block.
 
 
+Incremental route with the tree's rules off (t13)
+-------------------------------------------------
+
+``signoff help closing`` (as read on 2026-12-23, signoff 1.6d) gives the
+cure for DRT-1231 on a routed block: destroy the wires of the nets that
+stopped the router and run it again. Trial t13 followed it on run r12's
+build (``runs/repeatable_build.rst``; release 1.0's layout, digest
+923abda2..., the same design as r10's), with the ``eco1`` stage of 07e4da3
+run by hand on r12's final database (120.6 s, 4.5 GB; 115 cells added,
+139 fillers taken out, 242 nets opened, the same figures as on r10's build).
+Each attempt ran the trial script ``runs/t13/t13_route.tcl`` in a fresh
+session from that database, with the route stage's call of the router at
+eight threads on cores 0 to 7, keeping every wire that the ``eco1`` stage
+had not opened. The trial's scripts are committed in ``runs/t13`` as they
+ran, with their paths on this machine; none is part of the flow.
+
+First, the access points. ``runs/t13/t13_access.tcl`` wrote the preferred
+access point of every connected signal pin as the database held it, then
+ran ``pin_access`` and wrote them again (415 s, 3.0 GB). Of 456,458 pins,
+only the 416 pins of the 115 new cells differ (they had none); every other
+pin, those of t11's two DRT-1231 stops among them, kept its access point.
+So the stops are not a change of access points.
+
+=======  ===============================  ====================================  ==========  =======
+Attempt  Nets opened beyond the ECO's     Router                                Time        Memory
+=======  ===============================  ====================================  ==========  =======
+a1       t11's two: ``_011700_``,         markers 1,205, then 546; DRT-1231 at  2,615 s     43.2 GB
+         ``_018539_``                     90% of pass 2 on lane 4's
+                                          ``result[82]`` SE
+                                          (``scan_en_tree_net12599``)
+a2       a1's and ``scan_en_tree_net``    stopped by hand after two minutes,    n/a         n/a
+         ``12599``                        for a3
+a3       as a2, and the tree's            markers 716, 43, 17, 0 (21 min);      1,782 s     42.0 GB
+         non-default rules taken off      no DRT-1231; 0 antenna violations
+         for the route
+=======  ===============================  ====================================  ==========  =======
+
+What a1's markers were. After a1's pass 1, 452 of its 546 markers had VDD
+or VSS on one side, 319 of them a clock root net on the other
+(``clknet_0_*``), spread over the whole die on M1 and M2 (Metal Spacing,
+508 of 546). The 180 root nets of the tree carry the tree builder's
+non-default rules (``CTS_NDR_*``, double spacing). The first route left
+them clean (release 1.0's sign-off passes routing and DRC), but the router,
+reading them back, measures their wires against the rails at the rule's
+spacing and reworks them. With the rules taken off the nets for the route
+(a3), pass 0 had 716 markers instead of 1,205, none of them M1 spacing,
+took 10 minutes instead of 17, and the route closed in four passes.
+
+a3 after extraction: setup +13.7 ps at SS, hold +9.6 ps at SS and +5.7
+ps at FF (r10f, the whole-die route after its Vt swap: +10.5, +10.2 and
++5.1). Against release 1.0's final DEF, 258 nets have other geometry: the
+242 that the ECO opened (115 of them new), the three opened for DRT-1231,
+and 13 that the router moved. 179 more differ only in that their segments
+now read TAPER: the router wrote the wires of the rule-less nets back as
+default-rule wires, with the same coordinates. A copy of the sign-off
+configuration naming a3's database (``--only frozen,goals``) passed frozen
+and failed the goal: ``nets_rerouted: 435 (at most 400)``, since it counts
+those 179.
+
+a4 kept a copy of each tree net's wire before the route and, where the
+DEF text of the net was equal before and after the route (both written with
+the rules off), put the saved wire back and the rule on again; nets that
+the router moved keep their new wire.
+
+It repeated a3's route pass for pass (716, 43, 17, 0; 1,722 s, 42.0 GB;
+the same slack), but gave back only 2 of the 180 saved wires, and the
+copy of the sign-off configuration again counted ``nets_rerouted: 435 (at
+most 400)``, with frozen passed. The comparison was too strict: the wires
+as the database held them carry each segment's rule (``TAPERRULE
+CTS_NDR_76`` in the DEF) even with the net's rule off, and the router's do
+not. With those tags taken out of both (``runs/t13/def_equal.py`` as now
+committed), a4's DEF files before and after the route give equal routing
+for all 180 tree nets; read with the earlier, stricter comparison they
+differed in 178. So the router moved no tree wire, and with the saved wires
+given back the count would be that of the nets with other geometry, about
+258; no route has been run with the corrected comparison, so that count is
+not measured.
+
 Not done
 --------
 
 - A run of record of release 1.1: ``make signoff`` from an empty build at
   one commit, with the machine to itself from the detailed route on (two
   detailed routes of 40 GB each cannot share its 48 GB).
-- The goal on rerouted nets, which the router cannot meet (see
-  ``signoff/pending``). With it open, release 1.1's sign-off can be
-  SIGNOFF OPEN at best, and the release bars cannot pass.
+- The goal on rerouted nets (see ``signoff/pending``). With it open,
+  release 1.1's sign-off can be SIGNOFF OPEN at best, and the release bars
+  cannot pass. t13's method (tree rules off for the route, saved tree
+  wires given back with the corrected comparison, DRT-1231 nets opened and
+  the route started again in a fresh session) is to become the
+  ``eco1_route`` stage and be run through make; the corrected comparison
+  has not run in a route.
+- The three DRT-1231 nets were found one attempt at a time (t11 twice, a1
+  once); why those pins lose their access in the router, while their
+  stored access points equal those that ``pin_access`` computes, was not
+  found.
 - The eco1 stage compares its start with release 1.0.1's digest only; on
   r10's build, which holds release 1.0's layout, it reports a difference.

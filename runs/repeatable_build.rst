@@ -160,6 +160,34 @@ detailed route had r10's 27,871 markers after the first pass. The kernel's
 out-of-memory killer stopped it there, 41 minutes into the detailed route,
 so the second build is still owed from the detailed route on.
 
+Run r12 (commit 07e4da3, session of 2026-12-23 to 24) was the next full
+build from an empty ``build/`` in a fresh clone, at eight threads on cores 0
+to 14 (``make signoff SIGNOFF_ARGS=--record``). Every database through the
+tree stage has r9's SHA-256 in the table above (synthesis 7482b9ccfb5e to
+tree ed1d013361db), and the split database is the ``x6`` runs'
+(11a78a6cb4c8). Its global-route report reads SS setup -51.9 ps (TNS
+-13,295.0), FF hold -1.0 ps. Its detailed route had r10's markers in every
+pass (27,871, 2,348, 1,096, 23, 11, 11, 0; 4,207 s, 40.7 GB), its report
+after extraction r10's figures (SS setup -9.7 ps, TNS -14.7, hold -10.3),
+and its final placement digest, read by the ``eco1`` stage's first line,
+is release 1.0's, 923abda2... (final DEF SHA-256 10db771fd66c...).
+
+A watcher script written in this session to stop the build when the ECO's
+part began matched the text of the sign-off recipe itself, and stopped the
+make two minutes into release 1.0's sign-off (23:37). The recipe's own
+commands were then run by hand on the same build (``signoff run
+signoff/uwb_acq.toml --out build/signoff_full --record``), which ended::
+
+   SIGNOFF PASS uwb_acq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with r10's figures: setup +13.5 ps at SS, hold +9.7, +11.3 and +5.7 ps at
+SS, TT and FF, 80.77 mW, IR drop 1.89%, DRC 0. The hand-off, the digest
+target and the own checks of that recipe were stopped to give the machine
+to trial t13 (``runs/eco1_trials.rst``) and were not run on r12. So main's
+build has now repeated release 1.0's layout twice from an empty ``build/``
+(r10, r12) through sign-off, the second time with its sign-off started by
+hand; r12 is not a run of record.
+
 ECO stage lookups
 -----------------
 

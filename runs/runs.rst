@@ -39,6 +39,9 @@ r10e   2026-12-23  009c79d   ECO sign-off     +14.2     0.0         +5.7   0    
 r11    2026-12-23  a5038dd   detailed route   stopped   n/a         n/a    0         n/a  n/a     eco1_trials.rst
 t12    2026-12-23  a5038dd   ECO sign-off     +10.5     0.0         +5.1   0         0    22,113  eco1_trials.rst
 r10f   2026-12-23  31f750c   ECO sign-off     +10.5     0.0         +5.1   0         0    22,113  eco1_trials.rst
+r12    2026-12-23  07e4da3   detailed route   -9.7      -14.7       -10.3  0         0    22,101  repeatable_build.rst
+r12    2026-12-24  07e4da3   sign-off         +13.5     0.0         +5.7   0         0    22,101  repeatable_build.rst
+t13a3  2026-12-24  07e4da3   ECO route        +13.7     0.0         +5.7   0         0    n/a     eco1_trials.rst
 =====  ==========  ========  ===============  ========  ==========  =====  ========  ===  ======  ===================
 
 r10e is release 1.1's layout ECO on r10's build, by ``make eco1-signoff``;
@@ -50,7 +53,13 @@ failed. r11 was to be release 1.1's run of record, one ``make signoff`` from
 an empty build; the kernel's out-of-memory killer stopped its detailed
 route 41 minutes in, when t12's sign-off started beside it. r10f is
 ``make eco1-signoff`` on r10's build at 31f750c; it ended SIGNOFF OPEN, with
-the goal on rerouted nets open in ``signoff/pending``. r9 is the run of record of release 1.0.1: one ``make signoff`` from an empty
+the goal on rerouted nets open in ``signoff/pending``. r12 is main's
+third full build from an empty ``build/`` (07e4da3); its release 1.0
+sign-off was started by hand after a stop, and it was stopped before the
+ECO's stages. t13a3 is the ECO's kept-wire route on r12's build with the
+tree's non-default rules off for the route (a trial script, not a flow
+stage); its figures are the route stage's after extraction, before any Vt
+swap. r9 is the run of record of release 1.0.1: one ``make signoff`` from an empty
 ``build/`` at commit 0019162, which ended SIGNOFF PASS (``runs/run_r9.rst``).
 r8 is release 1.0's: its clone was brought from 9552d29 to 463dc0f during
 global placement; the two commits differ only in the sign-off configuration.

@@ -12,13 +12,15 @@ if {![grt::have_routes]} {
 }
 
 # The eco1 stage ran the incremental global route, so every net has its guides: the route stage's for
-# the nets that the ECO left alone, new ones for the nets that it opened. The router has no incremental
-# mode on this block. Started on the routed database with the other wires kept (run t11 on r10's build),
+# the nets that the ECO left alone, new ones for the nets that it opened. Started on the routed database
+# with the other wires kept (run t11 on r10's build),
 # it took 40 GB and reworked the whole die in every pass, its markers fell only from 1,205 to 551 in its
 # second pass, and it stopped twice with DRT-1231 on pins far from the change that the ECO had not touched
 # (lane 12's accumulator[268] SI in the first pass, the detector's drained_q[14] D in the third). So every
 # signal wire is taken out and the die is routed again from its guides, as the route stage did, which
 # 'signoff help closing' gives as the other cure for that stop. Power and ground keep their special wires.
+# (Trial t13 found the cause of the rework, the tree's non-default rules read back against the rails; this
+# stage does not yet take its kept-wire method.)
 set taken 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {

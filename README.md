@@ -35,8 +35,10 @@ passing, and its layout is release 1.0's: placement digest 923abda2... and a
 final DEF byte-equal to r8's. So `make` on main rebuilds release 1.0, not
 release 1.0.1. A second full build, r11, repeated r10 byte for byte through
 the tree stage and was then stopped by the out-of-memory killer in detailed
-route, so a complete second build is still owed, and r10 has not been made a
-release of its own (the release bars were not run on it). Release 1.1 is not
+route. A third, r12 at 07e4da3, repeated r10's databases, router markers
+and sign-off figures and ended its release 1.0 sign-off `SIGNOFF PASS`
+(started by hand after a stop, `runs/repeatable_build.rst`), and r10 has not
+been made a release of its own (the release bars were not run on it). Release 1.1 is not
 released: its layout ECO closes every sign-off check but one goal of its own
 (below), and it has no run of record.
 
@@ -149,11 +151,12 @@ release 1.0's sign-off. The patch stage adds 115 cells (five scan flops, 28
 gates of their input cones, 46 decision muxes, 28 inverters and eight cells
 for `strongest_found`), takes out only the fillers under them (139) and
 opens 242 nets; no other cell moves. The route stage then takes out every
-signal wire and routes the whole die again from its guides, since OpenROAD's
-detailed router has no incremental mode on this block: kept wires made it
-rework the whole die in every pass and stop with DRT-1231 on untouched pins
-(trial t11), and a route of the opened nets among held wires left shorts
-(r10e). The repair stage is release 1.0's ECO script (Vt swaps only).
+signal wire and routes the whole die again from its guides: with the other
+wires kept, the router reworked the whole die in every pass and stopped with
+DRT-1231 on untouched pins (trial t11), and a route of the opened nets among
+held wires left shorts (r10e). Trial t13 found why the kept wires made the
+router rework the die (below), but the stage has not taken its method yet.
+The repair stage is release 1.0's ECO script (Vt swaps only).
 
 On r10's build (release 1.0's layout), trial t12 routed the die to no
 router marker in seven passes (4,139 s, 43.2 GB), one Vt swap mended hold,
@@ -163,10 +166,31 @@ modes (setup +10.5 ps at SS, hold +5.1 ps at FF), the frozen table (115
 cells added, 1 resized, none moved or removed) and every locked goal. It
 failed one goal of the ECO's own: 46,195 nets rerouted against at most 400,
 a bound set from r10e's held-wire route. That item stands in
-`signoff/pending` with a reason that starts with 'tool:', so sign-off of
-release 1.1 can at best be SIGNOFF OPEN, and the release bars ("nothing may
-be open") cannot pass while the router has no incremental mode
-(`runs/eco1_trials.rst`).
+`signoff/pending`, so sign-off of release 1.1 can at best be SIGNOFF OPEN,
+and the release bars ("nothing may be open") cannot pass until the route
+stage reroutes fewer nets (`runs/eco1_trials.rst`). The row's reason no
+longer starts with 'tool:': the router can route the ECO incrementally
+(t13), and what is missing is the project's stage.
+
+Trial t13 (session of 2026-12-24, on run r12's build) took the cure that
+`signoff help closing` gives for DRT-1231 (open the stopping nets' wires
+and route again) and found the cause of the whole-die rework: the router,
+reading back the wires of the tree's 180 root nets, measured them against
+the power rails at their non-default rule's double spacing (452 of 546
+markers after the second pass touched VDD or VSS, over the whole die). With
+those rules taken off the nets for the route (attempt a3, three nets opened
+for DRT-1231), the route closed in four passes (716, 43, 17, 0 markers;
+1,782 s, 42.0 GB) with setup +13.7 ps at SS and hold +5.7 ps at FF after
+extraction, and 258 nets changed geometry against release 1.0: the ECO's
+242, the three opened and 13 more. A copy of the sign-off configuration on
+a3's database counted 435 rerouted nets, since the router had written the
+tree nets' unchanged wires back without their rule.
+Attempt a4 put each tree net's saved wire back where the router had left
+its geometry as it was; its comparison of the DEF text was too strict (the
+saved wires carry per-segment rule tags), so it gave back 2 of 180 and
+again counted 435. With the tags stripped, all 180 tree nets' routing is
+equal before and after a4's route, so a corrected run should count about
+258; that run has not been made.
 
 Candidate r10f is `make eco1-signoff SIGNOFF_ARGS=--record` at 31f750c on
 r10's build, which ran the ECO's stages from `eco1_route` on (the `eco1`
@@ -184,7 +208,10 @@ The run of record, r11 (one `make signoff` from an empty build at
 a5038dd), was killed by the kernel's out-of-memory killer 40 minutes into
 its detailed route, when t12's sign-off started beside it; it reached the
 same placement, tree and first-pass router markers (27,871) as r10. Release
-1.1 is not signed off and has no run of record.
+1.1 is not signed off and has no run of record. r12 (one `make signoff`
+from an empty build at 07e4da3) rebuilt release 1.0's layout a second time
+and passed its sign-off, but was stopped at the ECO's part for trial t13
+(`runs/repeatable_build.rst`).
 
 ## RTL freeze
 
@@ -265,13 +292,19 @@ Known weaknesses, found and left open:
   on four cores (r9b). The split stage on main mends that on the evidence
   of stage runs and gave release 1.0's layout in its one full build (r10);
   a second full build (r11) repeated it byte for byte through the tree stage
-  and was stopped by the out-of-memory killer in detailed route, so the
-  second build is still owed from there (`runs/repeatable_build.rst`).
-- Release 1.1's layout ECO routes the whole die again, since the router
-  cannot route incrementally here: 46,195 nets rerouted against the goal of
-  400, listed in `signoff/pending` as the router's limit
+  and was stopped by the out-of-memory killer in detailed route. r12 repeated
+  it through sign-off (same stage databases through the tree, same router
+  markers, same sign-off figures), but its sign-off was started by hand after
+  a stop and its own checks were not run, and final DEFs of r10 and r12 were
+  not compared (r10's build is no longer on the machine)
+  (`runs/repeatable_build.rst`).
+- Release 1.1's layout ECO routes the whole die again: 46,195 nets
+  rerouted against the goal of 400, listed in `signoff/pending`
   (`runs/eco1_trials.rst`). Many of its wires therefore differ from release
   1.0's even far from the change, though placement, pins and outline do not.
+  Trial t13 routed the ECO incrementally with the tree's non-default rules
+  off for the route; the eco1_route stage has not taken that method, and
+  the DRT-1231 nets it opened (three) were found one attempt at a time.
 - The eco1 stage compares its start with release 1.0.1's placement digest
   only. On r10's build, which is release 1.0's layout, it reports that the
   start differs.
