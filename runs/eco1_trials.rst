@@ -404,7 +404,9 @@ for all 180 tree nets; read with the earlier, stricter comparison they
 differed in 178. So the router moved no tree wire, and with the saved wires
 given back the count would be that of the nets with other geometry, about
 258; no route has been run with the corrected comparison, so that count is
-not measured.
+not measured. ``runs/eco1_t13a4_area.png`` shows a4's routed layout
+beside the new ``shadow_strongest`` flop (``flow/scripts/eco1_image.tcl``
+on a4's database, without supplies and fillers).
 
 Not done
 --------
