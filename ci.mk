@@ -17,7 +17,7 @@ CI_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(CI_BUILD)/flow ORFS_WORK=$(C
 	CHECK_BUILD=$(CI_BUILD)/checks SIGNOFF_EARLY_OUT=$(CI_BUILD)/signoff_early \
 	FLOW_THREADS=$(CI_THREADS) CHECK_THREADS=$(CI_THREADS) FLOW_PLACEMENT=untimed
 
-ci: ci-signoff fourstate ci-flow eco1-function
+ci: ci-signoff fourstate ci-flow eco1-function check-def-routing
 
 ci-signoff:
 	signoff run signoff/uwb_acq.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci

@@ -148,7 +148,8 @@ $(ECO1_SYNTH): eco1-synth
 $(eval $(call flow_stage,eco1,$(FINAL_ODB),$(ECO1_ODB),flow/scripts/measure.tcl flow/scripts/eco1_cones.py \
 	scripts/placement_digest.tcl $(FLOW_BUILD)/final/6_final.spef $(ECO1_SYNTH) $(ECO1_START_DIGEST)))
 $(FLOW_BUILD)/eco1/inputs.sha: $(ECO1_SYNTH)
-$(eval $(call flow_stage,eco1_route,$(ECO1_ODB),$(ECO1_ROUTED_ODB),flow/scripts/measure.tcl))
+$(eval $(call flow_stage,eco1_route,$(ECO1_ODB),$(ECO1_ROUTED_ODB),flow/scripts/measure.tcl \
+	flow/scripts/def_routing.py eco/route_open_nets.txt))
 $(eval $(call flow_stage,eco1_repair,$(ECO1_ROUTED_ODB),$(ECO1_REPAIRED_ODB),flow/scripts/eco.tcl \
 	flow/scripts/measure.tcl flow/scripts/clock_tools.tcl))
 $(eval $(call flow_stage,eco1_final,$(ECO1_REPAIRED_ODB),$(ECO1_FINAL_ODB),flow/scripts/final.tcl flow/scripts/measure.tcl))
@@ -196,6 +197,22 @@ $(FLOW_BUILD)/eco1_final/eco_area.png: $(ECO1_FINAL_ODB) flow/scripts/eco1_image
 # The cone copy must stop on a patched netlist whose new register has no twin in the start: here
 # tail_strongest is renamed tail_strongest_copy, so that no tail_report_every_copy exists.
 ECO1_CONES_FAIL := build/eco1/fail_cones
+
+# The eco1_route stage gives a tree net back its saved wire only where def_routing.py finds its
+# routing unchanged. On the case files it must keep the net that differs only by rule tags and
+# drop the moved, the extended and the newly routed ones, and it must fail on a missing net.
+DEF_ROUTING_CASES := tests/cases/def_routing
+
+.PHONY: check-def-routing
+check-def-routing:
+	@mkdir -p build/def_routing
+	python3 flow/scripts/def_routing.py $(DEF_ROUTING_CASES)/before.def $(DEF_ROUTING_CASES)/after.def \
+		$(DEF_ROUTING_CASES)/names.txt > build/def_routing/names.out
+	cmp build/def_routing/names.out $(DEF_ROUTING_CASES)/expected.txt
+	python3 flow/scripts/def_routing.py $(DEF_ROUTING_CASES)/before.def $(DEF_ROUTING_CASES)/after.def \
+		$(DEF_ROUTING_CASES)/names_missing.txt > build/def_routing/missing.out 2>&1; test $$? = 1
+	grep -q '^nets missing from a DEF file: clk_gone$$' build/def_routing/missing.out
+	@echo "check-def-routing: kept the one unchanged net and failed on the missing one"
 
 .PHONY: check-fail-eco1-cones
 

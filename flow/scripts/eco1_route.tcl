@@ -1,4 +1,4 @@
-# Release 1.1 ECO: detailed route of the ECO's database over the whole die, fill and extraction
+# Release 1.1 ECO: incremental detailed route of the ECO's database, fill and extraction
 set ::clock_tree_built 1
 set corners {slow fast}
 source [file join [file dirname [info script]] load.tcl]
@@ -11,32 +11,69 @@ if {![grt::have_routes]} {
     error "the database holds no global route"
 }
 
-# The eco1 stage ran the incremental global route, so every net has its guides: the route stage's for
-# the nets that the ECO left alone, new ones for the nets that it opened. Started on the routed database
-# with the other wires kept (run t11 on r10's build),
-# it took 40 GB and reworked the whole die in every pass, its markers fell only from 1,205 to 551 in its
-# second pass, and it stopped twice with DRT-1231 on pins far from the change that the ECO had not touched
-# (lane 12's accumulator[268] SI in the first pass, the detector's drained_q[14] D in the third). So every
-# signal wire is taken out and the die is routed again from its guides, as the route stage did, which
-# 'signoff help closing' gives as the other cure for that stop. Power and ground keep their special wires.
-# (Trial t13 found the cause of the rework, the tree's non-default rules read back against the rails; this
-# stage does not yet take its kept-wire method.)
-set taken 0
+# The eco1 stage ran the incremental global route and took out the wires of the nets that it opened;
+# every other net keeps release 1.0's wires, and the router works only where the ECO left nets
+# unrouted or its own checks find a marker (trial t13 on run r12's build, attempt a3).
+set unrouted 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr taken
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+        incr unrouted
     }
 }
-tee -append -file $report [list puts "signal wires taken out ahead of the route: $taken"]
 
-# the route stage's call, with its thread count and passes
+# Nets that stopped an earlier route of this database with DRT-1231 lose their wires too
+# (eco/route_open_nets.txt, which says where each was seen).
+set opened 0
+set channel [open [file join [file dirname [info script]] .. .. eco route_open_nets.txt]]
+foreach line [split [read $channel] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string index $name 0] eq "#"} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco/route_open_nets.txt names $name, which the database does not hold"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr opened
+    }
+}
+close $channel
+tee -append -file $report [list puts "nets without wires from the eco1 stage: $unrouted; opened here: $opened"]
+
+# The clock tree's root nets carry non-default rules (double spacing). With them on, the router read
+# release 1.0's tree wires back against the rails at that spacing, marked them over the whole die and
+# reworked it in every pass (t13, attempt a1: 1,205 markers, then 546, then DRT-1231). The rules come
+# off for the route and go back before the save. Each of those nets keeps a copy of its wire, owned
+# by no net, since the router writes back every wire of a net without a rule as default-rule
+# segments: where the net's routing is as before, the copy goes back and the net keeps its rule on
+# every segment; where the router moved it, the new wire stays.
+set ndr_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        continue
+    }
+    set saved NULL
+    if {[$net getWire] ne "NULL"} {
+        set saved [odb::dbWire_create $block]
+        $saved append [$net getWire]
+    }
+    lappend ndr_nets [list $net $rule $saved]
+    $net setNonDefaultRule NULL
+}
+tee -append -file $report [list puts "non-default rules taken off for the route: [llength $ndr_nets]"]
+set names_file $::env(FLOW_DIR)/ndr_nets.txt
+set channel [open $names_file w]
+puts $channel [join [lmap triple $ndr_nets {[lindex $triple 0] getName}] \n]
+close $channel
+write_def $::env(FLOW_DIR)/before.def
+
+# The router stops with DRT-1231 where a pin has no access point: the log names the pin, whose net
+# then goes into eco/route_open_nets.txt.
 set drc_report $::env(FLOW_DIR)/drc.rpt
-tee -variable route_log [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 \
+tee -variable route_log [list detailed_route -output_drc $drc_report -drc_report_iter_step 1 \
     -droute_end_iter 20 -verbose 1]
 set passes [regexp -all -inline -line {Number of violations = \d+} $route_log]
 tee -append -file $report [list puts "router markers by pass: [lmap pass $passes {lindex $pass end}]"]
@@ -57,6 +94,26 @@ if {[file exists $drc_report]} {
     set markers [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
 }
 tee -append -file $report [list puts "detailed route: $markers router markers (see $drc_report)"]
+
+# The tree's nets get their rules back; those that the router left as they were get their saved
+# wires back as well (flow/scripts/def_routing.py compares the routing without the rule tags).
+write_def $::env(FLOW_DIR)/after.def
+set unchanged [split [string trim [exec python3 [file join [file dirname [info script]] def_routing.py] \
+    $::env(FLOW_DIR)/before.def $::env(FLOW_DIR)/after.def $names_file]] \n]
+set restored 0
+foreach triple $ndr_nets {
+    lassign $triple net rule saved
+    if {$saved ne "NULL" && [$net getName] in $unchanged} {
+        odb::dbWire_destroy [$net getWire]
+        $saved attach $net
+        incr restored
+    } elseif {$saved ne "NULL"} {
+        odb::dbWire_destroy $saved
+    }
+    $net setNonDefaultRule $rule
+}
+tee -append -file $report [list puts "tree nets given back their saved wires: $restored of [llength $ndr_nets]"]
+file delete $::env(FLOW_DIR)/before.def $::env(FLOW_DIR)/after.def
 
 # fill again, under a prefix of its own
 filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
