@@ -69,6 +69,9 @@ if {[tcl::mathop::+ {*}[dict values $before]] == 0 && ![setup_short] && ![hold_s
     # Nothing fails, so the routed database goes on unchanged, with its router patches intact.
     tee -append -file $::env(FLOW_DIR)/report.txt {puts "nothing to mend"}
     file copy -force $::env(FLOW_INPUT) $::env(FLOW_OUTPUT)
+    # file copy keeps the input's date, which is older than this stage's stamp: make would then take
+    # the stage as never run and run it again on every call (seen in release 1.1's eco1_repair, r12f)
+    file mtime $::env(FLOW_OUTPUT) [clock seconds]
     exit
 }
 
