@@ -68,8 +68,10 @@ Stage             Work
                   adds the new registers and their input cones, patches the decision
                   registers, stitches scan, places the new cells on filler sites and
                   routes the opened nets globally (incremental global route)
-``eco1_route``    takes out every signal wire, routes the whole die again in detail
-                  from its guides, fills again and extracts
+``eco1_route``    keeps release 1.0's wires, opens three nets that stopped earlier
+                  routes, routes in detail with the tree's non-default rules off,
+                  gives the tree nets back their rules and unchanged wires, fills
+                  again and extracts
 ``eco1_repair``   release 1.0's ECO script: threshold-voltage swaps for any setup
                   miss under +10 ps, hold miss under +5 ps, slew or capacitance miss
 ``eco1_final``    writes the final views, as release 1.0's final stage does
@@ -109,33 +111,44 @@ neighbours. A cell takes out exactly the fillers under it; no other cell
 moves. The final route stage fills the gaps again under the prefix
 ``ECO1_FILLER_``.
 
-Started on the routed database with every other wire kept (trial t11 in
-``runs/eco1_trials.rst``), the detailed router reworked the whole die in every pass at 40 GB,
-its markers fell only from 1,205 to 551 in its second pass, and it stopped
-twice with DRT-1231 on pins far from the change. An earlier route of only
-the opened nets, with every other net held as special wires in a scratch
-session, left shorts and corner-spacing misses beside the new cells, which
-the router did not see against held wires (run r10e). So ``eco1_route``
-takes out every signal wire and routes the die again from its guides, as
-the route stage did: the route stage's guides for the nets that the ECO
-left alone, and new ones from the incremental global route for the nets it
-opened. This is the second cure that ``signoff help closing`` gives for the
-router's stop on a routed block. It costs a full detailed route (about an
-hour and 40 GB at eight threads), and every signal net is routed again, so
-many of the ECO's wires differ from release 1.0's even far from the change. Placement
-is the ECO's: no start cell moves.
+``eco1_route`` starts from the ECO's database as the eco1 stage leaves
+it: release 1.0's wires on every net that the ECO left alone, none on the
+242 nets it opened, whose guides come from the incremental global route.
+It then works in four steps (``flow/scripts/eco1_route.tcl``):
 
-The route closes: on r10's build it went from 27,759 router markers after
-the first pass to none in seven, and sign-off then passed routing, DRC and
-LVS (trial t12, ``runs/eco1_trials.rst``). Sign-off counts 46,195 nets
-rerouted, against the goal of at most 400 that was set from the held-wire
-route; that goal stays in ``signoff/pending``. Trial t13 later found why
-the kept wires made the router rework the die: it measured the tree's root
-nets, which carry non-default rules, against the rails at the rules'
-spacing. With those rules off for the route, the kept-wire route closed in
-four passes and changed the geometry of 258 nets; the stage has not taken
-that method yet (``runs/eco1_trials.rst``). A
-routed database from DEF is no longer read, so the grid's connection rules
-stay those of the power grid stage. ``eco1_repair`` then runs release 1.0's
+1. It takes out the wires of the nets listed in ``eco/route_open_nets.txt``.
+   Each of the three stopped an earlier route of this database with
+   DRT-1231, a pin without an access point, far from the change; taking
+   the stopping net's wires out too is the cure that ``signoff help
+   closing`` gives. The cause is not known: the access points that the
+   router computes again equal the stored ones on every pin of release 1.0
+   (trial t13). A new stop of this kind names its pin in the stage's log,
+   and its net goes into the list.
+2. It takes the non-default rules (double spacing) off the clock tree's 180
+   root nets, keeping a copy of each one's wire. With the rules on, the
+   router read release 1.0's tree wires back, measured them against the
+   power rails at the rules' spacing and reworked the whole die in every
+   pass: 1,205 markers, then 546, then a stop with DRT-1231 (trial t11 and
+   t13, attempt a1).
+3. It routes in detail with the route stage's settings, and repairs
+   antennas while the rules are still off.
+4. It puts the rules back, and gives each tree net its saved wire back
+   where ``flow/scripts/def_routing.py`` finds the net's routing equal
+   before and after the route, once the per-segment rule tags are taken
+   out (the router writes a net without a rule as default-rule segments).
+   ``make check-def-routing`` runs that comparison on small case files and
+   sees it fail on a missing net.
+
+An earlier form of the stage took out every signal wire and routed the
+die again from its guides (trial t12 and candidate r10f): it closed, but
+sign-off counted 46,195 rerouted nets against the goal of at most 400. A
+route of only the opened nets with every other net held as special wires
+in a scratch session left shorts beside the new cells, which the router
+did not see against held wires (run r10e). On run r12's build (release
+1.0's layout), the present stage routed in four passes (716, 43, 17 and
+0 markers, 1,895 s, 42.0 GB) and gave all 180 tree nets their saved wires
+back (candidate r12f, ``runs/eco1_trials.rst``). Placement is the ECO's:
+no start cell moves. A routed database from DEF is no longer read, so the
+grid's connection rules stay those of the power grid stage. ``eco1_repair`` then runs release 1.0's
 ECO script unchanged on the routed ECO; on t12 it made one cell of a hold
 path a slower Vt (hold at FF +4.9 to +5.1 ps).

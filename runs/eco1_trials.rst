@@ -408,19 +408,65 @@ not measured. ``runs/eco1_t13a4_area.png`` shows a4's routed layout
 beside the new ``shadow_strongest`` flop (``flow/scripts/eco1_image.tcl``
 on a4's database, without supplies and fillers).
 
+The stage through make on r12's build (r12f)
+--------------------------------------------
+
+Commit 9371a77 made t13's method the ``eco1_route`` stage
+(``flow/scripts/eco1_route.tcl``): the three DRT-1231 nets are opened from
+``eco/route_open_nets.txt``, the tree's rules are off for the route, and
+each tree net's saved wire goes back where ``flow/scripts/def_routing.py``
+finds its routing unchanged with the rule tags taken out. ``make
+eco1-signoff`` at 9371a77, in r12's clone with r12's build, on cores 0 to 7
+with the flow at eight threads, ran the copy's synthesis, the ``eco1``
+stage (129 s, 4.5 GB; its database byte-equal to t13's, SHA-256
+653616dd...) and the three later stages:
+
+==============  ============================================================
+eco1_route      1,895 s, 42.0 GB; 242 nets without wires from the eco1
+                stage, 3 opened, 180 rules off; markers by pass 716, 43,
+                17, 0 (a3's); 0 antenna violations; all 180 tree nets given
+                back their saved wires; after extraction setup +13.8 ps at
+                SS, hold +9.6 ps at SS and +5.7 ps at FF
+eco1_repair     125 s, 3.4 GB; no miss, nothing mended (no Vt swap)
+eco1_final      165 s, 3.5 GB
+sign-off        ``SIGNOFF FAIL uwb_acq_eco1 (not signed off): 28 passed;
+                failed: goals, record``. Both are bookkeeping of the commit:
+                the goal on rerouted nets passed (``nets_rerouted: 257 (at
+                most 400)``), and the goals check failed only on the pending
+                row that no longer had a failing item ("remove the row");
+                record failed since ``runs/signoff.csv`` had no row for
+                ``uwb_acq_eco1``. Every other check passed: frozen (115
+                cells added, 0 resized, 0 moved, 0 removed), routing (0
+                router markers), DRC (0), LVS, equivalence, gate simulation,
+                slack, IR drop
+figures         setup +13.8 ps at SS, hold +9.6 at SS, +11.3 at TT, +5.7 at
+                FF (both modes); sign-off skew 47.9 ps; 80.78 mW; IR drop
+                1.89%; wire 700,510 um, 1,234,185 vias
+==============  ============================================================
+
+The make then wrote the hand-off views and ran the own checks on the ECO's
+database, all of which passed, and exited 2 after 5,398 s (the sign-off's
+failure)::
+
+   placement digest 53a5c2c02c3f2a353158ede99ee7f3f52ff87f110298bf82a647cd123d7c5fcd (287977 instances, 520 pin shapes)
+   FOURSTATE PASS: 3814 cycles of tests/cases/small, 9 reports, no unknown control output
+   SCAN PASS: 32 chains, 17278 flops, longest 542, 1116 cycles shifted
+   PASS clock skew at slow 52.6 ps, at most 80.0 ps
+   PASS clock skew at fast 41.5 ps, at most 80.0 ps
+   PASS SLVT share 14.12%, at most 32.0%
+   check-fail-eco1-cones: the cone copy stopped on a new register without a twin
+
+The placement digest differs from r10f's (2cc2a951...), since r10f's Vt
+swap resized one cell and r12f has none. Commit 704e994 then took the goal's row out of
+``signoff/pending``, and the run of record r13 started from an empty build at that commit.
+``runs/eco1_r12f_area.png`` shows r12f's layout beside the new
+``shadow_strongest`` flop (``make eco1-image``).
+
 Not done
 --------
 
-- A run of record of release 1.1: ``make signoff`` from an empty build at
-  one commit, with the machine to itself from the detailed route on (two
-  detailed routes of 40 GB each cannot share its 48 GB).
-- The goal on rerouted nets (see ``signoff/pending``). With it open,
-  release 1.1's sign-off can be SIGNOFF OPEN at best, and the release bars
-  cannot pass. t13's method (tree rules off for the route, saved tree
-  wires given back with the corrected comparison, DRT-1231 nets opened and
-  the route started again in a fresh session) is to become the
-  ``eco1_route`` stage and be run through make; the corrected comparison
-  has not run in a route.
+- A run of record of release 1.1 is r13 (``runs/runs.rst``); until it
+  lands, r12f is a candidate on a rebuilt release 1.0 only.
 - The three DRT-1231 nets were found one attempt at a time (t11 twice, a1
   once); why those pins lose their access in the router, while their
   stored access points equal those that ``pin_access`` computes, was not

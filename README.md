@@ -150,68 +150,40 @@ and runs the own checks on its database; `make signoff` runs it after
 release 1.0's sign-off. The patch stage adds 115 cells (five scan flops, 28
 gates of their input cones, 46 decision muxes, 28 inverters and eight cells
 for `strongest_found`), takes out only the fillers under them (139) and
-opens 242 nets; no other cell moves. The route stage then takes out every
-signal wire and routes the whole die again from its guides: with the other
-wires kept, the router reworked the whole die in every pass and stopped with
-DRT-1231 on untouched pins (trial t11), and a route of the opened nets among
-held wires left shorts (r10e). Trial t13 found why the kept wires made the
-router rework the die (below), but the stage has not taken its method yet.
-The repair stage is release 1.0's ECO script (Vt swaps only).
+opens 242 nets; no other cell moves. The route stage keeps release 1.0's
+wires on every other net and routes incrementally: it opens three more nets
+that stopped earlier routes with DRT-1231 (`eco/route_open_nets.txt`),
+takes the clock tree's non-default rules off for the route, since with them
+on the router reworked the whole die against the rails, and gives each tree
+net its rule and, where the router left it as it was, its saved wire back
+(`eco/README.rst`, section "Layout"). The repair stage is release 1.0's ECO
+script (Vt swaps only).
 
-On r10's build (release 1.0's layout), trial t12 routed the die to no
-router marker in seven passes (4,139 s, 43.2 GB), one Vt swap mended hold,
-and `signoff run` on the result passed 28 checks: routing, DRC (0 markers),
-LVS, equivalence with the copy's synthesis, gate simulation, slack in both
-modes (setup +10.5 ps at SS, hold +5.1 ps at FF), the frozen table (115
-cells added, 1 resized, none moved or removed) and every locked goal. It
-failed one goal of the ECO's own: 46,195 nets rerouted against at most 400,
-a bound set from r10e's held-wire route. That item stands in
-`signoff/pending`, so sign-off of release 1.1 can at best be SIGNOFF OPEN,
-and the release bars ("nothing may be open") cannot pass until the route
-stage reroutes fewer nets (`runs/eco1_trials.rst`). The row's reason no
-longer starts with 'tool:': the router can route the ECO incrementally
-(t13), and what is missing is the project's stage.
+On run r12's build (release 1.0's layout), `make eco1-signoff` at 9371a77
+(candidate r12f, `runs/eco1_trials.rst`) routed the ECO in four passes
+(716, 43, 17 and 0 markers; 1,895 s, 42.0 GB), gave all 180 tree nets their
+saved wires back, needed no Vt swap, and sign-off passed every check of
+substance: routing, DRC (0 markers), LVS, equivalence with the copy's
+synthesis, gate simulation, slack in both modes (setup +13.8 ps at SS, hold
++5.7 ps at FF), the frozen table (115 cells added, none resized, moved or
+removed) and every goal, with 257 nets rerouted against at most 400. It
+ended SIGNOFF FAIL only on bookkeeping: the pending row of that goal was
+still in the list, and `runs/signoff.csv` had no row for release 1.1 yet.
+Commit 704e994 took the row out. The own checks on its database passed
+(scan through 32 chains of 17,278 flops, four-state, skew 52.6 and 41.5 ps,
+SLVT 14.12%).
 
-Trial t13 (session of 2026-12-24, on run r12's build) took the cure that
-`signoff help closing` gives for DRT-1231 (open the stopping nets' wires
-and route again) and found the cause of the whole-die rework: the router,
-reading back the wires of the tree's 180 root nets, measured them against
-the power rails at their non-default rule's double spacing (452 of 546
-markers after the second pass touched VDD or VSS, over the whole die). With
-those rules taken off the nets for the route (attempt a3, three nets opened
-for DRT-1231), the route closed in four passes (716, 43, 17, 0 markers;
-1,782 s, 42.0 GB) with setup +13.7 ps at SS and hold +5.7 ps at FF after
-extraction, and 258 nets changed geometry against release 1.0: the ECO's
-242, the three opened and 13 more. A copy of the sign-off configuration on
-a3's database counted 435 rerouted nets, since the router had written the
-tree nets' unchanged wires back without their rule.
-Attempt a4 put each tree net's saved wire back where the router had left
-its geometry as it was; its comparison of the DEF text was too strict (the
-saved wires carry per-segment rule tags), so it gave back 2 of 180 and
-again counted 435. With the tags stripped, all 180 tree nets' routing is
-equal before and after a4's route, so a corrected run should count about
-258; that run has not been made.
+An earlier form of the route stage took out every signal wire and routed
+the die again from its guides (trial t12, candidate r10f on r10's build):
+it closed with setup +10.5 ps and hold +5.1 ps after one Vt swap, but
+rerouted 46,195 nets. Trial t13 found why the kept-wire route had reworked
+the die, and r12f is its method as a stage.
 
-Candidate r10f is `make eco1-signoff SIGNOFF_ARGS=--record` at 31f750c on
-r10's build, which ran the ECO's stages from `eco1_route` on (the `eco1`
-stage and the copy's synthesis were unchanged). It repeated t12's route
-pass for pass (27,759 markers after the first pass, none after the
-seventh; 4,542 s, 43.4 GB), the same Vt swap (167 s) and the final stage
-(185 s), and ended `SIGNOFF OPEN uwb_acq_eco1: 28 passed; open: goals`,
-with the figures of t12: setup +10.5 ps at SS, hold +5.1 at FF, skew 51.1
-ps, 80.8 mW, IR drop 1.89%, 115 cells added, 1 resized, 0 moved, 46,195
-nets rerouted. Its own checks and the read-back of its views are in
-`runs/eco1_trials.rst`. r10f is a candidate on a rebuilt release 1.0, not a
-run of record.
-
-The run of record, r11 (one `make signoff` from an empty build at
-a5038dd), was killed by the kernel's out-of-memory killer 40 minutes into
-its detailed route, when t12's sign-off started beside it; it reached the
-same placement, tree and first-pass router markers (27,871) as r10. Release
-1.1 is not signed off and has no run of record. r12 (one `make signoff`
-from an empty build at 07e4da3) rebuilt release 1.0's layout a second time
-and passed its sign-off, but was stopped at the ECO's part for trial t13
-(`runs/repeatable_build.rst`).
+Run r13, one `make signoff SIGNOFF_ARGS=--record` from an empty build at
+704e994, is to be release 1.1's run of record (`runs/runs.rst`). The first try, r11, was stopped by the out-of-memory
+killer in detailed route when another sign-off started beside it; r12
+rebuilt release 1.0's layout and passed its sign-off, but was stopped at
+the ECO's part for trial t13 (`runs/repeatable_build.rst`).
 
 ## RTL freeze
 
@@ -298,13 +270,16 @@ Known weaknesses, found and left open:
   a stop and its own checks were not run, and final DEFs of r10 and r12 were
   not compared (r10's build is no longer on the machine)
   (`runs/repeatable_build.rst`).
-- Release 1.1's layout ECO routes the whole die again: 46,195 nets
-  rerouted against the goal of 400, listed in `signoff/pending`
-  (`runs/eco1_trials.rst`). Many of its wires therefore differ from release
-  1.0's even far from the change, though placement, pins and outline do not.
-  Trial t13 routed the ECO incrementally with the tree's non-default rules
-  off for the route; the eco1_route stage has not taken that method, and
-  the DRT-1231 nets it opened (three) were found one attempt at a time.
+- Release 1.1's route stage opens three nets that stopped earlier routes
+  with DRT-1231 on pins far from the change. They were found one attempt
+  at a time, and the cause is not known: the stored access points equal
+  those that `pin_access` computes. A build whose router stops on another
+  pin needs that pin's net added to `eco/route_open_nets.txt`.
+- At release 1.1's commit (704e994) the repair stage, when it has nothing
+  to mend, copies its input with the input's date, so make runs it again
+  (about two minutes, same database) at each later call; the final stage
+  is not run again, since its stamp hashes content. Fixed on main after
+  the release.
 - The eco1 stage compares its start with release 1.0.1's placement digest
   only. On r10's build, which is release 1.0's layout, it reports that the
   start differs.
@@ -353,7 +328,10 @@ the floorplan check on a square core, the flow on a constraint that matches
 nothing and on an unconstrained endpoint (`make check-fail-constraints`, with
 broken copies of the flow constraints in `tests/cases/`), and the five own
 checks (`make check-scripts-fail`). It also runs release 1.1's functional
-part on its patched copy (`make eco1-function`, below). `.ci/run` calls it.
+part on its patched copy (`make eco1-function`, below), and the comparison
+by which release 1.1's route stage gives tree nets their saved wires back, on
+small case files, with a missing net that must fail (`make check-def-routing`).
+`.ci/run` calls it.
 
 CI sets `FLOW_PLACEMENT=untimed`, and global placement then runs without
 timing and keeps the synthesis buffers. Timing-driven global placement took
