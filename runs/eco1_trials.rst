@@ -456,8 +456,15 @@ failure)::
    PASS SLVT share 14.12%, at most 32.0%
    check-fail-eco1-cones: the cone copy stopped on a new register without a twin
 
-The placement digest differs from r10f's (2cc2a951...), since r10f's Vt
-swap resized one cell and r12f has none. Commit 704e994 then took the goal's row out of
+The read-back of these views in release 1.0.1's harness (``make
+eco1-read-handoff HANDOFF_RUN_NAME=r12f``, cores 9 to 14, beside r13's global
+route) read every view as stated (0 unannotated drivers, 0 unconstrained
+endpoints) and ended ``HARNESS on r12f: PASS, 3820 arcs within -5 to +10 ps``
+with exit 0. The placement digest differs from r10f's (2cc2a951...), since r10f's Vt
+swap resized one cell and r12f has none. Each of the three later make calls
+(hand-off, digest, read-back) ran ``eco1_repair`` again for about two minutes
+with the same result, since the stage's copied database kept its input's
+date; commit d16df4d mends that on main. Commit 704e994 then took the goal's row out of
 ``signoff/pending``, and the run of record r13 started from an empty build at that commit.
 ``runs/eco1_r12f_area.png`` shows r12f's layout beside the new
 ``shadow_strongest`` flop (``make eco1-image``).
