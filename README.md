@@ -17,12 +17,20 @@ clone of commit 0019162, ended `SIGNOFF PASS` with `signoff/pending` empty,
 and every own check of the project passed on its final database. The target
 table below is r9's. Release 1.0 was run r8 (`runs/run_r8.rst`).
 
+Release 1.1, the strongest-cell decision as a functional ECO on release
+1.0's routed database, is **signed off** as run r13 (`runs/run_r13.rst`):
+one `make signoff SIGNOFF_ARGS=--record` from an empty `build/` in a fresh
+clone of commit 704e994 ended `SIGNOFF PASS` for both configurations, with
+both pending lists empty and both sets of own checks passing, and the
+release bars passed on the ECO's configuration (section "Release 1.1").
+
 ## Releases
 
 | Release | Flow and sign-off configuration | Record | Run | Verdict |
 |---|---|---|---|---|
 | 1.0 | 463dc0f (r8 started at 9552d29, which differs only in the sign-off configuration) | 6360bbc | r8 | SIGNOFF PASS, 28 passed; release bars 29 passed |
 | 1.0.1 | 0019162 | 3d48ace | r9 | SIGNOFF PASS, 28 passed; release bars 29 passed |
+| 1.1 | 704e994 (the ECO on release 1.0; `make signoff` builds both) | see `runs/run_r13.rst` | r13 | SIGNOFF PASS for uwb_acq (28 passed) and uwb_acq_eco1 (29 passed); release bars on uwb_acq_eco1 30 passed |
 
 Each release is rebuilt with `git checkout` of its flow commit and `make
 signoff` from an empty `build/`. Release 1.0.1's hand-off views then come
@@ -38,9 +46,10 @@ the tree stage and was then stopped by the out-of-memory killer in detailed
 route. A third, r12 at 07e4da3, repeated r10's databases, router markers
 and sign-off figures and ended its release 1.0 sign-off `SIGNOFF PASS`
 (started by hand after a stop, `runs/repeatable_build.rst`), and r10 has not
-been made a release of its own (the release bars were not run on it). Release 1.1 is not
-released: its layout ECO closes every sign-off check but one goal of its own
-(below), and it has no run of record.
+been made a release of its own (the release bars were not run on it).
+Release 1.1 is built by `make signoff` at its own commit, which builds
+release 1.0 first and the ECO on it; r13 repeated r12's final DEF byte for
+byte.
 
 ## Release 1.0.1
 
@@ -114,7 +123,7 @@ release (`runs/run_r8.rst`). Its timing models
 miss the OCV derates and disagree with sign-off by up to 58 ps
 (`runs/handoff.rst`); release 1.0.1 replaces them.
 
-## Release 1.1 (not released)
+## Release 1.1
 
 Release 1.1 adds a per-search choice to end a search on the strongest cell
 (bit 1 of context field 0x08, `strongest`), for a preamble strong enough to
@@ -179,11 +188,16 @@ it closed with setup +10.5 ps and hold +5.1 ps after one Vt swap, but
 rerouted 46,195 nets. Trial t13 found why the kept-wire route had reworked
 the die, and r12f is its method as a stage.
 
-Run r13, one `make signoff SIGNOFF_ARGS=--record` from an empty build at
-704e994, is to be release 1.1's run of record (`runs/runs.rst`). The first try, r11, was stopped by the out-of-memory
-killer in detailed route when another sign-off started beside it; r12
-rebuilt release 1.0's layout and passed its sign-off, but was stopped at
-the ECO's part for trial t13 (`runs/repeatable_build.rst`).
+Run r13 (`runs/run_r13.rst`), one `make signoff SIGNOFF_ARGS=--record`
+from an empty build at 704e994, is release 1.1's run of record. It rebuilt
+release 1.0's layout (final DEF byte-equal to r12's, placement digest
+923abda2...) and signed it off, then built the ECO, whose final DEF is
+byte-equal to r12f's, and signed it off with the figures of r12f; both own
+check sets passed. Its figures are in the second target table below. The
+first try at a run of record, r11, was stopped by the out-of-memory killer
+in detailed route when another sign-off started beside it; r12 rebuilt
+release 1.0's layout and passed its sign-off, but was stopped at the ECO's
+part for trial t13 (`runs/repeatable_build.rst`).
 
 ## RTL freeze
 
@@ -209,7 +223,8 @@ hold it as goals. Figures of the freeze (run p4) and of the current netlist
 
 Figures come from run r9 (`runs/run_r9.rst`, `runs/runs.rst`): the sign-off
 run `signoff run signoff/uwb_acq.toml --record` into `build/signoff_full`
-(every check, both modes, SS, TT and FF; its figures are `runs/signoff.csv`)
+(every check, both modes, SS, TT and FF; its figures were `runs/signoff.csv`
+until run r13 renewed the file with its own, those of release 1.0's layout)
 and the project's own checks on the final database, both made by `make
 signoff`. Release 1.0's run r8 gave figures within 2.4 ps of these
 (`runs/run_r8.rst`).
@@ -252,6 +267,38 @@ The synthesized count is more than twice the plan's estimate. The lanes cause
 it: each holds 806 flops and 16 saturating 19-bit adders, which the fast
 carry map of the flow builds from about 3,800 cells. The lane count stays at
 16, since fewer lanes need more than eight passes and miss 1,024 cycles.
+
+### Release 1.1
+
+Figures come from run r13 (`runs/run_r13.rst`): `signoff run
+signoff/uwb_acq_eco1.toml --record` into `build/signoff_eco1` and the own
+checks on the ECO's final database, both made by `make signoff`. The rows
+that the ECO cannot change (utilization at the start of placement, outline)
+are release 1.0's.
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Clock, setup at SS | 889 ps, at least +10 ps after the ECO | +13.8 ps (func SS); +153.8 TT, +198.2 FF; shift +843.3 | r13, signoff |
+| Hold at SS, TT and FF | at least +5 ps at FF after the ECO | +9.6 ps (SS), +11.3 (TT), +5.7 (FF), both modes | r13, signoff |
+| Slew, capacitance | Liberty and SDC limits | no miss; worst slew 291.1 ps at SS (`u_feedthrough.dout[63]`, D) and 272.2 ps at FF against 320 ps; worst load 17.6 fF of 23.0 | r13, signoff electrical |
+| ECO size | cells added at most 125, moved 0, nets rerouted at most 400 | 115 added, 0 moved, 0 resized, 0 removed; 139 fillers taken out and 246 placed again; 257 nets rerouted | r13, signoff goals, frozen; eco1 and eco1_route stages |
+| Frozen | ports, pins, pin order, outline and placement of release 1.0 | 0 changes in each | r13, signoff frozen |
+| Cells | locked ceiling 100,000 planned, 150,000 synthesized | 117,565 synthesized (copy), 17,278 flops; 128,318 placed and routed (29,294 buffers and inverters, 2,049 clock buffers) | r13, signoff size, placement |
+| SLVT share | at most 32% of cells | 14.12% of the routed cells | r13 (`make slvt-share`) |
+| Clock skew | at most 80 ps at SS and FF | 52.6 ps at SS, 41.5 ps at FF, extracted; 47.9 ps in sign-off's figure | r13 (`make clock-skew`), signoff |
+| Port skew | registers on port paths near the mean arrival | 24.0 ps | r13, signoff clocks |
+| Routing | M1 to M7 for signals, no marker | router markers 716, 43, 17, 0 by pass; no short, open or rule violation; 700,510 um, 1,234,185 vias | r13, signoff routing |
+| DRC, LVS | as release 1.0 | DRC: no marker outside the classes that stock blocks also break; LVS trace: no short, no open | r13, signoff drc, lvs |
+| Static IR drop | 3% per rail | 1.89% at worst (13.2 mV) | r13, signoff ir |
+| Clock slew | 60 ps at TT | 55.4 ps at worst | r13, signoff clocks |
+| Power | from the workload, with the locked macro powers | 80.8 mW at TT (macros 30.2 mW, clock 11.0 mW, leakage 0.24 mW) | r13, signoff power |
+| Equivalence, gate simulation | final netlist equal to the copy's synthesis and RTL; bench on both netlists | pass (17,281 registers); 24 of 24 gate runs, the five new cases among them | r13, signoff equiv, rtl, gatesim |
+| Clock-domain crossings | every crossing listed with its scheme | the reset pin into its two-flop synchronizer, in both modes | r13, signoff crossings |
+| Scan | full scan, shift through every chain with its order and polarity | 32 chains, 17,278 flops, longest 542; shift simulation of the final netlist passes (1,116 cycles) | r13 (`make scan-sim`) |
+| Four-state | no control output unknown after reset | passes on `tests/cases/small` (3,814 cycles) | r13 (`make fourstate`) |
+| Bench | release 1.0's runs cycle for cycle, the new cases bit-exact | 15 of 15 bench items; pass 128, grid 1,024, feedthrough 2 cycles | r13, signoff bench |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r13, signoff mutants |
+| Coverage | 90% of lines and branches | 99.67% of lines, 99.24% of branches | r13, signoff coverage |
 
 Known weaknesses, found and left open:
 
