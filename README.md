@@ -30,7 +30,7 @@ release bars passed on the ECO's configuration (section "Release 1.1").
 |---|---|---|---|---|
 | 1.0 | 463dc0f (r8 started at 9552d29, which differs only in the sign-off configuration) | 6360bbc | r8 | SIGNOFF PASS, 28 passed; release bars 29 passed |
 | 1.0.1 | 0019162 | 3d48ace | r9 | SIGNOFF PASS, 28 passed; release bars 29 passed |
-| 1.1 | 704e994 (the ECO on release 1.0; `make signoff` builds both) | see `runs/run_r13.rst` | r13 | SIGNOFF PASS for uwb_acq (28 passed) and uwb_acq_eco1 (29 passed); release bars on uwb_acq_eco1 30 passed |
+| 1.1 | 704e994 (the ECO on release 1.0; `make signoff` builds both) | 8f10bf7 | r13 | SIGNOFF PASS for uwb_acq (28 passed) and uwb_acq_eco1 (29 passed); release bars on uwb_acq_eco1 30 passed |
 
 Each release is rebuilt with `git checkout` of its flow commit and `make
 signoff` from an empty `build/`. Release 1.0.1's hand-off views then come
