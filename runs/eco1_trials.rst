@@ -472,8 +472,6 @@ date; commit d16df4d mends that on main. Commit 704e994 then took the goal's row
 Not done
 --------
 
-- Nothing of the run of record: r13 (``runs/run_r13.rst``) ran the
-  stage of r12f from an empty build and gave r12f's ECO DEF byte for byte.
 - The three DRT-1231 nets were found one attempt at a time (t11 twice, a1
   once); why those pins lose their access in the router, while their
   stored access points equal those that ``pin_access`` computes, was not
