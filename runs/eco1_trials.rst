@@ -7,7 +7,7 @@ The stages ran by hand with ``flow/run_stage.sh`` on cores 9 to 14, beside
 run r10 on cores 0 to 7. Then ``make eco1-signoff SIGNOFF_ARGS=--record``
 ran on r10's build (release 1.0's layout, ``runs/run_r10.rst``) at main's
 commits of the day, each time from the stage that had changed. None of
-these is a run of record, and release 1.1 is not signed off.
+these is a run of record; release 1.1's is run r13 (``runs/run_r13.rst``).
 
 The patch
 ---------
