@@ -265,7 +265,8 @@ must therefore run during reset, and a low pulse that no rising edge of
 - ``rx_valid`` and ``rx_data`` are ignored.
 - ``report_valid`` is 0, so no report is offered or taken. ``report_delay``,
   ``report_bin``, ``report_statistic`` and ``report_status`` keep their last
-  values, which are unknown after power-up.
+  values (unknown after power-up), or take those of a report decided at the
+  first edge of the internal reset, which is never offered.
 - ``report_ready`` is ignored.
 - ``feedthrough_out`` keeps following ``feedthrough_in`` two cycles later,
   since the feedthrough has no reset.
@@ -363,10 +364,9 @@ gives how r9's views read back.
 
 The constraints hold each budget against one register near the mean clock
 arrival (``-reference_pin``). Once the netlist and parasitics are loaded,
-that register's arrival is computed at every corner. With ``scan_en`` held at
-1, OpenSTA passes no clock edge through the clock gates, so a plain OpenSTA
-session with ``uwb_acq_shift.sdc`` leaves the registers behind them untimed.
-Sign-off times them.
+that register's arrival is computed at every corner. The shift constraints,
+and so ``uwb_acq_shift.sdc``, leave ``scan_en`` free, and a plain OpenSTA
+session with either file leaves no endpoint untimed.
 
 The SRAMs have one typical timing view, which sign-off derates by 10% at
 every corner. Every path into or out of a macro, and the macros' power,

@@ -122,7 +122,8 @@ and does not lock the shadow context.
 
 At the swap the active context takes the shadow's contents, a new search
 starts, and the search identifier (2 bits, 0 after reset) increments by one
-modulo 4. The flagged sample that causes the swap is the first chip of the
+modulo 4, and the new search carries the new value (1 for the first search
+after reset). The flagged sample that causes the swap is the first chip of the
 new search's first block, which is marked first-of-search.
 
 Samples and blocks
@@ -180,7 +181,8 @@ A search ends when the detector decides it (see "Decisions"). The ended state
 holds one identifier. It is cleared when a first-of-search block of that
 identifier is accepted under rule 3, which matters only once the 2-bit
 identifier wraps. When a decision ends identifier X at the edge that ends
-cycle t_c + 1 of an accepted first-of-search block of X, the decision wins:
+cycle t_c or t_c + 1 of an accepted first-of-search block of X, the decision
+wins:
 that block's grid is cancelled and X stays ended.
 
 The search bank is busy from its close to the end of its grid's last address
