@@ -17,3 +17,5 @@ include flow/backend.mk
 
 # release 1.1, the strongest-cell decision, on a patched copy
 include eco.mk
+# release 1.2, the retired search, on a patched copy
+include eco2.mk

@@ -177,9 +177,16 @@ Found during the specification
      - With a 1-bit search identifier, a late decision of search S at small
        L could land after the first block of search S + 2 closed and end it.
      - serious
-     - The identifier has two bits; four searches can't start within one
-       decision latency, since each first grid runs every pass.
-     - ``small``
+     - The identifier has two bits. This does not close the case. A search
+       whose blocks are all discarded or abandoned runs no grid, so four
+       commits can come within one decision latency, and the fourth search
+       then shares its identifier with a grid still in flight, whose
+       decision cancels the new search's first grid and leaves it ended.
+       Releases 1.0 and 1.1 keep this fault. Release 1.2 mends it: a commit
+       retires the older search that holds its identifier.
+     - ``small``; the fault shows in release 1.2's cases ``reuse_discard``,
+       ``reuse_abandon``, ``reuse_stall`` and ``reuse_edges``, which fail on
+       release 1.1
    * - S-2
      - The kit's SRAM models set the read data to X at a clock edge with the
        enable low, so read data held through a stall would be lost.

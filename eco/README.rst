@@ -152,3 +152,72 @@ no start cell moves. A routed database from DEF is no longer read, so the
 grid's connection rules stay those of the power grid stage. ``eco1_repair`` then runs release 1.0's
 ECO script unchanged on the routed ECO; on t12 it made one cell of a hold
 path a slower Vt (hold at FF +4.9 to +5.1 ps).
+
+Release 1.2 patch
+=================
+
+Release 1.2 mends a fault of releases 1.0 and 1.1: a search committed while
+an older search with the same 2-bit identifier still had a grid in flight
+was lost, because everything that ends a search compared the identifier
+alone. Each accepted commit now retires the older search that holds the
+identifier of its own search, and the grids of a retired search decide
+nothing (the interface page, section "Commit and swap").
+
+``retire.patch`` holds every change to release 1.1's tree: RTL, model, case
+generator, three new cases, the interface page and the design review. It is
+made like ``strongest.patch``, in a scratch repository whose first commit is
+the copy that ``make eco1-source`` writes. ``make eco2-source`` applies both
+patches in turn to a copy in ``build/eco2/src``, and ``make eco2-function``
+runs its bench, writes every case file again with its model and generator,
+runs the three new cases on release 1.1's RTL, where each must fail, and
+runs the function sign-off (``signoff/uwb_acq_eco2.toml``).
+
+Layout
+------
+
+The layout of release 1.2 is release 1.1's final database with the change
+patched in, by the same method as release 1.1's, after the copy's own
+synthesis (``make eco2-synth``):
+
+================  ===================================================================
+Stage             Work
+================  ===================================================================
+``eco2``          reports whether the start's placement digest is release 1.1's,
+                  adds the six new registers and their input cones, gates the
+                  loads of ``tail_last``, stitches scan, places the new cells on
+                  filler sites and routes the opened nets globally
+``eco2_route``    release 1.1's route stage as it stands, with fillers under the
+                  prefix ``ECO2_FILLER_``
+``eco2_repair``   release 1.0's ECO script (Vt swaps only)
+``eco2_final``    the final views, as release 1.0's final stage writes them
+================  ===================================================================
+
+``flow/scripts/eco_cones.py`` copies the input cones of the registers that
+the copy's synthesis has and the start lacks (``retire_valid``,
+``retire_id``, ``field_retired``, ``grid_retired`` and ``tail_retired``),
+back to nets that the start already has. Each new flop takes the clock net,
+scan enable and chain position of a twin in the detector, named by a table
+in ``flow/scripts/eco2.tcl``. The script also finds the registers and clock
+gates whose next state or enable reads a new register in the copy's
+synthesis, and stops unless they are exactly those that read ``tail_last``
+in the start. The change therefore reaches every register through one hand
+patch, which moves every load of ``tail_last``'s output, the scan path
+excepted, to
+
+.. code-block:: text
+
+   ~tail_live = tail_last.QN | tail_retired | retire_tail
+   retire_tail = retire_valid & (retire_id == report_search_id)
+
+built from the flops' inverted outputs by two XOR gates, a NOR3, an inverter
+and an OR3. Sign-off's equivalence check compares the result with the copy's
+synthesis, register by register. ``make check-fail-eco2-cones`` sees the
+cone copy stop on a new register without a twin and on a hand-patched
+register whose readers differ.
+
+The procedures that edit, stitch and place cells are in
+``flow/scripts/eco_edit.tcl``. ``flow/scripts/eco1.tcl`` and
+``flow/scripts/eco1_route.tcl`` keep release 1.1's own copies and are not
+changed, because the stamps of release 1.1's built stages hash them. For the
+same reason ``eco2_route`` sources release 1.1's route stage and only renames
+its fillers.

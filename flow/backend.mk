@@ -158,8 +158,8 @@ build/views/%.lib: scripts/macro_liberty.py
 signoff signoff-early ci-signoff: $(MACRO_VIEWS)
 
 # Sign-off of the whole block from the sources, then the project's own checks on the routed database,
-# the floorplan check of the placed database, and every own check on its bad input. Release 1.1 follows
-# (eco1-signoff in eco.mk).
+# the floorplan check of the placed database, and every own check on its bad input. Releases 1.1 and 1.2
+# follow (eco1-signoff in eco.mk, eco2-signoff in eco2.mk).
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_ARGS ?=
 signoff: $(FLOW_BUILD)/synth/1_synth.v $(FINAL_GDS)
@@ -168,4 +168,5 @@ signoff: $(FLOW_BUILD)/synth/1_synth.v $(FINAL_GDS)
 	$(MAKE) --no-print-directory placement-digest || status=1; \
 	$(MAKE) --no-print-directory -k own-checks check-floorplan test-check-floorplan check-fail-constraints check-scripts-fail SKEW_INPUT=$(FINAL_ODB) SKEW_SPEF=$(FLOW_BUILD)/final/6_final.spef \
 		SCAN_INPUT=$(FINAL_ODB) SLVT_INPUT=$(FINAL_ODB) || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; exit $$status
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; exit $$status

@@ -1,0 +1,1 @@
+53a5c2c02c3f2a353158ede99ee7f3f52ff87f110298bf82a647cd123d7c5fcd
