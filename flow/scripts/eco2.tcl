@@ -97,10 +97,10 @@ proc register_qn {base} {
 set last_n [pin_net [find_instance $patched] QN]
 set differs {}
 foreach bit {0 1} {
-    lappend differs [pin_net [new_gate XOR2xp5_ASAP7_75t_R eco2_retire_differs_$bit [list \
+    lappend differs [pin_net [new_gate XOR2x1_ASAP7_75t_R eco2_retire_differs_$bit [list \
         A [register_qn u_front.u_contexts.retire_id\[$bit\]] B [register_qn $detector.report_search_id\[$bit\]]]] Y]
 }
-set retire_tail [new_gate NOR3xp33_ASAP7_75t_R eco2_retire_tail [list \
+set retire_tail [new_gate NOR3x1_ASAP7_75t_R eco2_retire_tail [list \
     A [register_qn u_front.u_contexts.retire_valid] B [lindex $differs 0] C [lindex $differs 1]]]
 set retired [new_gate INVx1_ASAP7_75t_R eco2_tail_retired [list A [register_qn $detector.tail_retired]]]
 set live_n [new_gate OR3x1_ASAP7_75t_R eco2_tail_live_n [list \
@@ -109,7 +109,7 @@ set live_n [new_gate OR3x1_ASAP7_75t_R eco2_tail_live_n [list \
 set chain [scan_loads $last_n]
 set moved {}
 foreach iterm [$last_n getITerms] {
-    if {[$iterm isOutputSignal] || $iterm in $chain || [$iterm getInst] eq $live_n} {
+    if {[$iterm isOutputSignal] || $iterm in $chain || [$iterm getInst] in $new_cells} {
         continue
     }
     lappend moved [list [$iterm getInst] [[$iterm getMTerm] getName]]

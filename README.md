@@ -199,6 +199,43 @@ in detailed route when another sign-off started beside it; r12 rebuilt
 release 1.0's layout and passed its sign-off, but was stopped at the ECO's
 part for trial t13 (`runs/repeatable_build.rst`).
 
+## Release 1.2
+
+Release 1.2 mends a fault of releases 1.0 and 1.1. A search committed while
+an older search with the same 2-bit identifier still had a grid closed and
+not finished was lost: the older search's decision cancelled the new
+search's first grid, left the identifier ended, so that every later block
+was skipped, and its report read as the new search's. Four commits can
+follow each other within one decision latency when the blocks of the
+searches between them are discarded or abandoned. In release 1.2 each
+accepted commit retires the older search that holds the identifier of its
+own search, and a retired grid runs on but decides nothing (the interface
+page, section "Commit and swap"). It is built as an ECO on release 1.1:
+`eco/retire.patch` holds every change to release 1.1's tree, and `eco/README.rst`
+says how it is made and how its layout ECO works.
+
+    make eco2-function
+
+applies both patches to a copy in `build/eco2/src`, builds and runs its
+bench (release 1.0's twelve runs, release 1.1's five cases, four new ones
+and the two runs that sign-off makes of several cases), writes every case
+file again with the copy's model and generator and compares them byte for
+byte, runs the four new cases on release 1.1's RTL, where each must fail,
+and runs `signoff run signoff/uwb_acq_eco2.toml --only
+lock,design,bench,mutants,coverage` on the copy. At commit 252b762 it passed
+(23 bench runs, 21 case outputs and 42 case files equal, four failures on
+release 1.1, mutants 30 of 30 and 20 of 20, coverage 99.69% of lines and
+99.26% of branches). `make ci` runs it.
+
+The layout is four stages on release 1.1's final database (`eco2`,
+`eco2_route`, `eco2_repair`, `eco2_final`) after the copy's own synthesis
+(`make eco2-synth`). `make eco2-signoff` builds them, signs release 1.2 off
+with `signoff/uwb_acq_eco2.toml` (the same locked limits, a frozen table
+against release 1.1's final database, and goals on the ECO's size) into
+`build/signoff_eco2`, writes its hand-off views into `build/handoff_eco2`
+and runs the own checks on its database. `make signoff` runs it after
+release 1.1's.
+
 ## RTL freeze
 
 The RTL was frozen at commit 34b55cf. Since then it has changed once, for the
