@@ -9,7 +9,7 @@ ECO1_NEW_CASES := strongest_pair strongest_decided strongest_discard strongest_t
 RELEASE_CASES := $(basename $(notdir $(wildcard tests/cases/*.out)))
 ECO1_MAKE = $(MAKE) --no-print-directory
 
-.PHONY: eco1-function eco1-source eco1-copy-exists eco1-bench eco1-cases eco1-generator \
+.PHONY: eco1-function eco1-checks eco1-source eco1-copy-exists eco1-bench eco1-cases eco1-generator \
 	check-fail-eco1-cases eco1-signoff-function
 
 eco1-function:
@@ -18,6 +18,15 @@ eco1-function:
 	  $(ECO1_MAKE) $$step || exit 1; \
 	done; \
 	echo "eco1-function: passed in $$(( $$(date +%s) - start )) s"
+
+# CI leaves out release 1.1's mutant and coverage draw, whose RTL and bench no longer change; release
+# 1.2's function sign-off draws on the same RTL with release 1.2's change.
+eco1-checks:
+	@start=$$(date +%s); \
+	for step in eco1-source eco1-bench eco1-cases eco1-generator check-fail-eco1-cases; do \
+	  $(ECO1_MAKE) $$step || exit 1; \
+	done; \
+	echo "eco1-checks: passed in $$(( $$(date +%s) - start )) s"
 
 # patched copy of the tracked tree
 # An offset or fuzz fails the apply too, so that the patch always fits the release exactly.

@@ -146,8 +146,9 @@ runs: mutants 30 of 30 and 20 of 20, coverage 99.67% of lines and 99.24% of
 branches. A second draw, `--only mutants --seed 2`, caught 28 of 30 and 19
 of 20. Its three survivors lie in release 1.0's logic and can change no
 port under any input, so no test can catch them. The design review gives the
-reason for each (T-4), where they stay listed. `make ci` runs it; `make bench`
-does not.
+reason for each (T-4), where they stay listed. `make ci` runs it without the
+mutant and coverage draw (`make eco1-checks`), since release 1.2's function
+sign-off draws on the same RTL; `make bench` does not.
 
 The layout is four stages on release 1.0's final database (`eco1`,
 `eco1_route`, `eco1_repair`, `eco1_final`), after the copy's own synthesis
@@ -411,8 +412,10 @@ and takes the flow from synthesis through placement in a folder of its own,
 the floorplan check on a square core, the flow on a constraint that matches
 nothing and on an unconstrained endpoint (`make check-fail-constraints`, with
 broken copies of the flow constraints in `tests/cases/`), and the five own
-checks (`make check-scripts-fail`). It also runs release 1.1's functional
-part on its patched copy (`make eco1-function`, below), and the comparison
+checks (`make check-scripts-fail`). It also runs the functional part of
+release 1.1 (`make eco1-checks`, which leaves out its mutant and coverage
+draw) and of release 1.2 (`make eco2-function`) on their patched copies
+(below), and the comparison
 by which release 1.1's route stage gives tree nets their saved wires back, on
 small case files, with a missing net that must fail (`make check-def-routing`).
 `.ci/run` calls it.
@@ -429,7 +432,10 @@ cores (synthesis 433 s, untimed global placement 61 s, place stage 315 s) with
 an empty HOME, in a fresh clone of commit 61f88d2 (2026-12-22), and
 1,334 s at commit b7473e2 beside the r6 run, 791 s at commit 9552d29
 beside r7's detailed route, and 1,143 s with `make eco1-function` at commit
-db52701 on three cores beside r9's global route.
+db52701 on three cores beside r9's global route. With release 1.2's function
+checks and release 1.1's mutant draw it took 2,187 s at commit 252b762 on
+five cores beside the r14 rebuild and two syntheses; the mutant draw of
+release 1.1 then left CI.
 `make bench` runs the twelve bench runs alone in about 20 seconds.
 
 ## Build to GDS and sign-off
