@@ -215,6 +215,10 @@ synthesis, register by register. ``make check-fail-eco2-cones`` sees the
 cone copy stop on a new register without a twin and on a hand-patched
 register whose readers differ.
 
+These stages have not yet run on a routed database. Run r14, which was to
+build release 1.1's final database for them, did not get that far
+(``runs/run_r14.rst``).
+
 The procedures that edit, stitch and place cells are in
 ``flow/scripts/eco_edit.tcl``. ``flow/scripts/eco1.tcl`` and
 ``flow/scripts/eco1_route.tcl`` keep release 1.1's own copies and are not

@@ -24,6 +24,11 @@ clone of commit 704e994 ended `SIGNOFF PASS` for both configurations, with
 both pending lists empty and both sets of own checks passing, and the
 release bars passed on the ECO's configuration (section "Release 1.1").
 
+Release 1.2 mends a fault of releases 1.0 and 1.1 in the reuse of the 2-bit
+search identifier. Its patch passes its function checks, but its layout ECO
+has not yet run to the end, so it is **not signed off** and not released
+(section "Release 1.2").
+
 ## Releases
 
 | Release | Flow and sign-off configuration | Record | Run | Verdict |
@@ -235,7 +240,14 @@ with `signoff/uwb_acq_eco2.toml` (the same locked limits, a frozen table
 against release 1.1's final database, and goals on the ECO's size) into
 `build/signoff_eco2`, writes its hand-off views into `build/handoff_eco2`
 and runs the own checks on its database. `make signoff` runs it after
-release 1.1's.
+release 1.1's. These stages have not run yet: run r14, which was to rebuild
+releases 1.0 and 1.1 for them on a machine whose build folder had been
+emptied, went at two thirds of r13's pace and was stopped in release 1.0's
+detailed route, with every database and router pass until then equal to
+r13's (`runs/run_r14.rst`). The cone copy and its check that the registers
+reading the new ones are exactly those reading `tail_last` ran on the
+copies' synthesized netlists only (6 new registers, 42 cone cells, 52
+readers).
 
 ## RTL freeze
 
@@ -375,6 +387,19 @@ Known weaknesses, found and left open:
 - The timing models' setup and hold are single values, valid at the `clk`
   slew that they are written for (130 ps at SS, 58 ps at FF). At 60 ps at SS
   they are up to 9.7 ps off (integration notes, section "Timing models").
+- Release 1.2's retire acts at the commit, not at the swap, and shows at no
+  port. A decision of the older search that comes between the commit and a
+  late flagged sample is dropped too, and its grid keeps the search bank
+  until its reads end, so the new search's blocks are discarded meanwhile
+  (design review F-3).
+- The reset paragraph of the interface page does not say that a commit's
+  lock and pending swap, or the grids in flight with their retire marks, are
+  cleared, though the block clears them (design review F-1, F-2). The
+  paragraph is release 1.0's and was left as it is.
+- `flow/scripts/eco_edit.tcl` repeats the procedures that release 1.1's
+  `eco1.tcl` holds, and `eco1_route.tcl` is sourced by release 1.2's route
+  stage with its filler command wrapped, because release 1.1's stage stamps
+  hash those files and any change would route release 1.1 again.
 
 ## Layout of the repository
 
