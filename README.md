@@ -242,9 +242,9 @@ against release 1.1's final database, and goals on the ECO's size) into
 and runs the own checks on its database. `make signoff` runs it after
 release 1.1's. These stages have not run yet: run r14, which was to rebuild
 releases 1.0 and 1.1 for them on a machine whose build folder had been
-emptied, went at two thirds of r13's pace and was stopped in release 1.0's
-detailed route, with every database and router pass until then equal to
-r13's (`runs/run_r14.rst`). The cone copy and its check that the registers
+emptied, went at about 60% of r13's pace and was stopped in release 1.1's
+route stage. Release 1.0's final DEF came out byte-equal to r13's and release
+1.1's patch stage reported r13's figures (`runs/run_r14.rst`). The cone copy and its check that the registers
 reading the new ones are exactly those reading `tail_last` ran on the
 copies' synthesized netlists only (6 new registers, 42 cone cells, 52
 readers).
