@@ -215,9 +215,26 @@ synthesis, register by register. ``make check-fail-eco2-cones`` sees the
 cone copy stop on a new register without a twin and on a hand-patched
 register whose readers differ.
 
-These stages have not yet run on a routed database. Run r14, which was to
-build release 1.1's final database for them, did not get that far
-(``runs/run_r14.rst``).
+The new flops go on free sites beside their twins. Each other new cell
+gets a target from a quadratic (clique) model, solved by repeated
+averaging: every pin of a net draws the cell with a weight of 1/(n - 1) for
+a net of n pins, placed cells at their centres and new cells at their
+current targets, and a net of a buffer tree of three or more nets (the
+synchronized reset, the scan enable) does not draw at all. The cell then
+takes the free site nearest its target, and each of its inputs on such a
+tree moves to the tree's net with a pin nearest the cell; the buffers are
+non-inverting, so the logic is unchanged. The stage lists the nets of new
+cells longer than 40 um.
+
+The first form of the stage placed each new cell at the mean of its placed
+neighbours, one vote a pin, as release 1.1's does. On release 1.1's final
+database (run r14) that drew the four gates that read the reset, a net of
+twelve pins at the root of its tree, about 135 um west of their registers:
+after the route, slew on their outputs reached 750 ps against 320 and
+setup at SS was -270.9 ps at ``grid_retired``. With the model above, the
+same stage's database estimated from its global route gives the six new
+registers +173 to +731 ps of setup at SS and no slew or load miss, and its
+longest new net is 60 um (``runs/run_r14.rst``).
 
 The procedures that edit, stitch and place cells are in
 ``flow/scripts/eco_edit.tcl``. ``flow/scripts/eco1.tcl`` and

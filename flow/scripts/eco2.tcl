@@ -126,6 +126,8 @@ note "[llength $registers] new flops stitched after their twins"
 index_fillers
 place_new_cells $registers
 note "[llength $new_cells] cells added, $fillers_removed fillers taken out"
+note "[tap_trees] inputs of new cells moved to the nearest net of their buffer tree"
+note "nets of new cells longer than 40 um (half-perimeter): [long_new_nets 40]"
 set violations [check_placement -verbose]
 if {$violations > 0} {
     error "$violations placement violations"

@@ -315,24 +315,6 @@ proc place_new {inst target} {
     $inst setPlacementStatus PLACED
 }
 
-# neighbours of a cell that are already placed
-proc placed_neighbours {inst} {
-    set centers {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-            continue
-        }
-        foreach other [$net getITerms] {
-            set cell [$other getInst]
-            if {$cell ne $inst && [$cell isPlaced]} {
-                lappend centers [center $cell]
-            }
-        }
-    }
-    return $centers
-}
-
 proc mean_point {points} {
     set x 0.0
     set y 0.0
@@ -343,32 +325,187 @@ proc mean_point {points} {
     return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
-# New flops go beside their twins, then each other new cell to the middle of its placed neighbours.
+# Buffer trees. A net whose loads include buffers of the start carries the same signal on every net of
+# its tree, so a new cell may read the tree at any of them. The root is found by climbing through the
+# buffers that drive the net.
+proc tree_root {net} {
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || $inst in $::new_cells} {
+            return $net
+        }
+        set net [pin_net $inst A]
+    }
+}
+
+proc buffer_tree {net} {
+    set tree [list $net]
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set next {}
+        foreach member $queue {
+            foreach iterm [$member getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal] || $inst in $::new_cells
+                    || ![string match BUF* [[$inst getMaster] getName]]} {
+                    continue
+                }
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL" && $out ni $tree} {
+                    lappend tree $out
+                    lappend next $out
+                }
+            }
+        }
+        set queue $next
+    }
+    return $tree
+}
+
+# The tree of a new cell's input net, when that tree holds at least three nets (a buffered high-fanout
+# net such as the synchronized reset); otherwise an empty list.
+proc input_tree {iterm} {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        return {}
+    }
+    set tree [buffer_tree [tree_root $net]]
+    return [expr {[llength $tree] >= 3 ? $tree : {}}]
+}
+
+# nets that pull a new cell while it is placed: each signal net of the cell but a buffer tree's, which
+# the cell reads at its nearest member once placed (tap_trees)
+proc pulling_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [input_tree $iterm]] > 0} {
+            continue
+        }
+        lappend nets $net
+    }
+    return $nets
+}
+
+# New flops go beside their twins. The other new cells get targets from a quadratic (clique) model
+# solved by repeated averaging: each pin of each pulling net draws the cell with a weight of 1/(n - 1)
+# for a net of n pins, placed cells at their centers and new cells at their current targets. A high-
+# fanout net therefore pulls little, and a buffer tree not at all. Each cell then goes to the free
+# site nearest its target.
 proc place_new_cells {registers} {
     foreach register $registers {
         place_new [find_instance [lindex $register 0]] [center [find_instance [lindex $register 1]]]
     }
-    set waiting {}
+    set movable {}
+    set anchors {}
     foreach inst $::new_cells {
-        if {![$inst isPlaced]} {
-            lappend waiting $inst
+        if {[$inst isPlaced]} {
+            lappend anchors [center $inst]
+        } else {
+            lappend movable $inst
         }
     }
-    while {[llength $waiting] > 0} {
-        set still {}
-        foreach inst $waiting {
-            set centers [placed_neighbours $inst]
-            if {[llength $centers] == 0} {
-                lappend still $inst
-            } else {
-                place_new $inst [mean_point $centers]
+    set start [mean_point $anchors]
+    set targets {}
+    set nets {}
+    foreach inst $movable {
+        dict set targets $inst $start
+        dict set nets $inst [pulling_nets $inst]
+    }
+    for {set round 0} {$round < 200} {incr round} {
+        foreach inst $movable {
+            set sum_x 0.0
+            set sum_y 0.0
+            set sum_w 0.0
+            foreach net [dict get $nets $inst] {
+                set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+                if {$pins < 2} {
+                    continue
+                }
+                set weight [expr {1.0 / ($pins - 1)}]
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {$cell eq $inst} {
+                        continue
+                    }
+                    if {[dict exists $targets $cell]} {
+                        lassign [dict get $targets $cell] x y
+                    } elseif {[$cell isPlaced]} {
+                        lassign [center $cell] x y
+                    } else {
+                        continue
+                    }
+                    set sum_x [expr {$sum_x + $weight * $x}]
+                    set sum_y [expr {$sum_y + $weight * $y}]
+                    set sum_w [expr {$sum_w + $weight}]
+                }
+            }
+            if {$sum_w == 0} {
+                error "new cell [$inst getName] has no neighbour to place it by"
+            }
+            dict set targets $inst [list [expr {$sum_x / $sum_w}] [expr {$sum_y / $sum_w}]]
+        }
+    }
+    foreach inst $movable {
+        place_new $inst [dict get $targets $inst]
+    }
+}
+
+# Each input of a new cell on a buffer tree moves to the member net with a pin nearest the cell. The
+# number of inputs moved is returned.
+proc tap_trees {} {
+    set moved 0
+    foreach inst $::new_cells {
+        lassign [center $inst] cx cy
+        foreach iterm [$inst getITerms] {
+            set tree [input_tree $iterm]
+            if {[llength $tree] == 0} {
+                continue
+            }
+            set best ""
+            foreach member $tree {
+                foreach other [$member getITerms] {
+                    if {[$other getInst] in $::new_cells} {
+                        continue
+                    }
+                    lassign [center [$other getInst]] x y
+                    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                    if {$best eq "" || $distance < $best} {
+                        set best $distance
+                        set nearest $member
+                    }
+                }
+            }
+            if {$best ne "" && $nearest ne [$iterm getNet]} {
+                connect $inst [[$iterm getMTerm] getName] $nearest
+                incr moved
             }
         }
-        if {[llength $still] == [llength $waiting]} {
-            error "[llength $still] new cells have no placed neighbour"
-        }
-        set waiting $still
     }
+    return $moved
+}
+
+# signal nets of the new cells that span more than the given length (um), as {name length} pairs
+proc long_new_nets {limit} {
+    set long {}
+    foreach inst $::new_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            set box [$net getTermBBox]
+            set length [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double($::dbu)}]
+            if {$length > $limit} {
+                dict set long [$net getName] [format %.1f $length]
+            }
+        }
+    }
+    return $long
 }
 
 # Nets whose pins changed lose their wires and are routed again globally; the route stage routes them
