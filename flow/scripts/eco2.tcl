@@ -120,6 +120,84 @@ foreach load $moved {
 note "[llength $moved] loads of $patched moved to ~tail_live: [lsort [lmap load $moved {
     list [string map {\\ ""} [[lindex $load 0] getName]] [lindex $load 1]}]]"
 
+# tail_last's own next state reads tail_last, not tail_live. A moved load whose output also leads to
+# tail_last's D would give it the live value there (sign-off's equivalence check found this on the
+# first routed result, run r14), so each load pin downstream of a moved load whose cell leads only to
+# tail_last's D reads a copy of the moved load that stays on tail_last.
+proc endpoints {inst} {
+    if {[dict exists $::endpoints_of $inst]} {
+        return [dict get $::endpoints_of $inst]
+    }
+    dict set ::endpoints_of $inst {}
+    set found {}
+    foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$out getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] || [$master getType] eq "BLOCK"} {
+                lappend found $iterm
+            } else {
+                lappend found {*}[endpoints [$iterm getInst]]
+            }
+        }
+    }
+    set found [lsort -unique $found]
+    dict set ::endpoints_of $inst $found
+    return $found
+}
+set endpoints_of {}
+set last_d [[find_instance $patched] findITerm D]
+set kept 0
+foreach load $moved {
+    lassign $load inst pin_name
+    set own {}
+    foreach out [$inst getITerms] {
+        if {![$out isOutputSignal]} {
+            continue
+        }
+        foreach iterm [[$out getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] || [$master getType] eq "BLOCK"} {
+                set reached [list $iterm]
+            } else {
+                set reached [endpoints [$iterm getInst]]
+            }
+            if {$last_d ni $reached} {
+                continue
+            }
+            if {[llength $reached] > 1} {
+                error "[[$iterm getInst] getName] leads to tail_last's D and to [expr {[llength $reached] - 1}] other pins"
+            }
+            lappend own $iterm
+        }
+    }
+    if {[llength $own] == 0} {
+        continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set net [expr {[[$iterm getMTerm] getName] eq $pin_name ? $last_n : [$iterm getNet]}]
+            lappend inputs [[$iterm getMTerm] getName] $net
+        }
+    }
+    set copy [new_gate [[$inst getMaster] getName] eco2_tail_last_keep_$kept $inputs]
+    foreach iterm $own {
+        connect [$iterm getInst] [[$iterm getMTerm] getName] [pin_net $copy Y]
+    }
+    note "[llength $own] pins after [string map {\\ ""} [$inst getName]] read tail_last again through [$copy getName]:\
+        [lmap iterm $own {list [string map {\\ ""} [[$iterm getInst] getName]] [[$iterm getMTerm] getName]}]"
+    incr kept
+}
+
 set shift_pins [stitch_after_twins $registers]
 note "[llength $registers] new flops stitched after their twins"
 

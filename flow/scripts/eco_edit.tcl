@@ -68,11 +68,18 @@ proc connect {inst pin net} {
     dict set ::touched [$net getName] 1
 }
 
+# A new cell or net takes the database's form of a netlist name, with its brackets escaped as those
+# of the start are; with plain brackets, sign-off's extraction and power read found no parasitics for
+# the nets of the two retire_id flops (run r14, first routed result).
+proc escaped {name} {
+    return [string map {\[ \\\[ \] \\\]} $name]
+}
+
 proc new_net {name} {
     if {[dict exists $::net_named $name]} {
         return [dict get $::net_named $name]
     }
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block [escaped $name]]
     if {$net eq "NULL"} {
         error "net $name could not be made"
     }
@@ -85,7 +92,7 @@ proc new_cell {master name} {
     if {$master_object eq "NULL"} {
         error "no master $master"
     }
-    set inst [odb::dbInst_create $::block $master_object $name]
+    set inst [odb::dbInst_create $::block $master_object [escaped $name]]
     if {$inst eq "NULL"} {
         error "cell $name could not be made"
     }
