@@ -226,15 +226,24 @@ tree moves to the tree's net with a pin nearest the cell; the buffers are
 non-inverting, so the logic is unchanged. The stage lists the nets of new
 cells longer than 40 um.
 
-The first form of the stage placed each new cell at the mean of its placed
-neighbours, one vote a pin, as release 1.1's does. On release 1.1's final
-database (run r14) that drew the four gates that read the reset, a net of
-twelve pins at the root of its tree, about 135 um west of their registers:
-after the route, slew on their outputs reached 750 ps against 320 and
-setup at SS was -270.9 ps at ``grid_retired``. With the model above, the
-same stage's database estimated from its global route gives the six new
-registers +173 to +731 ps of setup at SS and no slew or load miss, and its
-longest new net is 60 um (``runs/run_r14.rst``).
+A load of ``tail_last`` that is moved may also feed tail_last's own next
+state, which reads tail_last and not tail_live. Each pin downstream of a
+moved load whose cell leads only to tail_last's D reads a copy of the load
+that stays on tail_last (``eco2_tail_last_keep_0``, one pin in run r14); a
+cell that leads both to tail_last's D and elsewhere stops the stage. New
+cells and nets take the database's form of their netlist names, with
+brackets escaped as the start's are.
+
+Each of these three rules came from a routed attempt on release 1.1's
+final database in run r14 (``runs/run_r14.rst``). With one vote a pin, as
+release 1.1's stage places, the four gates that read the synchronized
+reset (a net of twelve pins at the root of its tree) went about 135 um west
+of their registers, and after the route slew reached 750 ps against 320 and
+setup at SS was -270.9 ps at ``grid_retired`` (attempt a1). With the
+clique model the route closed at +14.0 ps of setup at SS and +5.7 ps of
+hold at FF (attempt a2), but sign-off's equivalence check found
+tail_last's next state changed, and its extraction found no parasitics for
+the nets of the two ``retire_id`` flops, whose names had plain brackets.
 
 The procedures that edit, stitch and place cells are in
 ``flow/scripts/eco_edit.tcl``. ``flow/scripts/eco1.tcl`` and

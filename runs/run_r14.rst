@@ -57,14 +57,120 @@ reported what r13's did::
 ``eco1_route`` started at 21:52 UTC. At r14's pace it needed about 50
 minutes, and the run was stopped with the session before it ended.
 
+The next session (2026-12-24, from 22:55 UTC) found the build folder in
+place, moved the clone to b358402, whose stage inputs for releases 1.0 and
+1.1 are those of e0f89be, and ran the same ``make -o eco1-source -o
+eco1-synth -o eco2-source -o eco2-synth eco2-layout``. Make judged every
+stage through ``eco1`` done and started with ``eco1_route``:
+
+==============  =========================================================
+stage           result
+==============  =========================================================
+eco1_route      3,900 s (r13: 1,873 s), 42.6 GB. 242 nets without wires,
+                3 more opened, 180 tree rules off; router markers 716, 43,
+                17, 0 (r13's); all 180 tree nets given back their saved
+                wires; after extraction setup +13.8 ps at SS, hold +9.6 ps
+                at SS and +5.7 ps at FF (r13's)
+eco1_repair     224 s, nothing to mend
+eco1_final      335 s
+==============  =========================================================
+
+The eco2 stage's first line then read::
+
+    start placement digest 53a5c2c0... (287977 instances) matches release 1.1's (53a5c2c0...)
+
+so release 1.1's final database was rebuilt with r13's placement.
+
+Release 1.2's ECO
+-----------------
+
+The eco2 stages ran three times on that start (attempts a1 to a3). The
+stage reported in each: 6 new registers, 42 cells of their input cones,
+52 registers and clock gates that read them and ``tail_last`` alike, and
+2 loads of ``tail_last`` moved to ``~tail_live`` (``_204455_`` A and
+``_204769_`` A).
+
+a1, at b358402 (new cells at the mean of their placed neighbours, one vote
+a pin). The stage added 53 cells, took out 73 fillers and opened 115 nets.
+``eco2_route`` took 4,109 s (43.7 GB): 3 more nets opened, markers 481,
+38, 23, 0, all 180 tree nets given back their wires. After extraction
+setup at SS was -270.9 ps at ``grid_retired`` and slew reached 749.6 ps
+against 320 on its D pin, with seven more slew misses on new cells. The
+four gates that read the synchronized reset sat at x = 55 um, at the
+middle of the reset net's twelve pins, about 135 um west of their
+registers::
+
+    eco2_199992/Y (AND3x1)    23.9 fF  274.2 ps slew
+    eco2_199993/Y (AOI211x1)  31.6 fF  740.9 ps slew
+    grid_retired/D                      749.6 ps   -270.9 ps slack
+
+make was stopped in the repair stage. Commit df2c77b places new cells by a
+clique model in which buffer trees do not pull and moves inputs on a
+buffer tree to its nearest net (``eco/README.rst``, section "Layout").
+
+a2, at df2c77b. 53 cells added, 67 fillers taken out, 119 nets opened; six
+inputs moved to a nearer net of their tree (four on the reset tree, one on
+a buffered logic net, one scan enable); longest new net 59.9 um. Estimated
+from the stage's global route, the new registers had +173 to +731 ps of
+setup at SS and there was no slew or load miss. ``eco2_route`` took 3,940 s
+(42.8 GB): markers 369, 20, 10, 0, all 180 tree nets given back their
+wires, and after extraction setup +14.0 ps at SS, hold +9.5 ps at SS and
++5.7 ps at FF, no miss of setup, hold, slew or load. ``eco2_repair`` (255
+s) had nothing to mend and ``eco2_final`` took 389 s. The pictures of the
+block and of the ECO's gates are ``runs/layout_r14_a2.png`` and
+``runs/eco2_r14_a2_area.png``.
+
+``signoff run signoff/uwb_acq_eco2.toml -j 10 --out build/signoff_eco2
+--record`` on a2, stopped after 1,994 s to free the memory for a3's route
+(drc, routing, rtl, goals and the record had not ended; no row was
+written)::
+
+    PASS  lock, bench (15 of 15), size, placement, grid, structure, design,
+          coverage, mutants, macros, crossings, frozen (5 of 5), electrical
+          (13 of 13), slack (36 of 36), corners, lvs, exceptions, clocks,
+          constrained, sdc, gatesim (24 of 24)
+    FAIL  parasitics  0 of 3 items passed, 825 s
+          fail SS: 8 of 129240 loaded nets have no or partial parasitics (unrouted or open?):
+          _000453_, _000730_, _001108_, clknet_leaf_99_clk_regs, scan_en_tree_net13089 and 3 more
+    FAIL  equiv       5 of 6 items passed, 1050 s
+          fail registers: 1 of 17287 registers' next states differ from the synthesised netlist:
+          u_search.u_detector.tail_last
+    ERROR power, ir   the parasitics do not fit the layout
+          (instance u_front.u_contexts.retire_id\[0\]$_DFF_P_:D not found)
+
+Two faults of the stage, both mended in commit 475e900:
+
+- ``_204769_`` is an inverter whose output feeds the decision logic and
+  also tail_last's own next state (``_207528_`` A1). Moved to
+  ``~tail_live``, it gave tail_last the live value where the copy's
+  synthesis reads tail_last. A copy of the inverter on tail_last
+  (``eco2_tail_last_keep_0``) now drives that pin.
+- The new cells and nets took their netlist names with plain brackets, and
+  the start's names escape them, so sign-off found no parasitics for the
+  eight nets on the pins of the two ``retire_id`` flops. New cells and
+  nets now take escaped names. The slack check passed with those eight
+  nets unannotated, so a2's slack figures leave them out.
+
+a3, at 475e900: the stage added 54 cells (the copy of ``_204769_`` among
+them), took out 68 fillers and opened 121 nets, with a2's list of new nets
+longer than 40 um; ``1 pins after _204769_ read tail_last again through
+eco2_tail_last_keep_0: {_207528_ A1}``. ``eco2_route`` started at 03:27
+UTC on 2026-12-25.
+
+CI
+--
+
+Local CI (``.ci/run`` in a fresh clone with an empty HOME) at df2c77b, on
+cores 10 to 14 beside a2's sign-off: exit 0 in 1,987 s. CI reads neither
+``flow/scripts/eco2.tcl`` nor ``flow/scripts/eco_edit.tcl``, the only code
+that 475e900 changes.
+
 What was not done
 -----------------
 
-- Release 1.1's route, repair and final stages did not end, so release
-  1.2's stages (``eco2``, ``eco2_route``, ``eco2_repair``, ``eco2_final``)
-  and its sign-off did not run. The cone copy and its
-  reader check ran only on the copies' synthesized netlists (release 1.1's
-  as the start): 6 new registers, 42 cells of their input cones, and 52
-  registers and clock gates that read them, the same set that reads
-  ``tail_last``.
+- Release 1.2 is not signed off: a3's route had not ended when the session
+  landed (below), so neither its sign-off nor the release bars nor the
+  read-back of its views ran.
+- The stage's stop on a cell that leads both to tail_last's D and
+  elsewhere has not been seen to fail on a bad input.
 - No sign-off of releases 1.0 and 1.1 was run on r14's build.

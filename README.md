@@ -25,9 +25,12 @@ both pending lists empty and both sets of own checks passing, and the
 release bars passed on the ECO's configuration (section "Release 1.1").
 
 Release 1.2 mends a fault of releases 1.0 and 1.1 in the reuse of the 2-bit
-search identifier. Its patch passes its function checks, but its layout ECO
-has not yet run to the end, so it is **not signed off** and not released
-(section "Release 1.2").
+search identifier. Its patch passes its function checks, and its layout ECO
+has been routed on release 1.1's rebuilt final database (run r14), but no
+sign-off of the layout has passed: the one that ran failed equivalence and
+extraction on two faults of the ECO stage, which are mended, and the route
+of the mended stage had not been signed off when the session ended. Release
+1.2 is **not signed off** and not released (section "Release 1.2").
 
 ## Releases
 
@@ -240,14 +243,27 @@ with `signoff/uwb_acq_eco2.toml` (the same locked limits, a frozen table
 against release 1.1's final database, and goals on the ECO's size) into
 `build/signoff_eco2`, writes its hand-off views into `build/handoff_eco2`
 and runs the own checks on its database. `make signoff` runs it after
-release 1.1's. These stages have not run yet: run r14, which was to rebuild
-releases 1.0 and 1.1 for them on a machine whose build folder had been
-emptied, went at about 60% of r13's pace and was stopped in release 1.1's
-route stage. Release 1.0's final DEF came out byte-equal to r13's and release
-1.1's patch stage reported r13's figures (`runs/run_r14.rst`). The cone copy and its check that the registers
-reading the new ones are exactly those reading `tail_last` ran on the
-copies' synthesized netlists only (6 new registers, 42 cone cells, 52
-readers).
+release 1.1's. Run r14 (`runs/run_r14.rst`) rebuilt release 1.1's final
+database, with r13's placement digest (53a5c2c0...), and ran the stages
+three times on it:
+
+- a1 (b358402): the new cells went to the mean of their placed neighbours,
+  which drew the gates on the reset about 135 um from their registers;
+  after the route, setup at SS was -270.9 ps and slew 750 ps.
+- a2 (df2c77b): cells placed by a clique model in which buffer trees do
+  not pull, inputs on a tree moved to its nearest net. 53 cells added, 119
+  nets opened, router markers 369, 20, 10, 0 (3,940 s, 42.8 GB), setup
+  +14.0 ps at SS and hold +5.7 ps at FF after extraction, nothing for the
+  repair stage. Sign-off (stopped after 1,994 s) passed bench, frozen,
+  electrical, slack, LVS, gate simulation and 15 more, and failed
+  equivalence (tail_last's own next state read tail_live) and parasitics
+  (8 nets of the `retire_id` flops, whose names had plain brackets, so
+  those nets were unannotated in its slack); power and IR drop stopped on
+  the same names.
+- a3 (475e900): both mended (a copy of the moved inverter keeps tail_last's
+  own next state on tail_last; escaped names), 54 cells added, 121 nets
+  opened. Its route is recorded in `runs/run_r14.rst`; its sign-off, the
+  release bars and the read-back of its views have not run.
 
 ## RTL freeze
 
@@ -396,6 +412,9 @@ Known weaknesses, found and left open:
   lock and pending swap, or the grids in flight with their retire marks, are
   cleared, though the block clears them (design review F-1, F-2). The
   paragraph is release 1.0's and was left as it is.
+- Release 1.2's eco2 stage stops on a cell that leads both to tail_last's
+  D and to other pins, but that stop has not been seen to fail on a bad
+  input.
 - `flow/scripts/eco_edit.tcl` repeats the procedures that release 1.1's
   `eco1.tcl` holds, and `eco1_route.tcl` is sourced by release 1.2's route
   stage with its filler command wrapped, because release 1.1's stage stamps
