@@ -155,7 +155,17 @@ a3, at 475e900: the stage added 54 cells (the copy of ``_204769_`` among
 them), took out 68 fillers and opened 121 nets, with a2's list of new nets
 longer than 40 um; ``1 pins after _204769_ read tail_last again through
 eco2_tail_last_keep_0: {_207528_ A1}``. ``eco2_route`` started at 03:27
-UTC on 2026-12-25.
+UTC on 2026-12-25 and took 3,628 s (42.1 GB): 3 more nets opened, markers
+367, 26, 10, 0, all 180 tree nets given back their wires, and after
+extraction setup +14.0 ps at SS, hold +9.5 ps at SS and +5.7 ps at FF, with
+no slew or load miss. On the new registers' D pins (worst of SS and FF):
+setup +203.0 to +733.0 ps, hold +23.4 to +109.7 ps. ``eco2_repair`` (265 s) had nothing to
+mend. ``eco2_final`` took 391 s. Then ``signoff run
+signoff/uwb_acq_eco2.toml -j 14 --only equiv,parasitics --out
+build/signoff_eco2_a3_equiv`` (no sign-off, 819 s)::
+
+    PASS  equiv        6 of 6 items passed, 99 s
+    PASS  parasitics   3 of 3 items passed, 819 s
 
 CI
 --
@@ -168,9 +178,10 @@ that 475e900 changes.
 What was not done
 -----------------
 
-- Release 1.2 is not signed off: a3's route had not ended when the session
-  landed (below), so neither its sign-off nor the release bars nor the
-  read-back of its views ran.
+- Release 1.2 is not signed off: a3's final stage ended at 04:44 UTC, too
+  close to the session's landing time for a full sign-off (about 35
+  minutes at this pace). Only equiv and parasitics ran on it; the full
+  sign-off, the release bars and the read-back of its views did not.
 - The stage's stop on a cell that leads both to tail_last's D and
   elsewhere has not been seen to fail on a bad input.
 - No sign-off of releases 1.0 and 1.1 was run on r14's build.

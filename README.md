@@ -28,8 +28,8 @@ Release 1.2 mends a fault of releases 1.0 and 1.1 in the reuse of the 2-bit
 search identifier. Its patch passes its function checks, and its layout ECO
 has been routed on release 1.1's rebuilt final database (run r14), but no
 sign-off of the layout has passed: the one that ran failed equivalence and
-extraction on two faults of the ECO stage, which are mended, and the route
-of the mended stage had not been signed off when the session ended. Release
+extraction on two faults of the ECO stage, which are mended, and the mended
+stage's layout has passed only those two checks, not a full sign-off. Release
 1.2 is **not signed off** and not released (section "Release 1.2").
 
 ## Releases
@@ -262,7 +262,9 @@ three times on it:
   the same names.
 - a3 (475e900): both mended (a copy of the moved inverter keeps tail_last's
   own next state on tail_last; escaped names), 54 cells added, 121 nets
-  opened. Its route is recorded in `runs/run_r14.rst`; its sign-off, the
+  opened; router markers 367, 26, 10, 0 (3,628 s), setup +14.0 ps at SS
+  and hold +5.7 ps at FF, nothing to repair. Only sign-off's equiv and
+  parasitics checks ran on it (`--only`, both PASS); the full sign-off, the
   release bars and the read-back of its views have not run.
 
 ## RTL freeze
