@@ -6,7 +6,9 @@ ECO2_BUILD := build/eco2
 ECO2_SRC := $(ECO2_BUILD)/src
 ECO2_PATCHES := $(ECO1_PATCH) eco/retire.patch
 ECO2_THREADS ?= 3
-ECO2_NEW_CASES := reuse_discard reuse_abandon reuse_stall reuse_edges
+ECO2_NEW_CASES := reuse_discard reuse_abandon reuse_stall reuse_edges reuse_stream reuse_meet
+# the new cases that fail on release 1.1's RTL; reuse_stream passes there and fails on the retire at the commit
+ECO2_BEFORE_CASES := reuse_discard reuse_abandon reuse_stall reuse_edges reuse_meet
 ECO2_MAKE = $(MAKE) --no-print-directory
 
 .PHONY: eco2-function eco2-source eco2-copy-exists eco2-bench eco2-cases eco2-generator eco2-before \
@@ -65,18 +67,29 @@ eco2-bench: eco2-copy-exists
 	$(call eco2_bench_runs,$(ECO2_SRC),tests/cases,$(ECO2_RUNS),$(CURDIR)/$(ECO2_BENCH))
 	@! grep -v ' BENCH PASS$$' $(ECO2_BENCH)/results.txt
 
-# The new cases must fail on release 1.1's RTL and bench, in a copy of release 1.1 of their own.
+# The new cases but reuse_stream must fail on release 1.1's RTL and bench, in a copy of release 1.1 of their own,
+# and reuse_stream must fail on the copy with eco/retire_at_commit.patch, which takes its RTL back to the retire
+# at the commit.
 ECO2_BEFORE := $(ECO2_BUILD)/before
+ECO2_AT_COMMIT := $(ECO2_BUILD)/at_commit
 
 eco2-before: eco2-copy-exists
 	rm -rf $(ECO2_BEFORE) && mkdir -p $(ECO2_BEFORE)/copy
 	git ls-files -z | rsync -a --from0 --files-from=- ./ $(ECO2_BEFORE)/copy/
 	patch -s -p1 --fuzz=0 --forward --batch -d $(ECO2_BEFORE)/copy < $(ECO1_PATCH)
 	@rm -f $(CURDIR)/$(ECO2_BEFORE)/logs/results.txt
-	$(call eco2_bench_runs,$(ECO2_BEFORE)/copy,$(CURDIR)/$(ECO2_SRC)/tests/cases,$(addsuffix :,$(ECO2_NEW_CASES)),$(CURDIR)/$(ECO2_BEFORE)/logs)
-	@test "$$(grep -c ' BENCH FAIL$$' $(ECO2_BEFORE)/logs/results.txt)" = $(words $(ECO2_NEW_CASES)) \
+	$(call eco2_bench_runs,$(ECO2_BEFORE)/copy,$(CURDIR)/$(ECO2_SRC)/tests/cases,$(addsuffix :,$(ECO2_BEFORE_CASES)),$(CURDIR)/$(ECO2_BEFORE)/logs)
+	@test "$$(grep -c ' BENCH FAIL$$' $(ECO2_BEFORE)/logs/results.txt)" = $(words $(ECO2_BEFORE_CASES)) \
 		|| { echo "eco2-before: a new case passes on release 1.1's RTL"; exit 1; }
-	@echo "eco2-before: each of the $(words $(ECO2_NEW_CASES)) new cases fails on release 1.1's RTL"
+	@echo "eco2-before: each of the $(words $(ECO2_BEFORE_CASES)) cases fails on release 1.1's RTL"
+	rm -rf $(ECO2_AT_COMMIT) && mkdir -p $(ECO2_AT_COMMIT)/copy
+	rsync -a --exclude build $(ECO2_SRC)/ $(ECO2_AT_COMMIT)/copy/
+	patch -s -p1 --fuzz=0 --forward --batch -d $(ECO2_AT_COMMIT)/copy < eco/retire_at_commit.patch
+	@rm -f $(CURDIR)/$(ECO2_AT_COMMIT)/logs/results.txt
+	$(call eco2_bench_runs,$(ECO2_AT_COMMIT)/copy,$(CURDIR)/$(ECO2_SRC)/tests/cases,reuse_stream:,$(CURDIR)/$(ECO2_AT_COMMIT)/logs)
+	@grep -q '^reuse_stream BENCH FAIL$$' $(ECO2_AT_COMMIT)/logs/results.txt \
+		|| { echo "eco2-before: reuse_stream passes with the retire at the commit"; exit 1; }
+	@echo "eco2-before: reuse_stream fails with the retire at the commit"
 
 # The copy's model writes the expected reports of every case of the copy again from its stimulus, and
 # the copy's generator writes every case file again; all must come out byte for byte as the copy holds
@@ -198,9 +211,8 @@ $(FLOW_BUILD)/eco2_final/eco_area.png: $(ECO2_FINAL_ODB) flow/scripts/eco2_image
 ECO2_CONES_FAIL := build/eco2/fail_cones
 ECO2_CONES_RUN = python3 flow/scripts/eco_cones.py --old $(FLOW_BUILD)/eco2/start.v \
 	--lef $$(ls $(FLOW_HOME)/platforms/asap7/lef/*.lef) --prefix eco2_ \
-	--twin u_front.u_contexts.retire_valid u_search.u_detector.tail_active \
-	--twin u_front.u_contexts.retire_id u_search.u_detector.report_search_id \
-	--twin u_search.u_detector.field_retired u_search.u_detector.ended_valid \
+	--twin u_front.u_buffer.retire_valid u_search.u_detector.tail_active \
+	--twin u_front.u_buffer.retire_id u_search.u_detector.report_search_id \
 	--twin u_search.u_detector.grid_retired u_search.u_detector.grid_cancel \
 	--twin u_search.u_detector.tail_retired u_search.u_detector.tail_cancel
 

@@ -55,7 +55,7 @@
       "+test=small +case=small,wrap +cases=build/eco2/src/tests/cases",
       "+test=sweep +cases=build/eco2/src/tests/cases",
       "+test=corners +cases=build/eco2/src/tests/cases",
-      "+test=strongest +case=strongest_pair,strongest_decided,strongest_discard,strongest_tie,strongest_commit,reuse_discard,reuse_abandon,reuse_stall,reuse_edges +cases=build/eco2/src/tests/cases"
+      "+test=strongest +case=strongest_pair,strongest_decided,strongest_discard,strongest_tie,strongest_commit,reuse_discard,reuse_abandon,reuse_stall,reuse_edges,reuse_stream,reuse_meet +cases=build/eco2/src/tests/cases"
     ]
   },
   "spec": "build/eco2/src/doc/specification.rst",

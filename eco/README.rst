@@ -156,21 +156,26 @@ path a slower Vt (hold at FF +4.9 to +5.1 ps).
 Release 1.2 patch
 =================
 
-Release 1.2 mends a fault of releases 1.0 and 1.1: a search committed while
-an older search with the same 2-bit identifier still had a grid in flight
-was lost, because everything that ends a search compared the identifier
-alone. Each accepted commit now retires the older search that holds the
-identifier of its own search, and the grids of a retired search decide
-nothing (the interface page, section "Commit and swap").
+Release 1.2 mends a fault of releases 1.0 and 1.1, which keep it: a search
+committed while an older search with the same 2-bit identifier still had a
+grid in flight was lost, because everything that ends a search compared the
+identifier alone. The new search's first accepted block now retires the
+older search that holds its identifier, and from the next cycle the grids of
+a retired search decide nothing; before it the older search decides as any
+search (the interface page, section "Commit and swap").
 
 ``retire.patch`` holds every change to release 1.1's tree: RTL, model, case
-generator, three new cases, the interface page and the design review. It is
+generator, six new cases, the interface page and the design review. It is
 made like ``strongest.patch``, in a scratch repository whose first commit is
 the copy that ``make eco1-source`` writes. ``make eco2-source`` applies both
 patches in turn to a copy in ``build/eco2/src``, and ``make eco2-function``
 runs its bench, writes every case file again with its model and generator,
-runs the three new cases on release 1.1's RTL, where each must fail, and
-runs the function sign-off (``signoff/uwb_acq_eco2.toml``).
+runs five of the new cases on release 1.1's RTL, where each must fail, runs
+``reuse_stream`` on the copy with ``retire_at_commit.patch``, where it must
+fail, and runs the function sign-off (``signoff/uwb_acq_eco2.toml``).
+``retire_at_commit.patch`` is a bad input of that check: it takes the copy's
+RTL back to a retire at each accepted commit, the form of the change that
+``reuse_stream`` was written against.
 
 Layout
 ------
@@ -183,8 +188,9 @@ synthesis (``make eco2-synth``):
 Stage             Work
 ================  ===================================================================
 ``eco2``          reports whether the start's placement digest is release 1.1's,
-                  adds the six new registers and their input cones, gates the
-                  loads of ``tail_last``, stitches scan, places the new cells on
+                  adds the five new registers and their input cones, gates the
+                  loads of ``tail_last``, patches the drop term of
+                  ``grid_request_live``, stitches scan, places the new cells on
                   filler sites and routes the opened nets globally
 ``eco2_route``    release 1.1's route stage as it stands, with fillers under the
                   prefix ``ECO2_FILLER_``
@@ -193,15 +199,15 @@ Stage             Work
 ================  ===================================================================
 
 ``flow/scripts/eco_cones.py`` copies the input cones of the registers that
-the copy's synthesis has and the start lacks (``retire_valid``,
-``retire_id``, ``field_retired``, ``grid_retired`` and ``tail_retired``),
-back to nets that the start already has. Each new flop takes the clock net,
-scan enable and chain position of a twin in the detector, named by a table
-in ``flow/scripts/eco2.tcl``. The script also finds the registers and clock
-gates whose next state or enable reads a new register in the copy's
-synthesis, and stops unless they are exactly those that read ``tail_last``
-in the start. The change therefore reaches every register through one hand
-patch, which moves every load of ``tail_last``'s output, the scan path
+the copy's synthesis has and the start lacks (``retire_valid`` and
+``retire_id`` in the coherent buffer, ``grid_retired`` and ``tail_retired``
+in the detector), back to nets that the start already has. Each new flop
+takes the clock net, scan enable and chain position of a twin in the
+detector, named by a table in ``flow/scripts/eco2.tcl``. The script also
+finds the registers and clock gates whose next state or enable reads a new
+register in the copy's synthesis, and stops unless they are exactly those
+that read ``tail_last`` in the start. The change reaches them through one
+hand patch, which moves every load of ``tail_last``'s output, the scan path
 excepted, to
 
 .. code-block:: text
@@ -210,10 +216,16 @@ excepted, to
    retire_tail = retire_valid & (retire_id == report_search_id)
 
 built from the flops' inverted outputs by two XOR gates, a NOR3, an inverter
-and an OR3. Sign-off's equivalence check compares the result with the copy's
-synthesis, register by register. ``make check-fail-eco2-cones`` sees the
-cone copy stop on a new register without a twin and on a hand-patched
-register whose readers differ.
+and an OR3. The one change to release 1.1's logic that reads no new
+register is the grid request: a first-of-search block's request is no longer
+dropped for a decision of its identifier at the edge of its close. In the
+start the drop term's half ``end_seen & (end_seen_id[1] ==
+field_search_id[1])`` is a NOR2 of end_seen's inverted output and an XOR,
+and the stage checks that structure and gives the NOR2 ``OR2(XOR,
+field_first)`` in place of the XOR (``eco2_end_seen_first``). Sign-off's
+equivalence check compares the result with the copy's synthesis, register by
+register. ``make check-fail-eco2-cones`` sees the cone copy stop on a new
+register without a twin and on a hand-patched register whose readers differ.
 
 The new flops go on free sites beside their twins. Each other new cell
 gets a target from a quadratic (clique) model, solved by repeated
@@ -234,16 +246,9 @@ cell that leads both to tail_last's D and elsewhere stops the stage. New
 cells and nets take the database's form of their netlist names, with
 brackets escaped as the start's are.
 
-Each of these three rules came from a routed attempt on release 1.1's
-final database in run r14 (``runs/run_r14.rst``). With one vote a pin, as
-release 1.1's stage places, the four gates that read the synchronized
-reset (a net of twelve pins at the root of its tree) went about 135 um west
-of their registers, and after the route slew reached 750 ps against 320 and
-setup at SS was -270.9 ps at ``grid_retired`` (attempt a1). With the
-clique model the route closed at +14.0 ps of setup at SS and +5.7 ps of
-hold at FF (attempt a2), but sign-off's equivalence check found
-tail_last's next state changed, and its extraction found no parasitics for
-the nets of the two ``retire_id`` flops, whose names had plain brackets.
+The clique model, the taps, the copy of the load and the escaped names
+each mend a fault that a routed attempt of run r14 showed
+(``runs/run_r14.rst``).
 
 The procedures that edit, stitch and place cells are in
 ``flow/scripts/eco_edit.tcl``. ``flow/scripts/eco1.tcl`` and

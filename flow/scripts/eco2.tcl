@@ -37,9 +37,8 @@ set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
 set cones $::env(FLOW_DIR)/cones.tcl
 note [exec python3 $project/flow/scripts/eco_cones.py --new $::env(ECO2_SYNTH) --old $start_netlist \
     --lef {*}[lsort -unique $lefs] --prefix eco2_ --out $cones --patched $detector.tail_last \
-    --twin u_front.u_contexts.retire_valid $detector.tail_active \
-    --twin u_front.u_contexts.retire_id $detector.report_search_id \
-    --twin $detector.field_retired $detector.ended_valid \
+    --twin u_front.u_buffer.retire_valid $detector.tail_active \
+    --twin u_front.u_buffer.retire_id $detector.report_search_id \
     --twin $detector.grid_retired $detector.grid_cancel \
     --twin $detector.tail_retired $detector.tail_cancel]
 set registers {}
@@ -98,10 +97,10 @@ set last_n [pin_net [find_instance $patched] QN]
 set differs {}
 foreach bit {0 1} {
     lappend differs [pin_net [new_gate XOR2x1_ASAP7_75t_R eco2_retire_differs_$bit [list \
-        A [register_qn u_front.u_contexts.retire_id\[$bit\]] B [register_qn $detector.report_search_id\[$bit\]]]] Y]
+        A [register_qn u_front.u_buffer.retire_id\[$bit\]] B [register_qn $detector.report_search_id\[$bit\]]]] Y]
 }
 set retire_tail [new_gate NOR3x1_ASAP7_75t_R eco2_retire_tail [list \
-    A [register_qn u_front.u_contexts.retire_valid] B [lindex $differs 0] C [lindex $differs 1]]]
+    A [register_qn u_front.u_buffer.retire_valid] B [lindex $differs 0] C [lindex $differs 1]]]
 set retired [new_gate INVx1_ASAP7_75t_R eco2_tail_retired [list A [register_qn $detector.tail_retired]]]
 set live_n [new_gate OR3x1_ASAP7_75t_R eco2_tail_live_n [list \
     A $last_n B [pin_net $retired Y] C [pin_net $retire_tail Y]]]
@@ -197,6 +196,47 @@ foreach load $moved {
         [lmap iterm $own {list [string map {\\ ""} [[$iterm getInst] getName]] [[$iterm getMTerm] getName]}]"
     incr kept
 }
+
+# A first-of-search block's grid request is never dropped for a decision with its identifier in the cycle of its
+# close, which is an older search's: grid_request_live = grid_request & ~(end_seen & (field_search_id ==
+# end_seen_id) & ~field_first). In the start the drop term's bit-1 half is NOR2(end_seen.QN, XOR(end_seen_id[1].QN,
+# field_search_id[1].QN)), the only load of end_seen's QN but the scan path, so its XOR input moves to
+# OR2(XOR, field_first).
+set end_seen_n [register_qn u_search.u_ctrl.end_seen]
+set kill {}
+foreach iterm [$end_seen_n getITerms] {
+    if {[$iterm isOutputSignal] || $iterm in [scan_loads $end_seen_n]} {
+        continue
+    }
+    lappend kill $iterm
+}
+if {[llength $kill] != 1 || ![string match NOR2x* [[[lindex $kill 0] getInst] getMaster] getName]]} {
+    error "end_seen's QN drives [llength $kill] gates, not one NOR2"
+}
+set kill_gate [[lindex $kill 0] getInst]
+set kill_other [expr {[[[lindex $kill 0] getMTerm] getName] eq "A" ? "B" : "A"}]
+set differs_1 [pin_net $kill_gate $kill_other]
+set differs_driver [$differs_1 getFirstOutput]
+if {$differs_driver eq "NULL" || ![string match XOR2x* [[[$differs_driver getInst] getMaster] getName]]
+    || [llength [$differs_1 getITerms]] != 2} {
+    error "the drop term's other input is not an XOR with the NOR2 as its only load"
+}
+set xor_inputs [lsort [lmap pin {A B} {[pin_net [$differs_driver getInst] $pin] getName}]]
+set want_inputs [lsort [list [[register_qn u_search.u_ctrl.end_seen_id\[1\]] getName] \
+    [[register_qn u_front.u_buffer.field_search_id\[1\]] getName]]]
+if {$xor_inputs ne $want_inputs} {
+    error "the drop term's XOR reads $xor_inputs, not $want_inputs"
+}
+set field_first [find_net field_first]
+set first_driver [[$field_first getFirstOutput] getInst]
+if {![string match INVx* [[$first_driver getMaster] getName]]
+    || [pin_net $first_driver A] ne [register_qn u_front.u_buffer.field_first]} {
+    error "net field_first is not the inverse of field_first's QN"
+}
+set first_gate [new_gate OR2x2_ASAP7_75t_R eco2_end_seen_first [list A $differs_1 B $field_first]]
+connect $kill_gate $kill_other [pin_net $first_gate Y]
+note "drop term of grid_request_live: [string map {\\ {}} [$kill_gate getName]] $kill_other reads\
+    [$first_gate getName] = OR2([$differs_1 getName], field_first)"
 
 set shift_pins [stitch_after_twins $registers]
 note "[llength $registers] new flops stitched after their twins"
