@@ -210,7 +210,7 @@ foreach iterm [$end_seen_n getITerms] {
     }
     lappend kill $iterm
 }
-if {[llength $kill] != 1 || ![string match NOR2x* [[[lindex $kill 0] getInst] getMaster] getName]]} {
+if {[llength $kill] != 1 || ![string match NOR2x* [[[[lindex $kill 0] getInst] getMaster] getName]]} {
     error "end_seen's QN drives [llength $kill] gates, not one NOR2"
 }
 set kill_gate [[lindex $kill 0] getInst]
