@@ -55,8 +55,9 @@ stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
 
 
-# ECO size, set before the first layout trial from the patch: six registers, their input cones and the
-# gate on tail_last, with room for a few hold buffers and for nets that the route may open beside them.
+# ECO size, set before the first layout trial from the first form of the patch (six registers, their input
+# cones and the gates on tail_last), with room for a few hold buffers and for nets that the route may open
+# beside them. The present patch has five registers and one more gate, on the grid request's drop term.
 [[goal]]
 figure = "cells_moved"
 max = 0
