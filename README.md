@@ -24,13 +24,13 @@ clone of commit 704e994 ended `SIGNOFF PASS` for both configurations, with
 both pending lists empty and both sets of own checks passing, and the
 release bars passed on the ECO's configuration (section "Release 1.1").
 
-Release 1.2 mends a fault of releases 1.0 and 1.1 in the reuse of the 2-bit
-search identifier. Its patch passes its function checks, and its layout ECO
-has been routed on release 1.1's rebuilt final database (run r14), but no
-sign-off of the layout has passed: the one that ran failed equivalence and
-extraction on two faults of the ECO stage, which are mended, and the mended
-stage's layout has passed only those two checks, not a full sign-off. Release
-1.2 is **not signed off** and not released (section "Release 1.2").
+Release 1.2, the mend of the identifier fault that releases 1.0 and 1.1
+keep, as a functional ECO on release 1.1's routed database, is **signed
+off** as run r15 (`runs/run_r15.rst`): `signoff run
+signoff/uwb_acq_eco2.toml --record` on its final database ended `SIGNOFF
+PASS` with `signoff/pending` empty, the own checks passed on it, and the
+release bars passed (section "Release 1.2"). Its stages ran on run r14's
+databases of releases 1.0 and 1.1, not from an empty `build/`.
 
 ## Releases
 
@@ -39,6 +39,7 @@ stage's layout has passed only those two checks, not a full sign-off. Release
 | 1.0 | 463dc0f (r8 started at 9552d29, which differs only in the sign-off configuration) | 6360bbc | r8 | SIGNOFF PASS, 28 passed; release bars 29 passed |
 | 1.0.1 | 0019162 | 3d48ace | r9 | SIGNOFF PASS, 28 passed; release bars 29 passed |
 | 1.1 | 704e994 (the ECO on release 1.0; `make signoff` builds both) | 8f10bf7 | r13 | SIGNOFF PASS for uwb_acq (28 passed) and uwb_acq_eco1 (29 passed); release bars on uwb_acq_eco1 30 passed |
+| 1.2 | cd13e1f (the ECO on release 1.1; `make signoff` builds all three) | 298eb51 | r15 | SIGNOFF PASS for uwb_acq_eco2 (29 passed); release bars on uwb_acq_eco2 30 passed; built on r14's databases of releases 1.0 and 1.1 |
 
 Each release is rebuilt with `git checkout` of its flow commit and `make
 signoff` from an empty `build/`. Release 1.0.1's hand-off views then come
@@ -210,31 +211,39 @@ part for trial t13 (`runs/repeatable_build.rst`).
 
 ## Release 1.2
 
-Release 1.2 mends a fault of releases 1.0 and 1.1. A search committed while
-an older search with the same 2-bit identifier still had a grid closed and
-not finished was lost: the older search's decision cancelled the new
-search's first grid, left the identifier ended, so that every later block
-was skipped, and its report read as the new search's. Four commits can
-follow each other within one decision latency when the blocks of the
-searches between them are discarded or abandoned. In release 1.2 each
-accepted commit retires the older search that holds the identifier of its
-own search, and a retired grid runs on but decides nothing (the interface
-page, section "Commit and swap"). It is built as an ECO on release 1.1:
-`eco/retire.patch` holds every change to release 1.1's tree, and `eco/README.rst`
-says how it is made and how its layout ECO works.
+Release 1.2 mends a fault of releases 1.0 and 1.1, which both keep it. A
+search committed while an older search with the same 2-bit identifier
+still had a grid closed and not finished was lost: the older search's
+decision cancelled the new search's first grid, left the identifier ended,
+so that every later block was skipped, and its report read as the new
+search's. Four commits can follow each other within one decision latency
+when the blocks of the searches between them are discarded or abandoned.
+In release 1.2 the new search's first accepted block retires the older
+search that holds its identifier: from the next cycle the older search's
+grids run on but decide nothing, and before it the older search reports
+and ends as any search. A decision of the older search at the edge of that
+accept reports, and the new search's grid starts all the same (the
+interface page, sections "Commit and swap" and "Block close, discard and
+skip"). It is built as an ECO on release 1.1: `eco/retire.patch` holds
+every change to release 1.1's tree, and `eco/README.rst` says how it is made
+and how its layout ECO works.
 
     make eco2-function
 
 applies both patches to a copy in `build/eco2/src`, builds and runs its
-bench (release 1.0's twelve runs, release 1.1's five cases, four new ones
+bench (release 1.0's twelve runs, release 1.1's five cases, six new ones
 and the two runs that sign-off makes of several cases), writes every case
 file again with the copy's model and generator and compares them byte for
-byte, runs the four new cases on release 1.1's RTL, where each must fail,
-and runs `signoff run signoff/uwb_acq_eco2.toml --only
-lock,design,bench,mutants,coverage` on the copy. At commit 252b762 it passed
-(23 bench runs, 21 case outputs and 42 case files equal, four failures on
-release 1.1, mutants 30 of 30 and 20 of 20, coverage 99.69% of lines and
-99.26% of branches). `make ci` runs it.
+byte, runs five of the new cases on release 1.1's RTL, where each must
+fail, runs `reuse_stream` (twelve one-block searches back to back at
+L = 1, N = 65, where each commit comes a few cycles before the decision of
+the search four back) on the copy with `eco/retire_at_commit.patch`, which
+moves the retire back to the commit, where it must fail, and runs `signoff
+run signoff/uwb_acq_eco2.toml --only lock,design,bench,mutants,coverage` on
+the copy. At commit 27b34b6 it passed in 515 s on three threads (25 bench
+runs, 23 case outputs and 46 case files equal, five failures on release
+1.1 and one with the retire at the commit, mutants 30 of 30 and 20 of 20,
+coverage 99.68% of lines and 99.26% of branches). `make ci` runs it.
 
 The layout is four stages on release 1.1's final database (`eco2`,
 `eco2_route`, `eco2_repair`, `eco2_final`) after the copy's own synthesis
@@ -243,29 +252,28 @@ with `signoff/uwb_acq_eco2.toml` (the same locked limits, a frozen table
 against release 1.1's final database, and goals on the ECO's size) into
 `build/signoff_eco2`, writes its hand-off views into `build/handoff_eco2`
 and runs the own checks on its database. `make signoff` runs it after
-release 1.1's. Run r14 (`runs/run_r14.rst`) rebuilt release 1.1's final
-database, with r13's placement digest (53a5c2c0...), and ran the stages
-three times on it:
+release 1.1's.
 
-- a1 (b358402): the new cells went to the mean of their placed neighbours,
-  which drew the gates on the reset about 135 um from their registers;
-  after the route, setup at SS was -270.9 ps and slew 750 ps.
-- a2 (df2c77b): cells placed by a clique model in which buffer trees do
-  not pull, inputs on a tree moved to its nearest net. 53 cells added, 119
-  nets opened, router markers 369, 20, 10, 0 (3,940 s, 42.8 GB), setup
-  +14.0 ps at SS and hold +5.7 ps at FF after extraction, nothing for the
-  repair stage. Sign-off (stopped after 1,994 s) passed bench, frozen,
-  electrical, slack, LVS, gate simulation and 15 more, and failed
-  equivalence (tail_last's own next state read tail_live) and parasitics
-  (8 nets of the `retire_id` flops, whose names had plain brackets, so
-  those nets were unannotated in its slack); power and IR drop stopped on
-  the same names.
-- a3 (475e900): both mended (a copy of the moved inverter keeps tail_last's
-  own next state on tail_last; escaped names), 54 cells added, 121 nets
-  opened; router markers 367, 26, 10, 0 (3,628 s), setup +14.0 ps at SS
-  and hold +5.7 ps at FF, nothing to repair. Only sign-off's equiv and
-  parasitics checks ran on it (`--only`, both PASS); the full sign-off, the
-  release bars and the read-back of its views have not run.
+Run r15 (`runs/run_r15.rst`) laid it out on run r14's databases of
+releases 1.0 and 1.1 (release 1.1's final placement digest 53a5c2c0...,
+r13's) at the flow of commits 818b976 and cd13e1f. The eco2 stage added 35
+cells (five flops, 23 cells of their input cones, the five gates of
+`~tail_live`, the copy of one load that stays on `tail_last`, and the OR2
+of the grid request's drop term), took out 49 fillers and opened 76 nets;
+the route (3,486 s, 42.6 GB) ended with router markers 271, 21, 14, 0, and
+the repair stage had nothing to mend. `signoff run signoff/uwb_acq_eco2.toml
+--record` on it ended `SIGNOFF PASS uwb_acq_eco2: 29 passed`: setup
++14.0 ps at SS and hold +5.7 ps at FF in both modes, equivalence with the
+copy's synthesis (17,286 registers), 24 of 24 gate runs, the frozen table
+(0 changes), 35 cells added against at most 80 and 86 nets rerouted
+against at most 400, 0 router or DRC violations, LVS trace clean, IR drop
+1.89%, power 80.79 mW. The own checks passed on its database (scan shift
+through 32 chains of 17,283 flops, four-state, skew 52.6 ps at SS and
+41.5 ps at FF, SLVT 14.12%). Run r14 routed an earlier form of the patch,
+which retired the older search at the commit (`runs/run_r14.rst`).
+`make eco2-read-handoff` read r15's views back and timed all 3,820 arcs
+of its models in the chip-level harness, the model between 2.1 ps below
+and 2.0 ps above the netlist.
 
 ## RTL freeze
 
@@ -368,6 +376,37 @@ are release 1.0's.
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r13, signoff mutants |
 | Coverage | 90% of lines and branches | 99.67% of lines, 99.24% of branches | r13, signoff coverage |
 
+### Release 1.2
+
+Figures come from run r15 (`runs/run_r15.rst`): `signoff run
+signoff/uwb_acq_eco2.toml --record` into `build/signoff_eco2` and the own
+checks on the ECO's final database. The rows that the ECO cannot change
+(utilization at the start of placement, outline) are release 1.0's.
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Clock, setup at SS | 889 ps, at least +10 ps after the ECO | +14.0 ps (func SS); +184.7 TT, +248.2 FF; shift +843.3 | r15, signoff |
+| Hold at SS, TT and FF | at least +5 ps at FF after the ECO | +9.6 ps (SS), +11.3 (TT), +5.7 (FF), both modes | r15, signoff |
+| Slew, capacitance | Liberty and SDC limits | no miss; worst slew 291.1 ps at SS (`u_feedthrough.dout[63]`, D) and 272.2 ps at FF against 320 ps; worst load 17.6 fF of 23.0 | r15, signoff electrical |
+| ECO size | cells added at most 80, moved 0, nets rerouted at most 400 | 35 added, 0 moved; 49 fillers taken out; 86 nets rerouted | r15, signoff goals, frozen; eco2 and eco2_route stages |
+| Frozen | ports, pins, pin order, outline and placement of release 1.1 | 0 changes in each | r15, signoff frozen |
+| Cells | locked ceiling 100,000 planned, 150,000 synthesized | 116,265 synthesized (copy), 17,283 flops; 128,353 placed and routed (29,298 buffers and inverters, 2,049 clock buffers) | r15, signoff size, placement |
+| SLVT share | at most 32% of cells | 14.12% of the routed cells | r15 (`make slvt-share`) |
+| Clock skew | at most 80 ps at SS and FF | 52.6 ps at SS, 41.5 ps at FF, extracted; 47.9 ps in sign-off's figure | r15 (`make clock-skew`), signoff |
+| Port skew | registers on port paths near the mean arrival | 24.0 ps | r15, signoff clocks |
+| Routing | M1 to M7 for signals, no marker | router markers 271, 21, 14, 0 by pass; no short, open or rule violation; 700,770 um, 1,234,773 vias | r15, signoff routing |
+| DRC, LVS | as release 1.0 | DRC: no marker outside the classes that stock blocks also break; LVS trace: no short, no open | r15, signoff drc, lvs |
+| Static IR drop | 3% per rail | 1.89% at worst (13.2 mV) | r15, signoff ir |
+| Clock slew | 60 ps at TT | 55.4 ps at worst | r15, signoff clocks |
+| Power | from the workload, with the locked macro powers | 80.8 mW at TT (macros 30.2 mW, clock 11.0 mW, leakage 0.24 mW) | r15, signoff power |
+| Equivalence, gate simulation | final netlist equal to the copy's synthesis and RTL; bench on both netlists | pass (17,286 registers' next states); 24 of 24 gate runs, the six reuse cases among them | r15, signoff equiv, rtl, gatesim |
+| Clock-domain crossings | every crossing listed with its scheme | the reset pin into its two-flop synchronizer, in both modes | r15, signoff crossings |
+| Scan | full scan, shift through every chain with its order and polarity | 32 chains, 17,283 flops, longest 546; shift simulation of the final netlist passes (1,124 cycles) | r15 (`make scan-sim`) |
+| Four-state | no control output unknown after reset | passes on `tests/cases/small` (3,814 cycles) | r15 (`make fourstate`) |
+| Bench | release 1.0's runs cycle for cycle, the new cases bit-exact | 15 of 15 bench items; pass 128, grid 1,024, feedthrough 2 cycles | r15, signoff bench |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r15, signoff mutants |
+| Coverage | 90% of lines and branches | 99.68% of lines, 99.26% of branches | r15, signoff coverage |
+
 Known weaknesses, found and left open:
 
 - Global route's `repair_timing` swaps cells of the clock tree to SLVT
@@ -405,11 +444,9 @@ Known weaknesses, found and left open:
 - The timing models' setup and hold are single values, valid at the `clk`
   slew that they are written for (130 ps at SS, 58 ps at FF). At 60 ps at SS
   they are up to 9.7 ps off (integration notes, section "Timing models").
-- Release 1.2's retire acts at the commit, not at the swap, and shows at no
-  port. A decision of the older search that comes between the commit and a
-  late flagged sample is dropped too, and its grid keeps the search bank
-  until its reads end, so the new search's blocks are discarded meanwhile
-  (design review F-3).
+- In release 1.2 a decision of the older search that comes after the new
+  search's first accept is dropped, and no port shows that a search was
+  retired (design review F-3).
 - The reset paragraph of the interface page does not say that a commit's
   lock and pending swap, or the grids in flight with their retire marks, are
   cleared, though the block clears them (design review F-1, F-2). The
@@ -435,7 +472,7 @@ Known weaknesses, found and left open:
 | `scripts/` | own checks: floorplan, scan chains, utilization, clock skew, SLVT share |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review |
-| `eco/` | release 1.1's patch on release 1.0, its note and the bad inputs of its check |
+| `eco/` | release 1.1's patch on release 1.0 and release 1.2's on release 1.1, their notes and the bad inputs of their checks |
 | `designs/` | the design description of release 1.1's patched copy, for sign-off |
 | `runs/` | the run table and a record of each run that decided something |
 
@@ -481,7 +518,8 @@ beside r7's detailed route, and 1,143 s with `make eco1-function` at commit
 db52701 on three cores beside r9's global route. With release 1.2's function
 checks and release 1.1's mutant draw it took 2,187 s at commit 252b762 on
 five cores beside the r14 rebuild and two syntheses; the mutant draw of
-release 1.1 then left CI.
+release 1.1 then left CI. At commit cd13e1f it took 1,423 s on five
+cores beside release 1.2's ECO stages and sign-off.
 `make bench` runs the twelve bench runs alone in about 20 seconds.
 
 ## Build to GDS and sign-off
