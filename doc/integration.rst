@@ -5,23 +5,29 @@ Integration of uwb_acq
 from the receive sequencer on its west edge, reports detections on its east
 edge, and carries the 160-bit channel-estimate bus from the estimator on its
 south edge to the ranging engine on its north edge. It runs on one clock,
-``clk``, at 889 ps. It contains nine SRAM macros and, in r9, about 128,200
-cells. This page gives what the chip needs to place, connect, time, test and
+``clk``, at 889 ps. It contains nine SRAM macros and, in release 1.2, about
+128,400 cells. This page gives what the chip needs to place, connect, time, test and
 power it. What happens at the ports cycle by cycle is in the interface page.
 How the block is built is in the specification.
 
-Figures come from run r9, the run of record of release 1.0.1, and from its
-hand-off views, each with a record in ``runs/`` ("Run r9: the run of record
-of release 1.0.1" and "Hand-off views of runs r7, r8 and r9 and their
-read-back", section "Views of release 1.0.1 (run r9)"). r9 is one ``make
-signoff`` from an empty build at commit 0019162, and it ended SIGNOFF PASS.
-Its views were then built again from r9's final database and sign-off
-parasitics by ``make handoff`` at commit db52701, with the model generation
-that the read-back record describes, and read back with ``make read-handoff``.
-The timing models and the harness figures below are those views'. The
-figures on the models' ``clk`` slew and output load come from two more runs
-of the harness on r9's views (func, SS), one with a ``clk`` slew of 60 ps and
-one with 20 fF on every output.
+This page is for release 1.2, the release handed over to chip
+integration. Releases 1.0, 1.0.1 and 1.1 keep the identifier fault that
+release 1.2 mends (the README gives it). The pins, outline, placement and
+supply grid are the same in every release, since the ECOs of releases 1.1
+and 1.2 keep them (their frozen tables).
+
+Figures come from run r15, which laid out release 1.2, and from its
+hand-off views, with a record in ``runs/`` ("Run r15: release 1.2's retire
+at the first accept, laid out on r14's build"). Its sign-off, ``signoff run
+signoff/uwb_acq_eco2.toml --record`` on its final database, ended SIGNOFF
+PASS. r15 laid the ECO out on run r14's databases of releases 1.0 and 1.1,
+and no ``make signoff`` from an empty build has built release 1.2, so it is
+not signed off (the README). Its views were written by ``make
+eco2-signoff`` from r15's final database and sign-off parasitics and read
+back with ``make eco2-read-handoff``. The timing models and the harness
+figures below are those views'. The figures on the models' ``clk`` slew and
+output load come from two more runs of the harness on r15's views (func,
+SS), one with a ``clk`` slew of 60 ps and one with 20 fF on every output.
 
 Placement and pins
 ------------------
@@ -124,10 +130,10 @@ Port timing
 
 Every port budget is the time outside the block. It counts from the mean
 arrival of the clock at the block's registers, not from the ``clk`` pin. In
-r9 that mean arrival is 457.9 ps after the edge at the ``clk`` pin at SS,
-331.1 ps at TT and 260.9 ps at FF. Those figures include the BUFx2 that drives
+r15 that mean arrival is 458.1 ps after the edge at the ``clk`` pin at SS,
+331.3 ps at TT and 261.0 ps at FF. Those figures include the BUFx2 that drives
 ``clk`` in sign-off, which adds 48 to 65 ps at SS and 20 to 33 ps at FF
-(early and late, from r9's sign-off path reports). For
+(early and late, from r15's sign-off path reports). For
 example, an rx word must reach the ``rx_data`` pins within 355 ps of the
 block's mean register clock edge that launches it, which leaves 534 ps inside
 the block.
@@ -151,48 +157,48 @@ BUFx2 and loads every output with 5 fF. ``rst_n`` has no budget, since it is
 asynchronous. Inside the block its wire to the synchronizer is bounded to
 889 ps.
 
-Sign-off measured these margins in r9 (worst slack of each group, setup and
+Sign-off measured these margins in r15 (worst slack of each group, setup and
 hold, in ps):
 
 =====================  ===============  ===============  ===============
 Ports                  func SS          func TT          func FF
 =====================  ===============  ===============  ===============
-rx_valid, rx_data      229.4 / 40.6     328.7 / 22.1     374.9 / 9.8
-report_ready           176.4 / 43.4     254.1 / 34.5     288.2 / 21.4
-report outputs         82.1 / 110.3     157.8 / 71.0     203.7 / 51.6
-feedthrough_in         64.4 / 67.9      186.9 / 40.1     248.6 / 18.7
-feedthrough_out        176.2 / 106.0    256.6 / 70.7     307.9 / 51.9
-scan_in                313.3 / 13.1     390.5 / 16.0     427.7 / 9.6
-scan_out               274.1 / 110.4    350.5 / 69.5     402.2 / 49.1
+rx_valid, rx_data      229.5 / 40.4     326.5 / 19.7     374.7 / 9.3
+report_ready           176.3 / 43.1     251.8 / 31.9     287.8 / 20.9
+report outputs         77.3 / 110.2     155.3 / 73.0     198.3 / 51.7
+feedthrough_in         64.6 / 66.9      184.7 / 37.2     248.2 / 17.9
+feedthrough_out        176.0 / 105.9    258.7 / 73.5     308.1 / 52.7
+scan_in                313.4 / 13.2     388.3 / 13.5     427.4 / 8.9
+scan_out               277.1 / 109.2    355.2 / 70.9     404.4 / 48.8
 =====================  ===============  ===============  ===============
 
-In r9's shift mode the setup slack of every group is above 6.4 ns, and hold
-is the same as in func. ``scan_en``, timed in shift only, has 6,414.4 ps of
-setup at SS and 77.3 ps of hold at FF. ``rst_n`` has 843 ps of its 889 ps
-bound left at SS in r9.
+In r15's shift mode the setup slack of every group is above 6.4 ns, and hold
+is the same as in func. ``scan_en``, timed in shift only, has 6,415.7 ps of
+setup at SS and 76.1 ps of hold at FF. ``rst_n`` has 843.3 ps of its 889 ps
+bound left at SS in r15.
 
 Clock
 -----
 
-The clock enters on the west edge and reaches 17,273 registers, the nine
-macros and the clock gates through a buffered tree on M4 to M7. In r9, from
+The clock enters on the west edge and reaches 17,283 registers, the nine
+macros and the clock gates through a buffered tree on M4 to M7. In r15, from
 a rising edge at the ``clk`` pin with the slews of "Timing models", the
-registers' clock arrives 363.6 to 469.6 ps later at SS and 214.0 to 285.5 ps
+registers' clock arrives 363.6 to 470.2 ps later at SS and 214.2 to 285.9 ps
 later at FF, early and late with the derates (the models' clock tree arcs),
-and 414.4 ps (SS) and 245.5 ps (FF) later on average. With the BUFx2 driver
-of sign-off, whose own delay comes on top, the mean arrival is the 457.9 ps
-(SS) and 260.9 ps (FF) given above. The skew is 47.3 ps over the registers, as
-r9's sign-off measures it. Over every register and macro clock pin it is
-52.0 ps at SS and 41.3 ps at FF (r9, ``make clock-skew``), against 80 ps
-allowed. The 478 registers on port paths of the func mode lie within 21.5 ps
+and 414.5 ps (SS) and 245.6 ps (FF) later on average. With the BUFx2 driver
+of sign-off, whose own delay comes on top, the mean arrival is the 458.1 ps
+(SS) and 261.0 ps (FF) given above. The skew is 47.9 ps over the registers, as
+r15's sign-off measures it. Over every register and macro clock pin it is
+52.6 ps at SS and 41.5 ps at FF (r15, ``make clock-skew``), against 80 ps
+allowed. The 478 registers on port paths of the func mode lie within 21.4 ps
 of the mean at SS, against the 44.5 ps that sign-off allows. Sign-off's port
-skew figure of 23.7 ps in r9 is that of the shift mode, which counts every
+skew figure of 24.0 ps in r15 is that of the shift mode, which counts every
 register as a port register and allows 500 ps.
 
-In r9 the ``clk`` pin loads its driver with 15.7 fF at SS (16.0 fF at FF).
+In r15 the ``clk`` pin loads its driver with 15.8 fF at SS (16.1 fF at FF).
 Sign-off's BUFx2 gives it a slew of 130 ps at SS and 58 ps at FF, and the
 timing models are written for these slews. At the register clock pins the
-worst slew is 55.2 ps at TT in r9, against a limit of 60.
+worst slew is 55.4 ps at TT in r15, against a limit of 60.
 
 Timing models
 -------------
@@ -202,8 +208,8 @@ The block's own clock tree is inside every arc, so the chip must not add a
 latency for the block. It propagates its clock to the ``clk`` pin and times
 the model from that arrival. The chip's registers that talk to the block
 should get their clock edge where the budgets count from, which is the
-``clk`` pin arrival plus the block's mean register latency (414.4 ps at SS
-and 245.5 ps at FF in r9). The two clock tree arcs of ``clk``
+``clk`` pin arrival plus the block's mean register latency (414.5 ps at SS
+and 245.6 ps at FF in r15). The two clock tree arcs of ``clk``
 (``min_clock_tree_path`` and ``max_clock_tree_path``) give the earliest and
 latest register arrival for a chip tree that balances against the block.
 
@@ -230,12 +236,12 @@ output load                  5 fF        5 fF
 ===========================  ==========  ==========
 
 Setup and hold are single values, so they do not follow the chip's ``clk``
-slew. In r9 at SS, a ``clk`` slew of 60 ps instead of 130 ps moved every arc
+slew. In r15 at SS, a ``clk`` slew of 60 ps instead of 130 ps moved every arc
 by 5.6 to 9.7 ps, with input setup and output hold optimistic (477 of the
 harness's 954 func arcs failed). The chip's driver should
 therefore give ``clk`` about the slew in the table. The clock-to-output
 tables follow the load, and at 20 fF on every output they stay within 5.5 ps
-of the netlist in r9 (952 of 954 arcs passed, the worst ``scan_out[10]``
+of the netlist in r15 (952 of 954 arcs passed, the worst ``scan_out[10]``
 setup at -5.5 ps).
 
 The shift mode has models of its own (``uwb_acq_shift_ss.lib`` and
@@ -249,7 +255,7 @@ bit of the block gets an ideal register outside it, clocked so that the
 specification's budget stands exactly at the pin. The harness is timed once
 with the models and once with the final netlist and sign-off's parasitics,
 at SS and FF, in func and shift. An arc passes when the model is within 5 ps
-of the netlist or pessimistic by at most 10 ps. In r9 all 3,820 arcs passed,
+of the netlist or pessimistic by at most 10 ps. In r15 all 3,820 arcs passed,
 with the model minus the netlist between -2.1 and +2.0 ps, so the chip needs
 no margin for the models beyond the port budgets.
 
@@ -280,8 +286,8 @@ section "Reset", gives the exact cycles.
 Scan
 ----
 
-The block has full scan with mux-D flops in 32 chains, of 539 to 540 flops
-each in r9's netlist.
+The block has full scan with mux-D flops in 32 chains, of 539 to 546 flops
+each in r15's netlist.
 Chain i runs from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the
 east edge. The chains were stitched after placement, clock-gate group by
 group, so a chain is not a straight band of the core. The macros are in no
@@ -308,11 +314,11 @@ VDD straps at x = 8.596 + 10.8k um, for k = 0 to 19. The chip feeds each strap
 from above or with its own M9 straps at the same x.
 
 Each rail may drop 3% of the supply, 21 mV. Sign-off measured a static drop of
-13.2 mV (1.89%) on the worst rail in r9, with every strap fed as an ideal
+13.2 mV (1.89%) on the worst rail in r15, with every strap fed as an ideal
 source. That rail is VDD, at a buffer of bank A's clock, and VSS drops
-8.74 mV. The chip's own grid drop comes on top of that.
+8.75 mV. The chip's own grid drop comes on top of that.
 
-The workload run of the testbench (889 ps, TT) takes 80.8 mW in r9: 11.0 mW
+The workload run of the testbench (889 ps, TT) takes 80.8 mW in r15: 11.0 mW
 in the clock tree, 16.3 mW in the registers, 23.3 mW in the other cells and
 30.2 mW in the macros. Leakage is 0.24 mW of the total. The macros' share is
 the 30 mW that the specification states for them (3 mW for each of the eight
@@ -323,10 +329,10 @@ is not a figure of the real SRAMs, so power and IR drop are estimates.
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff`` from the final
-database. It runs after sign-off, since it copies sign-off's parasitics.
-The run record "Hand-off views of runs r7, r8 and r9 and their read-back"
-gives how r9's views read back.
+``make eco2-handoff`` writes release 1.2's views into ``build/handoff_eco2``
+from its final database, and ``make signoff`` runs it. It runs after
+sign-off, since it copies sign-off's parasitics. The record of run r15
+gives how its views read back.
 
 .. list-table::
    :header-rows: 1

@@ -156,13 +156,13 @@ path a slower Vt (hold at FF +4.9 to +5.1 ps).
 Release 1.2 patch
 =================
 
-Release 1.2 mends a fault of releases 1.0 and 1.1, which keep it: a search
-committed while an older search with the same 2-bit identifier still had a
-grid in flight was lost, because everything that ends a search compared the
-identifier alone. The new search's first accepted block now retires the
-older search that holds its identifier, and from the next cycle the grids of
-a retired search decide nothing; before it the older search decides as any
-search (the interface page, section "Commit and swap").
+Release 1.2 mends a fault of releases 1.0, 1.0.1 and 1.1, which keep it: a
+search committed while an older search with the same 2-bit identifier still
+had a grid in flight was lost, because everything that ends a search
+compared the identifier alone. The new search's first accepted block now
+retires the older search that holds its identifier, and from the next cycle
+the grids of a retired search decide nothing; before it the older search
+decides as any search (the interface page, section "Commit and swap").
 
 ``retire.patch`` holds every change to release 1.1's tree: RTL, model, case
 generator, six new cases, the interface page and the design review. It is

@@ -179,6 +179,24 @@ and sign-off's parasitics in the chip-level harness: ``HARNESS on r15: PASS,
 3820 arcs within -5 to +10 ps``, the model between 2.1 ps below and 2.0 ps
 above the netlist.
 
+Two more runs of the harness on r15's func SS model (2026-12-25, after the
+run, one job each at two threads, ``scripts/model_harness.py`` with
+``--modes func --corners SS`` on ``build/handoff_eco2``) measured how far
+the models' port conditions carry, for the integration notes. At 20 fF on
+every output instead of 5 fF (``--load 20``)::
+
+    FAIL func SS scan_out[10] setup: netlist 211.969772, model 217.468216, model minus netlist -5.5
+    FAIL func SS scan_out[19] setup: netlist 383.919464, model 389.046143, model minus netlist -5.1
+    HARNESS on r15: FAIL, 2 of 954 arcs outside the bar, 0 problems
+
+With a ``clk`` slew of 60 ps instead of 130 ps (``--clock-slew
+SS=60,FF=58``), every arc moved by 5.6 to 9.7 ps, input setup and output
+hold towards optimism::
+
+    HARNESS on r15: FAIL, 477 of 954 arcs outside the bar, 0 problems
+
+Both are the figures of release 1.0.1's views (``runs/handoff.rst``).
+
 Release bars
 ------------
 

@@ -9,28 +9,101 @@ the 1,016 delay and bin cells in a `fakeram_256x128`, reporting when exactly one
 cell stays above the upper threshold. It is hardened flat in ASAP7 at 1.125 GHz
 (889 ps) on one clock, with a 160-bit feedthrough bus from south to north.
 
-![routed layout](runs/layout_r9.png)
+![routed layout of release 1.2](runs/layout_r15.png)
 
-The design is **signed off** as release 1.0.1: run r9 (`runs/run_r9.rst`),
-one `make signoff SIGNOFF_ARGS=--record` from an empty `build/` in a fresh
-clone of commit 0019162, ended `SIGNOFF PASS` with `signoff/pending` empty,
-and every own check of the project passed on its final database. The target
-table below is r9's. Release 1.0 was run r8 (`runs/run_r8.rst`).
+The block handed over to chip integration is **release 1.2** (section
+"Release 1.2"). Releases 1.0, 1.0.1 and 1.1 keep the identifier fault that
+release 1.2 mends: in them, a search committed while an older search with
+the same 2-bit identifier still has a grid closed and not finished is lost,
+since its first grid is cancelled and every later block of it is skipped.
+The picture, the target table and the views below, and the figures of the
+integration notes (`doc/integration.rst`), are release 1.2's, from run r15
+(`runs/run_r15.rst`).
 
-Release 1.1, the strongest-cell decision as a functional ECO on release
-1.0's routed database, is **signed off** as run r13 (`runs/run_r13.rst`):
-one `make signoff SIGNOFF_ARGS=--record` from an empty `build/` in a fresh
-clone of commit 704e994 ended `SIGNOFF PASS` for both configurations, with
-both pending lists empty and both sets of own checks passing, and the
-release bars passed on the ECO's configuration (section "Release 1.1").
+Release 1.2 is **not signed off**. `signoff run signoff/uwb_acq_eco2.toml
+--record` on r15's final database ended `SIGNOFF PASS uwb_acq_eco2: 29
+passed` with `signoff/pending` empty, the release bars passed, and every own
+check passed on that database. But r15 laid the ECO out on run r14's
+databases of releases 1.0 and 1.1, and no `make signoff` from an empty
+`build/` has built release 1.2, which is the run that the requirements sign
+off. Releases 1.0.1 and 1.1 are signed off, each by one `make signoff
+SIGNOFF_ARGS=--record` from an empty `build/` (runs r9 and r13).
 
-Release 1.2, the mend of the identifier fault that releases 1.0 and 1.1
-keep, as a functional ECO on release 1.1's routed database, is **signed
-off** as run r15 (`runs/run_r15.rst`): `signoff run
-signoff/uwb_acq_eco2.toml --record` on its final database ended `SIGNOFF
-PASS` with `signoff/pending` empty, the own checks passed on it, and the
-release bars passed (section "Release 1.2"). Its stages ran on run r14's
-databases of releases 1.0 and 1.1, not from an empty `build/`.
+## Targets and results
+
+Figures of release 1.2 come from run r15: `signoff run
+signoff/uwb_acq_eco2.toml --record` into `build/signoff_eco2` and the own
+checks on the ECO's final database. Utilization at the start of placement
+is release 1.0's, whose placement both ECOs keep.
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Clock, setup at SS | 889 ps, at least +10 ps after the ECO | +14.0 ps (func SS); +184.7 TT, +248.2 FF; shift +843.3 | r15, signoff |
+| Hold at SS, TT and FF | at least +5 ps at FF after the ECO | +9.6 ps (SS), +11.3 (TT), +5.7 (FF), both modes | r15, signoff |
+| Slew, capacitance | Liberty and SDC limits | no miss; worst slew 291.1 ps at SS (`u_feedthrough.dout[63]`, D) and 272.2 ps at FF against 320 ps; worst load 17.6 fF of 23.0 | r15, signoff electrical |
+| ECO size | cells added at most 80, moved 0, nets rerouted at most 400 | 35 added, 0 moved; 49 fillers taken out; 86 nets rerouted | r15, signoff goals, frozen; eco2 and eco2_route stages |
+| Frozen | ports, pins, pin order, outline and placement of release 1.1 | 0 changes in each | r15, signoff frozen |
+| Cells | locked ceiling 100,000 planned, 150,000 synthesized | 116,265 synthesized (copy), 17,283 flops; 128,353 placed and routed (29,298 buffers and inverters, 2,049 clock buffers) | r15, signoff size, placement |
+| Utilization at the start of placement | 52% | 52.68% | r13 (`make utilization`) |
+| Outline | rectangle, 1.2:1 east-west | core 218.376 x 181.980 um, die 220.968 x 184.140 um | r15, signoff goals, frozen |
+| SLVT share | at most 32% of cells | 14.12% of the routed cells | r15 (`make slvt-share`) |
+| Clock skew | at most 80 ps at SS and FF | 52.6 ps at SS, 41.5 ps at FF, extracted; 47.9 ps in sign-off's figure | r15 (`make clock-skew`), signoff |
+| Port skew | registers on port paths near the mean arrival | 24.0 ps | r15, signoff clocks |
+| Routing | M1 to M7 for signals, no marker | router markers 271, 21, 14, 0 by pass; no short, open or rule violation; 700,770 um, 1,234,773 vias | r15, signoff routing |
+| DRC, LVS | as release 1.0 | DRC: no marker outside the classes that stock blocks also break; LVS trace: no short, no open | r15, signoff drc, lvs |
+| Static IR drop | 3% per rail | 1.89% at worst (13.2 mV) | r15, signoff ir |
+| Clock slew | 60 ps at TT | 55.4 ps at worst | r15, signoff clocks |
+| Power | from the workload, with the locked macro powers | 80.8 mW at TT (macros 30.2 mW, clock 11.0 mW, leakage 0.24 mW) | r15, signoff power |
+| Equivalence, gate simulation | final netlist equal to the copy's synthesis and RTL; bench on both netlists | pass (17,286 registers' next states); 24 of 24 gate runs, the six reuse cases among them | r15, signoff equiv, rtl, gatesim |
+| Clock-domain crossings | every crossing listed with its scheme | the reset pin into its two-flop synchronizer, in both modes | r15, signoff crossings |
+| Scan | full scan, shift through every chain with its order and polarity | 32 chains, 17,283 flops, longest 546; shift simulation of the final netlist passes (1,124 cycles) | r15 (`make scan-sim`) |
+| Four-state | no control output unknown after reset | passes on `tests/cases/small` (3,814 cycles) | r15 (`make fourstate`) |
+| Bench | release 1.0's runs cycle for cycle, the new cases bit-exact | 15 of 15 bench items; pass 128, grid 1,024, feedthrough 2 cycles | r15, signoff bench |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r15, signoff mutants |
+| Coverage | 90% of lines and branches | 99.68% of lines, 99.26% of branches | r15, signoff coverage |
+| Constraints | as the locked limits | sdc, constrained and exceptions pass; the lock passes | r15, signoff |
+
+The ECO stages aim at +10 ps of setup at SS and +5 ps of hold at FF. The
+worst setup path lies in the detector (the drain index into the drained
+word), and the worst hold path runs from a lane's accumulator to its result
+register (r15, signoff slack).
+
+The synthesized count is more than twice the plan's estimate. The lanes cause
+it: each holds 806 flops and 16 saturating 19-bit adders, which the fast
+carry map of the flow builds from about 3,800 cells. The lane count stays at
+16, since fewer lanes need more than eight passes and miss 1,024 cycles.
+
+## Views for chip integration
+
+`make signoff` writes release 1.2's views into `build/handoff_eco2` from its
+final database and sign-off's extraction in `build/signoff_eco2`; `make
+eco2-handoff` writes them again on their own. Run r15's views, in bytes:
+
+| View | File | Size |
+|---|---|---|
+| layout | `uwb_acq.gds` | 163,719,610 |
+| abstract | `uwb_acq.lef` | 80,185 |
+| netlist, LVS netlist | `uwb_acq.v`, `uwb_acq_lvs.v` | 17,696,843, 32,014,071 |
+| parasitics at SS, TT, FF | `uwb_acq_ss.spef`, `_tt`, `_ff` | 186,400,828 each |
+| constraints | `uwb_acq_func.sdc`, `uwb_acq_shift.sdc` | 221,648, 222,086 |
+| timing models at SS, FF | `uwb_acq_ss.lib`, `uwb_acq_ff.lib` | 407,225, 406,257 |
+| their early copies | `uwb_acq_ss_early.lib`, `uwb_acq_ff_early.lib` | 407,230, 406,263 |
+| shift-mode models at SS, FF | `uwb_acq_shift_ss.lib`, `uwb_acq_shift_ff.lib` | 407,708, 406,740 |
+| their early copies | `uwb_acq_shift_ss_early.lib`, `uwb_acq_shift_ff_early.lib` | 407,713, 406,746 |
+| scan chain order | `uwb_acq_scan_chains.txt` | 910,966 |
+
+Each model is written in a session with one mode and one corner, counts
+from an ideal clock edge at the `clk` pin with the block's tree inside its
+arcs, and carries sign-off's 5% derates; its `_early` copy holds the early
+clock-to-output figures for the chip's hold analysis. `make
+eco2-read-handoff HANDOFF_RUN_NAME=...` reads the views back and times every
+port bit of the models against the final netlist and sign-off's parasitics
+in a chip-level harness, in both modes at SS and FF. On r15's views every
+view read as stated, and the harness passed all 3,820 arcs, with the model
+between 2.1 ps below and 2.0 ps above the netlist. The abstract blocks M1 to
+M8, not M1 to M7, since the block's own grid puts M8 straps over the macros
+and M8 pads under every M9 strap. `doc/integration.rst` gives what the chip
+needs to place, connect, time, test and power the block.
 
 ## Releases
 
@@ -39,98 +112,68 @@ databases of releases 1.0 and 1.1, not from an empty `build/`.
 | 1.0 | 463dc0f (r8 started at 9552d29, which differs only in the sign-off configuration) | 6360bbc | r8 | SIGNOFF PASS, 28 passed; release bars 29 passed |
 | 1.0.1 | 0019162 | 3d48ace | r9 | SIGNOFF PASS, 28 passed; release bars 29 passed |
 | 1.1 | 704e994 (the ECO on release 1.0; `make signoff` builds both) | 8f10bf7 | r13 | SIGNOFF PASS for uwb_acq (28 passed) and uwb_acq_eco1 (29 passed); release bars on uwb_acq_eco1 30 passed |
-| 1.2 | cd13e1f (the ECO on release 1.1; `make signoff` builds all three) | 298eb51 | r15 | SIGNOFF PASS for uwb_acq_eco2 (29 passed); release bars on uwb_acq_eco2 30 passed; built on r14's databases of releases 1.0 and 1.1 |
+| 1.2 | cd13e1f (the ECO on release 1.1; `make signoff` builds all three) | 298eb51 | r15 | not signed off: SIGNOFF PASS for uwb_acq_eco2 (29 passed) and release bars 30 passed on r15's database, laid out on r14's databases of releases 1.0 and 1.1; no `make signoff` from an empty `build/` has built it |
 
-Each release is rebuilt with `git checkout` of its flow commit and `make
-signoff` from an empty `build/`. Release 1.0.1's hand-off views then come
-from `make handoff` at commit db52701 on that build, which changes no stage
-input and writes the derated timing models (below). The flow on main after
+Each release is rebuilt by `git checkout` of its flow commit and `make
+signoff` from an empty `build/`. Releases 1.1 and 1.2 are ECOs: `make
+signoff` at their commits builds release 1.0 first, then each ECO on the
+one before, and signs off every level. Release 1.0.1's hand-off views come
+from `make handoff` at commit db52701 on the build of its commit, which
+changes no stage input and writes the derated timing models. The flow after
 0019162 has one change that reaches a stage, the split stage of commit
-e2ae434 (`runs/repeatable_build.rst`). Its first full build, run r10 at
-ecdb1f1 (`runs/run_r10.rst`), ended `SIGNOFF PASS` with every own check
-passing, and its layout is release 1.0's: placement digest 923abda2... and a
-final DEF byte-equal to r8's. So `make` on main rebuilds release 1.0, not
-release 1.0.1. A second full build, r11, repeated r10 byte for byte through
-the tree stage and was then stopped by the out-of-memory killer in detailed
-route. A third, r12 at 07e4da3, repeated r10's databases, router markers
-and sign-off figures and ended its release 1.0 sign-off `SIGNOFF PASS`
-(started by hand after a stop, `runs/repeatable_build.rst`), and r10 has not
-been made a release of its own (the release bars were not run on it).
-Release 1.1 is built by `make signoff` at its own commit, which builds
-release 1.0 first and the ECO on it; r13 repeated r12's final DEF byte for
-byte.
+e2ae434, and with it the flow gives release 1.0's layout (placement digest
+923abda2..., final DEF byte-equal to r8's), not release 1.0.1's
+(`runs/repeatable_build.rst`). Releases 1.1 and 1.2 are built on release
+1.0's layout.
 
-## Release 1.0.1
+## Release 1.2
 
-Release 1.0.1 is release 1.0's RTL, bench and constraints, built by a flow
-whose mirroring runs in a fresh session, with an ECO stage that looks cells
-up by exact name and hand-off timing models that agree with sign-off. Its
-layout is run r9's. Its placement equals run r7's, placement digest
-ea2fdb20... (`runs/run_r9.rst`, section "Identity", with the tool versions).
-r9's reports after global route equal r8's, its routed figures r7's, and its
-sign-off figures lie within 2.4 ps of r8's.
+Release 1.2 mends the identifier fault of releases 1.0, 1.0.1 and 1.1. In
+them, a search committed while an older search with the same 2-bit
+identifier still had a grid closed and not finished was lost: the older
+search's decision cancelled the new search's first grid, left the
+identifier ended, so that every later block was skipped, and its report
+read as the new search's. Four commits can follow each other within one
+decision latency when the blocks of the searches between them are
+discarded or abandoned. In release 1.2 the new search's first accepted
+block retires the older search that holds its identifier: from the next
+cycle the older search's grids run on but decide nothing, and before it the
+older search reports and ends as any search. A decision of the older search
+at the edge of that accept reports, and the new search's grid starts all the
+same (the interface page, sections "Commit and swap" and "Block close,
+discard and skip"). It is built as an ECO on release 1.1:
+`eco/retire.patch` holds every change to release 1.1's tree, and
+`eco/README.rst` says how it is made and how its layout ECO works.
 
-Two builds of commit 0019162 from an empty `build/`, r9 on eight cores and
-r9b on four, both at eight threads, gave byte-equal databases through the
-tree stage. Their global-route databases differ in one inverter's pin access
-pattern, chosen by the router's `pin_access` after the net split in the same
-session; the placement, guides and reports are equal. The split stage on
-main (commit e2ae434) runs `pin_access` in a fresh session, and gave
-byte-equal databases there on two core counts, but no full build has run it
-(`runs/repeatable_build.rst`). The route stage, run again on r9's
-global-route database on fifteen cores, gave a database byte-equal to r9's
-on eight, and r9's routed layout is r7's (their DEFs, wires included, are
-byte-equal).
+    make eco2-function
 
-The views for chip integration, built by `make handoff` from r9's final
-database and sign-off extraction with the model generation of commit
-db52701 (sizes in bytes):
+applies both patches to a copy in `build/eco2/src`, builds and runs its
+bench (release 1.0's twelve runs, release 1.1's five cases, six new ones
+and the two runs that sign-off makes of several cases), writes every case
+file again with the copy's model and generator and compares them byte for
+byte, runs five of the new cases on release 1.1's RTL, where each must
+fail, runs `reuse_stream` (twelve one-block searches back to back at
+L = 1, N = 65, where each commit comes a few cycles before the decision of
+the search four back) on the copy with `eco/retire_at_commit.patch`, which
+moves the retire back to the commit, where it must fail, and runs `signoff
+run signoff/uwb_acq_eco2.toml --only lock,design,bench,mutants,coverage` on
+the copy. At commit 27b34b6 it passed in 515 s on three threads (25 bench
+runs, 23 case outputs and 46 case files equal, five failures on release
+1.1 and one with the retire at the commit, mutants 30 of 30 and 20 of 20,
+coverage 99.68% of lines and 99.26% of branches). `make ci` runs it.
 
-| View | File | Size |
-|---|---|---|
-| layout | `uwb_acq.gds` | 163,260,906 |
-| abstract | `uwb_acq.lef` | 80,185 |
-| netlist, LVS netlist | `uwb_acq.v`, `uwb_acq_lvs.v` | 17,660,807, 31,962,338 |
-| parasitics at SS, TT, FF | `uwb_acq_ss.spef`, `_tt`, `_ff` | 185,711,028 each |
-| constraints | `uwb_acq_func.sdc`, `uwb_acq_shift.sdc` | 223,560, 223,998 |
-| timing models at SS, FF | `uwb_acq_ss.lib`, `uwb_acq_ff.lib` | 407,225, 406,256 |
-| their early copies | `uwb_acq_ss_early.lib`, `uwb_acq_ff_early.lib` | 407,230, 406,262 |
-| shift-mode models at SS, FF | `uwb_acq_shift_ss.lib`, `uwb_acq_shift_ff.lib` | 407,708, 406,739 |
-| their early copies | `uwb_acq_shift_ss_early.lib`, `uwb_acq_shift_ff_early.lib` | 407,713, 406,745 |
-| scan chain order | `uwb_acq_scan_chains.txt` | 910,482 |
-
-`make signoff` builds these views after the sign-off; `make handoff` alone
-builds them again from a final database and sign-off's extraction in
-`build/signoff_full`, and `make read-handoff HANDOFF_RUN_NAME=...` reads
-them back and times every port bit of the timing models against the final
-netlist and sign-off's parasitics in a chip-level harness, in both modes at
-SS and FF. Each model is written in a session with one mode and one corner,
-counts from an ideal clock edge at the `clk` pin with the block's tree
-inside its arcs, and carries sign-off's 5% derates; its `_early` copy holds
-the early clock-to-output figures for the chip's hold analysis. On r9's
-views the harness passed all 3,820 arcs, with the model between 2.1 ps
-below and 2.0 ps above the netlist (`runs/handoff.rst`). r9's own
-`make signoff` ran at 0019162 and wrote the first pair of models of release
-1.0's generation, without the derates; the views above replace them. The
-abstract blocks M1 to M8, not M1 to M7, since the block's own grid puts M8
-straps over the macros and M8 pads under every M9 strap.
-`doc/integration.rst` gives what the chip needs to place, connect, time,
-test and power the block, and `runs/handoff.rst` how the views read back.
-
-## Release 1.0
-
-Release 1.0 is the block of run r8, at commit 463dc0f's flow and sign-off
-configuration (r8's clone was brought from 9552d29 to 463dc0f during global
-placement; the two differ only in the sign-off configuration). The release
-bars passed on r8's databases (`SIGNOFF PASS uwb_acq: 29 passed`), with its
-record check reading r7's figures, since it ran beside r8's own sign-off.
-r8's `make signoff` took 3 h 3 min. A rebuild at its commit need not give
-its layout: its tree stage's mirroring chose six cells' orientation
-differently from r7's, and the step's choice varied from run to run. Its
-placement digest, 923abda2..., was made from the kept database after the
-release (`runs/run_r8.rst`). Its timing models
-miss the OCV derates and disagree with sign-off by up to 58 ps
-(`runs/handoff.rst`); release 1.0.1 replaces them.
+The layout is four stages on release 1.1's final database (`eco2`,
+`eco2_route`, `eco2_repair`, `eco2_final`) after the copy's own synthesis
+(`make eco2-synth`). `make eco2-signoff` builds them, signs release 1.2 off
+with `signoff/uwb_acq_eco2.toml` (the same locked limits, a frozen table
+against release 1.1's final database, and goals on the ECO's size) into
+`build/signoff_eco2`, writes its hand-off views into `build/handoff_eco2`
+and runs the own checks on its database. `make signoff` runs it after
+release 1.1's. In r15 the eco2 stage added 35 cells (five flops, 23 cells
+of their input cones, the five gates of `~tail_live`, the copy of one load
+that stays on `tail_last`, and the OR2 of the grid request's drop term),
+took out 49 fillers and opened 76 nets; the route kept every other wire,
+and the repair stage had nothing to mend.
 
 ## Release 1.1
 
@@ -178,132 +221,66 @@ net its rule and, where the router left it as it was, its saved wire back
 (`eco/README.rst`, section "Layout"). The repair stage is release 1.0's ECO
 script (Vt swaps only).
 
-On run r12's build (release 1.0's layout), `make eco1-signoff` at 9371a77
-(candidate r12f, `runs/eco1_trials.rst`) routed the ECO in four passes
-(716, 43, 17 and 0 markers; 1,895 s, 42.0 GB), gave all 180 tree nets their
-saved wires back, needed no Vt swap, and sign-off passed every check of
-substance: routing, DRC (0 markers), LVS, equivalence with the copy's
-synthesis, gate simulation, slack in both modes (setup +13.8 ps at SS, hold
-+5.7 ps at FF), the frozen table (115 cells added, none resized, moved or
-removed) and every goal, with 257 nets rerouted against at most 400. It
-ended SIGNOFF FAIL only on bookkeeping: the pending row of that goal was
-still in the list, and `runs/signoff.csv` had no row for release 1.1 yet.
-Commit 704e994 took the row out. The own checks on its database passed
-(scan through 32 chains of 17,278 flops, four-state, skew 52.6 and 41.5 ps,
-SLVT 14.12%).
-
-An earlier form of the route stage took out every signal wire and routed
-the die again from its guides (trial t12, candidate r10f on r10's build):
-it closed with setup +10.5 ps and hold +5.1 ps after one Vt swap, but
-rerouted 46,195 nets. Trial t13 found why the kept-wire route had reworked
-the die, and r12f is its method as a stage.
-
 Run r13 (`runs/run_r13.rst`), one `make signoff SIGNOFF_ARGS=--record`
-from an empty build at 704e994, is release 1.1's run of record. It rebuilt
-release 1.0's layout (final DEF byte-equal to r12's, placement digest
-923abda2...) and signed it off, then built the ECO, whose final DEF is
-byte-equal to r12f's, and signed it off with the figures of r12f; both own
-check sets passed. Its figures are in the second target table below. The
-first try at a run of record, r11, was stopped by the out-of-memory killer
-in detailed route when another sign-off started beside it; r12 rebuilt
-release 1.0's layout and passed its sign-off, but was stopped at the ECO's
-part for trial t13 (`runs/repeatable_build.rst`).
+from an empty `build/` at 704e994, is release 1.1's run of record. It
+built release 1.0's layout (placement digest 923abda2...) and signed it
+off, then built the ECO and signed it off; both sets of own checks passed.
+Release 1.1 keeps the identifier fault that release 1.2 mends. Its
+figures, from `signoff run signoff/uwb_acq_eco1.toml --record` into
+`build/signoff_eco1` and the own checks on the ECO's final database
+(utilization and outline are release 1.0's):
 
-## Release 1.2
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Clock, setup at SS | 889 ps, at least +10 ps after the ECO | +13.8 ps (func SS); +153.8 TT, +198.2 FF; shift +843.3 | r13, signoff |
+| Hold at SS, TT and FF | at least +5 ps at FF after the ECO | +9.6 ps (SS), +11.3 (TT), +5.7 (FF), both modes | r13, signoff |
+| Slew, capacitance | Liberty and SDC limits | no miss; worst slew 291.1 ps at SS (`u_feedthrough.dout[63]`, D) and 272.2 ps at FF against 320 ps; worst load 17.6 fF of 23.0 | r13, signoff electrical |
+| ECO size | cells added at most 125, moved 0, nets rerouted at most 400 | 115 added, 0 moved, 0 resized, 0 removed; 139 fillers taken out and 246 placed again; 257 nets rerouted | r13, signoff goals, frozen; eco1 and eco1_route stages |
+| Frozen | ports, pins, pin order, outline and placement of release 1.0 | 0 changes in each | r13, signoff frozen |
+| Cells | locked ceiling 100,000 planned, 150,000 synthesized | 117,565 synthesized (copy), 17,278 flops; 128,318 placed and routed (29,294 buffers and inverters, 2,049 clock buffers) | r13, signoff size, placement |
+| SLVT share | at most 32% of cells | 14.12% of the routed cells | r13 (`make slvt-share`) |
+| Clock skew | at most 80 ps at SS and FF | 52.6 ps at SS, 41.5 ps at FF, extracted; 47.9 ps in sign-off's figure | r13 (`make clock-skew`), signoff |
+| Port skew | registers on port paths near the mean arrival | 24.0 ps | r13, signoff clocks |
+| Routing | M1 to M7 for signals, no marker | router markers 716, 43, 17, 0 by pass; no short, open or rule violation; 700,510 um, 1,234,185 vias | r13, signoff routing |
+| DRC, LVS | as release 1.0 | DRC: no marker outside the classes that stock blocks also break; LVS trace: no short, no open | r13, signoff drc, lvs |
+| Static IR drop | 3% per rail | 1.89% at worst (13.2 mV) | r13, signoff ir |
+| Clock slew | 60 ps at TT | 55.4 ps at worst | r13, signoff clocks |
+| Power | from the workload, with the locked macro powers | 80.8 mW at TT (macros 30.2 mW, clock 11.0 mW, leakage 0.24 mW) | r13, signoff power |
+| Equivalence, gate simulation | final netlist equal to the copy's synthesis and RTL; bench on both netlists | pass (17,281 registers); 24 of 24 gate runs, the five new cases among them | r13, signoff equiv, rtl, gatesim |
+| Clock-domain crossings | every crossing listed with its scheme | the reset pin into its two-flop synchronizer, in both modes | r13, signoff crossings |
+| Scan | full scan, shift through every chain with its order and polarity | 32 chains, 17,278 flops, longest 542; shift simulation of the final netlist passes (1,116 cycles) | r13 (`make scan-sim`) |
+| Four-state | no control output unknown after reset | passes on `tests/cases/small` (3,814 cycles) | r13 (`make fourstate`) |
+| Bench | release 1.0's runs cycle for cycle, the new cases bit-exact | 15 of 15 bench items; pass 128, grid 1,024, feedthrough 2 cycles | r13, signoff bench |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r13, signoff mutants |
+| Coverage | 90% of lines and branches | 99.67% of lines, 99.24% of branches | r13, signoff coverage |
 
-Release 1.2 mends a fault of releases 1.0 and 1.1, which both keep it. A
-search committed while an older search with the same 2-bit identifier
-still had a grid closed and not finished was lost: the older search's
-decision cancelled the new search's first grid, left the identifier ended,
-so that every later block was skipped, and its report read as the new
-search's. Four commits can follow each other within one decision latency
-when the blocks of the searches between them are discarded or abandoned.
-In release 1.2 the new search's first accepted block retires the older
-search that holds its identifier: from the next cycle the older search's
-grids run on but decide nothing, and before it the older search reports
-and ends as any search. A decision of the older search at the edge of that
-accept reports, and the new search's grid starts all the same (the
-interface page, sections "Commit and swap" and "Block close, discard and
-skip"). It is built as an ECO on release 1.1: `eco/retire.patch` holds
-every change to release 1.1's tree, and `eco/README.rst` says how it is made
-and how its layout ECO works.
+## Release 1.0.1
 
-    make eco2-function
+Release 1.0.1 is release 1.0's RTL, bench and constraints, built by a flow
+whose mirroring runs in a fresh session, with an ECO stage that looks cells
+up by exact name and hand-off timing models that agree with sign-off. It
+keeps the identifier fault that release 1.2 mends. Its layout is run r9's
+(`runs/run_r9.rst`), one `make signoff SIGNOFF_ARGS=--record` from an empty
+`build/` in a fresh clone of commit 0019162, which ended `SIGNOFF PASS`
+with `signoff/pending` empty and every own check passing. Its placement
+digest is ea2fdb20..., and r9's routed layout is r7's (their DEFs, wires
+included, are byte-equal). Two builds of commit 0019162 on eight and four
+cores, both at eight threads, gave byte-equal databases through the tree
+stage, and differed after global route in one inverter's pin access pattern
+(`runs/repeatable_build.rst`).
 
-applies both patches to a copy in `build/eco2/src`, builds and runs its
-bench (release 1.0's twelve runs, release 1.1's five cases, six new ones
-and the two runs that sign-off makes of several cases), writes every case
-file again with the copy's model and generator and compares them byte for
-byte, runs five of the new cases on release 1.1's RTL, where each must
-fail, runs `reuse_stream` (twelve one-block searches back to back at
-L = 1, N = 65, where each commit comes a few cycles before the decision of
-the search four back) on the copy with `eco/retire_at_commit.patch`, which
-moves the retire back to the commit, where it must fail, and runs `signoff
-run signoff/uwb_acq_eco2.toml --only lock,design,bench,mutants,coverage` on
-the copy. At commit 27b34b6 it passed in 515 s on three threads (25 bench
-runs, 23 case outputs and 46 case files equal, five failures on release
-1.1 and one with the retire at the commit, mutants 30 of 30 and 20 of 20,
-coverage 99.68% of lines and 99.26% of branches). `make ci` runs it.
+Its views were built by `make handoff` at commit db52701 from r9's final
+database and sign-off extraction; their sizes, and the harness that passed
+all 3,820 arcs of their models (model between 2.1 ps below and 2.0 ps above
+the netlist), are in `runs/handoff.rst`, section "Views of release 1.0.1
+(run r9)". r9's own `make signoff` wrote the first pair of models of
+release 1.0's generation, without the derates; those views replace them.
 
-The layout is four stages on release 1.1's final database (`eco2`,
-`eco2_route`, `eco2_repair`, `eco2_final`) after the copy's own synthesis
-(`make eco2-synth`). `make eco2-signoff` builds them, signs release 1.2 off
-with `signoff/uwb_acq_eco2.toml` (the same locked limits, a frozen table
-against release 1.1's final database, and goals on the ECO's size) into
-`build/signoff_eco2`, writes its hand-off views into `build/handoff_eco2`
-and runs the own checks on its database. `make signoff` runs it after
-release 1.1's.
-
-Run r15 (`runs/run_r15.rst`) laid it out on run r14's databases of
-releases 1.0 and 1.1 (release 1.1's final placement digest 53a5c2c0...,
-r13's) at the flow of commits 818b976 and cd13e1f. The eco2 stage added 35
-cells (five flops, 23 cells of their input cones, the five gates of
-`~tail_live`, the copy of one load that stays on `tail_last`, and the OR2
-of the grid request's drop term), took out 49 fillers and opened 76 nets;
-the route (3,486 s, 42.6 GB) ended with router markers 271, 21, 14, 0, and
-the repair stage had nothing to mend. `signoff run signoff/uwb_acq_eco2.toml
---record` on it ended `SIGNOFF PASS uwb_acq_eco2: 29 passed`: setup
-+14.0 ps at SS and hold +5.7 ps at FF in both modes, equivalence with the
-copy's synthesis (17,286 registers), 24 of 24 gate runs, the frozen table
-(0 changes), 35 cells added against at most 80 and 86 nets rerouted
-against at most 400, 0 router or DRC violations, LVS trace clean, IR drop
-1.89%, power 80.79 mW. The own checks passed on its database (scan shift
-through 32 chains of 17,283 flops, four-state, skew 52.6 ps at SS and
-41.5 ps at FF, SLVT 14.12%). Run r14 routed an earlier form of the patch,
-which retired the older search at the commit (`runs/run_r14.rst`).
-`make eco2-read-handoff` read r15's views back and timed all 3,820 arcs
-of its models in the chip-level harness, the model between 2.1 ps below
-and 2.0 ps above the netlist.
-
-## RTL freeze
-
-The RTL was frozen at commit 34b55cf. Since then it has changed once, for the
-review of run r3: the report queue lost its second entry, which could never
-be filled (`runs/rtl_r3_review.rst`, design review item R3-1). The outline
-stays the one fixed at the freeze, and the floorplan keeps it
-(`core_rows` and `core_sites` in `flow/settings.tcl`); the locked limits
-hold it as goals. Figures of the freeze (run p4) and of the current netlist
-(run r4):
-
-| Figure | Freeze (p4) | Now (r4) |
-|---|---|---|
-| synthesized cells, flops | 116,745, 17,332 | 120,008, 17,273 |
-| synthesized cell area (Liberty) | 19,106 um2, of it 4,132 um2 of macros | 19,383 um2, same macros |
-| standard-cell area at the start of placement (scan flops) | 16,241.9 um2 | 16,514.1 um2 |
-| macro area (LEF) | 4,293.7 um2 (eight `fakeram7_128x64`, one `fakeram_256x128`) | same |
-| core | 218.376 x 181.980 um (674 rows of 0.27 um, 4,044 sites of 0.054 um) | same |
-| die | 220.968 x 184.140 um | same |
-| utilization at the start of placement | 51.99% | 52.68% |
-
-## Targets and results
-
-Figures come from run r9 (`runs/run_r9.rst`, `runs/runs.rst`): the sign-off
-run `signoff run signoff/uwb_acq.toml --record` into `build/signoff_full`
-(every check, both modes, SS, TT and FF; its figures were `runs/signoff.csv`
-until run r13 renewed the file with its own, those of release 1.0's layout)
-and the project's own checks on the final database, both made by `make
-signoff`. Release 1.0's run r8 gave figures within 2.4 ps of these
-(`runs/run_r8.rst`).
+Figures of release 1.0.1 come from r9: the sign-off run `signoff run
+signoff/uwb_acq.toml --record` into `build/signoff_full` (every check, both
+modes, SS, TT and FF) and the project's own checks on the final database,
+both made by `make signoff`. Release 1.0's run r8 gave figures within
+2.4 ps of these (`runs/run_r8.rst`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -332,82 +309,48 @@ signoff`. Release 1.0's run r8 gave figures within 2.4 ps of these
 | Coverage | 90% of lines and branches | 99.67% of lines, 99.23% of branches | r9, signoff coverage; CI |
 | Constraints | as the locked limits | sdc, constrained and exceptions pass; the lock passes | r9, signoff |
 
-The margins that the design review asks for after the ECO stage, at least
-r3's +8.4 ps of setup at SS and +3.2 ps of hold at FF, hold: +11.1 and
-+5.1 ps (r8: +13.5 and +5.7). The ECO stage aims at +10 and +5 ps. The worst
-setup paths lie in the detector (the drain index into the drained word, the
-prior word into the statistic), and the worst hold paths run from a lane's
-accumulator to its result register (`runs/run_r9.rst`).
+## Release 1.0
 
-The synthesized count is more than twice the plan's estimate. The lanes cause
-it: each holds 806 flops and 16 saturating 19-bit adders, which the fast
-carry map of the flow builds from about 3,800 cells. The lane count stays at
-16, since fewer lanes need more than eight passes and miss 1,024 cycles.
+Release 1.0 is the block of run r8, at commit 463dc0f's flow and sign-off
+configuration (r8's clone was brought from 9552d29 to 463dc0f during global
+placement; the two differ only in the sign-off configuration). The release
+bars passed on r8's databases (`SIGNOFF PASS uwb_acq: 29 passed`), with its
+record check reading r7's figures, since it ran beside r8's own sign-off.
+r8's `make signoff` took 3 h 3 min. A rebuild at its commit need not give
+its layout: its tree stage's mirroring chose six cells' orientation
+differently from r7's, and the step's choice varied from run to run. Its
+placement digest, 923abda2..., was made from the kept database after the
+release (`runs/run_r8.rst`). Its timing models
+miss the OCV derates and disagree with sign-off by up to 58 ps
+(`runs/handoff.rst`); release 1.0.1 replaces them.
+The flow after commit e2ae434 gives its layout again (run r10: placement
+digest 923abda2... and a final DEF byte-equal to r8's). It keeps the
+identifier fault that release 1.2 mends.
 
-### Release 1.1
+## RTL freeze
 
-Figures come from run r13 (`runs/run_r13.rst`): `signoff run
-signoff/uwb_acq_eco1.toml --record` into `build/signoff_eco1` and the own
-checks on the ECO's final database, both made by `make signoff`. The rows
-that the ECO cannot change (utilization at the start of placement, outline)
-are release 1.0's.
+The RTL was frozen at commit 34b55cf. Since then the tracked RTL has changed
+once, for the review of run r3: the report queue lost its second entry,
+which could never be filled (`runs/rtl_r3_review.rst`, design review item
+R3-1). Releases 1.1 and 1.2 change it only through their patches in `eco/`. The outline
+stays the one fixed at the freeze, and the floorplan keeps it
+(`core_rows` and `core_sites` in `flow/settings.tcl`); the locked limits
+hold it as goals. Figures of the freeze (run p4) and of the current netlist
+(run r4):
 
-| Target | Requirement | Measured | Run |
-|---|---|---|---|
-| Clock, setup at SS | 889 ps, at least +10 ps after the ECO | +13.8 ps (func SS); +153.8 TT, +198.2 FF; shift +843.3 | r13, signoff |
-| Hold at SS, TT and FF | at least +5 ps at FF after the ECO | +9.6 ps (SS), +11.3 (TT), +5.7 (FF), both modes | r13, signoff |
-| Slew, capacitance | Liberty and SDC limits | no miss; worst slew 291.1 ps at SS (`u_feedthrough.dout[63]`, D) and 272.2 ps at FF against 320 ps; worst load 17.6 fF of 23.0 | r13, signoff electrical |
-| ECO size | cells added at most 125, moved 0, nets rerouted at most 400 | 115 added, 0 moved, 0 resized, 0 removed; 139 fillers taken out and 246 placed again; 257 nets rerouted | r13, signoff goals, frozen; eco1 and eco1_route stages |
-| Frozen | ports, pins, pin order, outline and placement of release 1.0 | 0 changes in each | r13, signoff frozen |
-| Cells | locked ceiling 100,000 planned, 150,000 synthesized | 117,565 synthesized (copy), 17,278 flops; 128,318 placed and routed (29,294 buffers and inverters, 2,049 clock buffers) | r13, signoff size, placement |
-| SLVT share | at most 32% of cells | 14.12% of the routed cells | r13 (`make slvt-share`) |
-| Clock skew | at most 80 ps at SS and FF | 52.6 ps at SS, 41.5 ps at FF, extracted; 47.9 ps in sign-off's figure | r13 (`make clock-skew`), signoff |
-| Port skew | registers on port paths near the mean arrival | 24.0 ps | r13, signoff clocks |
-| Routing | M1 to M7 for signals, no marker | router markers 716, 43, 17, 0 by pass; no short, open or rule violation; 700,510 um, 1,234,185 vias | r13, signoff routing |
-| DRC, LVS | as release 1.0 | DRC: no marker outside the classes that stock blocks also break; LVS trace: no short, no open | r13, signoff drc, lvs |
-| Static IR drop | 3% per rail | 1.89% at worst (13.2 mV) | r13, signoff ir |
-| Clock slew | 60 ps at TT | 55.4 ps at worst | r13, signoff clocks |
-| Power | from the workload, with the locked macro powers | 80.8 mW at TT (macros 30.2 mW, clock 11.0 mW, leakage 0.24 mW) | r13, signoff power |
-| Equivalence, gate simulation | final netlist equal to the copy's synthesis and RTL; bench on both netlists | pass (17,281 registers); 24 of 24 gate runs, the five new cases among them | r13, signoff equiv, rtl, gatesim |
-| Clock-domain crossings | every crossing listed with its scheme | the reset pin into its two-flop synchronizer, in both modes | r13, signoff crossings |
-| Scan | full scan, shift through every chain with its order and polarity | 32 chains, 17,278 flops, longest 542; shift simulation of the final netlist passes (1,116 cycles) | r13 (`make scan-sim`) |
-| Four-state | no control output unknown after reset | passes on `tests/cases/small` (3,814 cycles) | r13 (`make fourstate`) |
-| Bench | release 1.0's runs cycle for cycle, the new cases bit-exact | 15 of 15 bench items; pass 128, grid 1,024, feedthrough 2 cycles | r13, signoff bench |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r13, signoff mutants |
-| Coverage | 90% of lines and branches | 99.67% of lines, 99.24% of branches | r13, signoff coverage |
+| Figure | Freeze (p4) | Now (r4) |
+|---|---|---|
+| synthesized cells, flops | 116,745, 17,332 | 120,008, 17,273 |
+| synthesized cell area (Liberty) | 19,106 um2, of it 4,132 um2 of macros | 19,383 um2, same macros |
+| standard-cell area at the start of placement (scan flops) | 16,241.9 um2 | 16,514.1 um2 |
+| macro area (LEF) | 4,293.7 um2 (eight `fakeram7_128x64`, one `fakeram_256x128`) | same |
+| core | 218.376 x 181.980 um (674 rows of 0.27 um, 4,044 sites of 0.054 um) | same |
+| die | 220.968 x 184.140 um | same |
+| utilization at the start of placement | 51.99% | 52.68% |
 
-### Release 1.2
+## Known weaknesses
 
-Figures come from run r15 (`runs/run_r15.rst`): `signoff run
-signoff/uwb_acq_eco2.toml --record` into `build/signoff_eco2` and the own
-checks on the ECO's final database. The rows that the ECO cannot change
-(utilization at the start of placement, outline) are release 1.0's.
-
-| Target | Requirement | Measured | Run |
-|---|---|---|---|
-| Clock, setup at SS | 889 ps, at least +10 ps after the ECO | +14.0 ps (func SS); +184.7 TT, +248.2 FF; shift +843.3 | r15, signoff |
-| Hold at SS, TT and FF | at least +5 ps at FF after the ECO | +9.6 ps (SS), +11.3 (TT), +5.7 (FF), both modes | r15, signoff |
-| Slew, capacitance | Liberty and SDC limits | no miss; worst slew 291.1 ps at SS (`u_feedthrough.dout[63]`, D) and 272.2 ps at FF against 320 ps; worst load 17.6 fF of 23.0 | r15, signoff electrical |
-| ECO size | cells added at most 80, moved 0, nets rerouted at most 400 | 35 added, 0 moved; 49 fillers taken out; 86 nets rerouted | r15, signoff goals, frozen; eco2 and eco2_route stages |
-| Frozen | ports, pins, pin order, outline and placement of release 1.1 | 0 changes in each | r15, signoff frozen |
-| Cells | locked ceiling 100,000 planned, 150,000 synthesized | 116,265 synthesized (copy), 17,283 flops; 128,353 placed and routed (29,298 buffers and inverters, 2,049 clock buffers) | r15, signoff size, placement |
-| SLVT share | at most 32% of cells | 14.12% of the routed cells | r15 (`make slvt-share`) |
-| Clock skew | at most 80 ps at SS and FF | 52.6 ps at SS, 41.5 ps at FF, extracted; 47.9 ps in sign-off's figure | r15 (`make clock-skew`), signoff |
-| Port skew | registers on port paths near the mean arrival | 24.0 ps | r15, signoff clocks |
-| Routing | M1 to M7 for signals, no marker | router markers 271, 21, 14, 0 by pass; no short, open or rule violation; 700,770 um, 1,234,773 vias | r15, signoff routing |
-| DRC, LVS | as release 1.0 | DRC: no marker outside the classes that stock blocks also break; LVS trace: no short, no open | r15, signoff drc, lvs |
-| Static IR drop | 3% per rail | 1.89% at worst (13.2 mV) | r15, signoff ir |
-| Clock slew | 60 ps at TT | 55.4 ps at worst | r15, signoff clocks |
-| Power | from the workload, with the locked macro powers | 80.8 mW at TT (macros 30.2 mW, clock 11.0 mW, leakage 0.24 mW) | r15, signoff power |
-| Equivalence, gate simulation | final netlist equal to the copy's synthesis and RTL; bench on both netlists | pass (17,286 registers' next states); 24 of 24 gate runs, the six reuse cases among them | r15, signoff equiv, rtl, gatesim |
-| Clock-domain crossings | every crossing listed with its scheme | the reset pin into its two-flop synchronizer, in both modes | r15, signoff crossings |
-| Scan | full scan, shift through every chain with its order and polarity | 32 chains, 17,283 flops, longest 546; shift simulation of the final netlist passes (1,124 cycles) | r15 (`make scan-sim`) |
-| Four-state | no control output unknown after reset | passes on `tests/cases/small` (3,814 cycles) | r15 (`make fourstate`) |
-| Bench | release 1.0's runs cycle for cycle, the new cases bit-exact | 15 of 15 bench items; pass 128, grid 1,024, feedthrough 2 cycles | r15, signoff bench |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r15, signoff mutants |
-| Coverage | 90% of lines and branches | 99.68% of lines, 99.26% of branches | r15, signoff coverage |
-
-Known weaknesses, found and left open:
+Found and left open:
 
 - Global route's `repair_timing` swaps cells of the clock tree to SLVT
   (16 in r7, r8 and r9), which took the spread at SS to 82.6 ps on its estimate.
@@ -415,15 +358,10 @@ Known weaknesses, found and left open:
   out of the repair itself needs a run of its own (design review R6-1).
 - Builds of release 1.0.1's commit repeat through the tree stage only; the
   router's pin access in global route chose one cell's pattern differently
-  on four cores (r9b). The split stage on main mends that on the evidence
-  of stage runs and gave release 1.0's layout in its one full build (r10);
-  a second full build (r11) repeated it byte for byte through the tree stage
-  and was stopped by the out-of-memory killer in detailed route. r12 repeated
-  it through sign-off (same stage databases through the tree, same router
-  markers, same sign-off figures), but its sign-off was started by hand after
-  a stop and its own checks were not run, and final DEFs of r10 and r12 were
-  not compared (r10's build is no longer on the machine)
-  (`runs/repeatable_build.rst`).
+  on four cores (r9b). With the split stage of commit e2ae434, the full
+  builds r13 and r14 gave final DEFs byte-equal to r12's, but their
+  global-route databases differ from each other's in a few bytes, which
+  were not looked into (`runs/run_r13.rst`, `runs/run_r14.rst`).
 - Release 1.1's route stage opens three nets that stopped earlier routes
   with DRT-1231 on pins far from the change. They were found one attempt
   at a time, and the cause is not known: the stored access points equal
@@ -510,16 +448,9 @@ buffers the place stage's repair ran for over 20 minutes and was stopped.
 The CI placement is therefore not the release flow's, and its timing is not
 judged in CI. The release flow leaves the variable empty and builds in
 `build/flow`, so `make signoff` never picks up a CI database. CI runs its
-stages at four threads beside the sign-off run. `.ci/run` took 1,045 s on five
-cores (synthesis 433 s, untimed global placement 61 s, place stage 315 s) with
-an empty HOME, in a fresh clone of commit 61f88d2 (2026-12-22), and
-1,334 s at commit b7473e2 beside the r6 run, 791 s at commit 9552d29
-beside r7's detailed route, and 1,143 s with `make eco1-function` at commit
-db52701 on three cores beside r9's global route. With release 1.2's function
-checks and release 1.1's mutant draw it took 2,187 s at commit 252b762 on
-five cores beside the r14 rebuild and two syntheses; the mutant draw of
-release 1.1 then left CI. At commit cd13e1f it took 1,423 s on five
-cores beside release 1.2's ECO stages and sign-off.
+stages at four threads beside the sign-off run. `.ci/run` took 1,423 s on
+five cores with an empty HOME in a fresh clone of commit cd13e1f, beside
+release 1.2's ECO stages and sign-off.
 `make bench` runs the twelve bench runs alone in about 20 seconds.
 
 ## Build to GDS and sign-off
@@ -541,44 +472,32 @@ the placed database (and sees it fail on a square core) and every own check on
 its bad input (`make check-scripts-fail`). `SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`. Each stage saves its database under `build/flow`
 and runs again only when the content of its inputs changes; the thread count
-is pinned at eight (`FLOW_THREADS`). Mirroring, and on main the router's
-pin access, run first in their stages' sessions, since after other work in
-the same session they chose differently from run to run. At release 1.0.1's
-commit two builds on eight and four cores were byte-equal through the tree
-stage; the split stage on main is meant to carry that through global route
-and has not yet had a full build (`runs/repeatable_build.rst`). `make
-signoff` also prints the placement digest of the final database (`make
+is pinned at eight (`FLOW_THREADS`). Mirroring, and the router's pin
+access, run first in their stages' sessions, since after other work in the
+same session they chose differently from run to run. `make signoff` also
+prints the placement digest of the final database (`make
 placement-digest`), to compare a rebuild with a release's run record. It
-runs outside CI. In run r1 the stages took: synthesis 7 minutes, floorplan
-to legal placement about 45, tree 17, global route 45, detailed route about
-4 hours 45 (of it about 100 minutes in iterations that changed nothing,
-now capped), final views 5, and the sign-off checks well over an hour. In r2:
-synthesis 9 minutes, floorplan to legal placement 50 (global placement 45),
-tree 12, global route 73 (its hold repair to a 15 ps margin about 30),
-detailed route 172 (eight passes, 26,167 markers to none), ECO 5, final
-views 4, hand-off views 2, sign-off 30 and the own checks 10. In r3, on a
-faster machine: synthesis 3 minutes, floorplan to legal placement 22 (global
-placement 20), tree 5, global route 36, detailed route 64 (eight passes,
-26,329 markers to none), ECO 3, final views 3, sign-off 17. In r4: tree 7,
-global route 38, detailed route 64. In r6, on the machine that replaced it:
-synthesis 6, global placement 40 (beside CI), tree 14, global route 61, and
-the first detailed-route iteration alone 36.5 minutes, slowed by CI and probes
-beside it. In r7, on the same machine with nothing large beside it:
-synthesis 3, floorplan to legal placement 23 (global placement 20), tree 5,
-global route 28, detailed route 64 (seven passes, 27,767 markers to none,
-41.3 GB), ECO 3, final views 3, sign-off 20, hand-off views 7 and the own
-checks about 10, so a whole run from an empty `build/` takes about three
-hours. The detailed route needs about 41 GB at eight threads, so nothing else
-large can run beside it on this machine.
+runs outside CI. In run r13, which built releases 1.0 and 1.1 from an empty
+`build/` with nothing large beside it, the stages took: synthesis 251 s,
+global placement 1,654 s, tree 483 s, global route 2,627 s, detailed route
+4,715 s (40.2 GB), ECO 200 s, final 213 s, release 1.1's stages 125 s,
+1,873 s (42.0 GB) and 181 s, and the whole `make signoff` with both
+sign-offs and both sets of own checks 4 h 53 min (`runs/run_r13.rst`). In
+r15, release 1.2's copy synthesis took 455 s, its stages 252 s, 3,486 s
+(42.6 GB), 188 s and 288 s, and its sign-off 1,818 s at eleven cores
+(`runs/run_r15.rst`). The detailed routes need up to 43 GB at eight
+threads, so nothing else large can run beside them on this machine.
 
 After release 1.0's sign-off and checks, `make signoff` goes on with
 release 1.1 (`make eco1-signoff`, section "Release 1.1" above): the copy's
-synthesis in `build/eco1/flow`, the three ECO stages in `build/flow/eco1*`,
+synthesis in `build/eco1/flow`, the four ECO stages in `build/flow/eco1*`,
 its sign-off in `build/signoff_eco1`, its views in `build/handoff_eco1`, the
 own checks in `build/checks_eco1` (four-state run on the copy's RTL, scan
 shift, clock skew at SS and FF, SLVT share) and the check that the cone
-copy stops on a new register without a twin. Its verdict adds to the
-target's exit status.
+copy stops on a new register without a twin. It then goes on with release
+1.2 (`make eco2-signoff`) in the same way, in `build/eco2/flow`,
+`build/flow/eco2*`, `build/signoff_eco2`, `build/handoff_eco2` and
+`build/checks_eco2`. Each verdict adds to the target's exit status.
 
 `scan_en` is timed in the `shift` mode as a shift-rate input, with 30% of the
 10 ns period outside the block (setup at SS, hold at FF); the `func` mode
