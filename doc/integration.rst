@@ -12,9 +12,9 @@ How the block is built is in the specification.
 
 This page is for release 1.2, the release handed over to chip
 integration. Releases 1.0, 1.0.1 and 1.1 keep the identifier fault that
-release 1.2 mends (the README gives it). The pins, outline, placement and
-supply grid are the same in every release, since the ECOs of releases 1.1
-and 1.2 keep them (their frozen tables).
+release 1.2 mends (the README gives it). The pins and the outline are the
+same in every release: the ECOs of releases 1.1 and 1.2 keep release 1.0's
+ports, pins, pin order, outline and placement (their frozen tables).
 
 Figures come from run r15, which laid out release 1.2, and from its
 hand-off views, with a record in ``runs/`` ("Run r15: release 1.2's retire
