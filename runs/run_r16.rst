@@ -1,28 +1,43 @@
-Run r16: release 1.2's make signoff from an empty build, first call
-=================================================================
+Run r16: release 1.2's make signoff from an empty build
+======================================================
 
 Run r16 is ``make signoff SIGNOFF_ARGS=--record`` (eight threads, the
 flow's default) in a fresh clone of commit 29c8cac at ``/work/r16`` with an
-empty ``build/`` (a link to a folder under ``/var/cache``), started at
-10:36 UTC on 2026-12-25 under ``taskset -c 0-14``, to be release 1.2's run
-of record. Commit 29c8cac has the flow and sign-off configuration of
-cd13e1f (release 1.2 as laid out by r15) and an empty ``signoff/pending``;
-the commits after it change only documents and run records. The clone was
-not changed while make ran. Beside it ran only two runs of the model
-harness on r15's views (cores 9 to 12, the first minutes of synthesis) and
-``signoff run --only lock,design`` on the main clone.
+empty ``build/`` (a link to a folder under ``/var/cache``), under
+``taskset -c 0-14``. Commit 29c8cac has the flow and sign-off configuration
+of cd13e1f (release 1.2 as laid out by r15) and an empty
+``signoff/pending``; the commits after it change only documents and run
+records. The clone was not changed while make ran.
+
+The command was called twice in the same clone, at the same commit, on the
+same ``build/``:
+
+- The first call started from the empty ``build/`` at 10:36 UTC on
+  2026-12-25. It built every stage of release 1.0, signed release 1.0 off,
+  and was ended by the session's stop at 16:06 UTC while it wrote release
+  1.0's hand-off views.
+- The second call started at 16:33 UTC on 2026-12-25. Make's stamps hash
+  the content of each stage's inputs, so it took release 1.0's stages as
+  the first call had built them (through ``final``), and from there built
+  the copies' syntheses and every stage of releases 1.1 and 1.2, and ran the
+  three sign-offs, the hand-off views and the own checks of every level.
+  When this record was written (21:50 UTC) it had given SIGNOFF PASS at
+  all three levels and was writing release 1.2's hand-off views, with
+  release 1.2's own checks still to come.
+
+The second call is to be release 1.2's run of record if it ends with every
+own check passing; this record holds what it had done so far. Beside the first call ran only two runs of the model harness on
+r15's views (cores 9 to 12, the first minutes of synthesis) and ``signoff
+run --only lock,design`` on the main clone; beside the second, the pictures of release 1.2's final database (two
+threads, 21:36 UTC, during its sign-off) and, after that sign-off,
+``signoff run signoff/uwb_acq_eco2.toml --release -j 7 --out
+build/signoff_eco2_release`` in the same clone.
 
 On this machine every stage takes 1.4 to 1.9 times as long as in r13, as
-in r14. From r16's release 1.0 stages, r14's release 1.1 stages and r15's
-release 1.2 stages and sign-off, the whole call needs about ten and a half
-hours, more than a session.
-This record holds the first call, which the session's stop ended; make's
-stamps hash the content of each stage's inputs, so a second call of the
-same command in the same clone at the same commit goes on from the last
-stage that ended, and runs every level's sign-off and own checks again.
+in r14 and r15.
 
-Release 1.0's part
-------------------
+Release 1.0's part (first call)
+-------------------------------
 
 =================  ========  ==========================================================
 stage              time      result
@@ -48,31 +63,113 @@ final              306 s     ``6_final.def`` byte-equal to r12's, r13's and r14'
 Release 1.0's layout is therefore the one on which r13 built release 1.1
 and r14 and r15 built releases 1.1 and 1.2. The global-route database
 differs in a few bytes from build to build, as the README's weaknesses say.
+The first call's sign-off of release 1.0 (1,854 s) ended ``SIGNOFF PASS
+uwb_acq: 28 passed``; the second call signed it off again.
 
-Release 1.0's sign-off
-----------------------
+Release 1.0's sign-off and own checks (second call)
+---------------------------------------------------
 
-``signoff run signoff/uwb_acq.toml --out build/signoff_full --record`` took
-1,854 s and ended::
+``signoff run signoff/uwb_acq.toml --out build/signoff_full --record``
+took 1,987 s and ended::
 
     SIGNOFF PASS uwb_acq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-with r13's figures: setup +13.5 ps at SS, hold +5.7 ps at FF, power
-80.77 mW, 698,749 um of wire, 119,999 synthesized cells. ``--record``
-wrote the 16 figures of ``uwb_acq`` into the clone's ``runs/signoff.csv``,
-which stayed byte-equal to the committed file, since r13 wrote the same.
+with r13's figures: setup +13.5 ps at SS, hold +5.7 ps at FF, power 80.77
+mW, 698,749 um of wire, 119,999 synthesized cells, 88,569 timed endpoints.
+The hand-off views went to ``build/handoff``. The own checks passed:
+placement digest 923abda2... (287,755 instances, release 1.0's), four-state
+(3,814 cycles, 9 reports), scan through 32 chains of 17,273 flops, longest
+540 (1,112 cycles), utilization 52.68%, skew 52.5 ps at SS and 41.7 ps at
+FF, SLVT 14.13%, the floorplan check, and each check on its bad input
+(``check-scripts-fail: every check failed on its bad input``).
 
-Where the first call ended
---------------------------
+Release 1.1's ECO (second call)
+-------------------------------
 
-After the sign-off, make wrote release 1.0's hand-off views into
-``build/handoff``; at 16:06 UTC it was writing the shift-mode timing
-models. The session's stop then ended the call, before release 1.0's own
-checks and before any stage of releases 1.1 and 1.2. Nothing of this call
-is a result of release 1.2 yet: its run of record is the call of the same
-command, in the same clone at the same commit, that ends with SIGNOFF PASS
-at every level and every own check passing.
+==============  ============================================================
+stage           result
+==============  ============================================================
+eco1-source     24 files patched in ``build/eco1/src``
+copy synthesis  434 s; netlist equal to r14's (67d7f04b... as MD5)
+eco1            250 s, 4.5 GB. 5 new registers, 28 cells of their input
+                cones, 46 decision registers patched; 115 cells added, 139
+                fillers taken out, 242 nets opened
+eco1_route      3,702 s, 42.3 GB. 242 nets without wires, 3 more opened;
+                router markers 716, 43, 17, 0 (r13's and r14's); after
+                extraction setup +13.8 ps at SS, hold +9.6 ps at SS and
+                +5.7 ps at FF
+eco1_repair     216 s, nothing to mend
+eco1_final      352 s; ``6_final.def`` byte-equal to r14's (51be57df... as
+                MD5), on which r15 built release 1.2
+==============  ============================================================
 
-Not done in this call: release 1.0's hand-off views and own checks, the
-copies' syntheses, every ECO stage, and the sign-offs of releases 1.1 and
-1.2.
+``signoff run signoff/uwb_acq_eco1.toml --out build/signoff_eco1 --record``
+took 1,718 s and ended::
+
+    SIGNOFF PASS uwb_acq_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with r13's figures: setup +13.8 ps at SS, hold +5.7 ps at FF, 80.78 mW,
+700,510 um, 117,565 synthesized cells (the copy), 88,594 timed endpoints.
+The hand-off views went to ``build/handoff_eco1``. The own checks passed:
+placement digest 53a5c2c0... (287,977 instances, release 1.1's), four-state
+(3,814 cycles), scan through 32 chains of 17,278 flops, longest 542 (1,116
+cycles), skew 52.6 ps at SS and 41.5 ps at FF, SLVT 14.12%, and the cone
+copy's stop on its bad input.
+
+Release 1.2's ECO (second call)
+-------------------------------
+
+==============  ============================================================
+stage           result
+==============  ============================================================
+eco2-source     48 files patched in ``build/eco2/src``
+copy synthesis  384 s; netlist equal to r15's (d416b8e4... as MD5)
+eco2            216 s, 4.5 GB. Start digest 53a5c2c0... matches release
+                1.1's. 5 new registers and 23 cells of their input cones;
+                the same edits of tail_last's loads and of the drop term
+                as r15; 35 cells added, 49 fillers taken out, 3 inputs
+                moved to a nearer net of their buffer tree, 76 nets opened
+eco2_route      3,303 s, 42.2 GB. 76 nets without wires, 3 more opened;
+                router markers 271, 21, 14, 0 (r15's); all 180 tree nets
+                given back their saved wires; after extraction setup +14.0
+                ps at SS, hold +9.6 ps at SS and +5.7 ps at FF (r15's)
+eco2_repair     193 s, nothing to mend
+eco2_final      288 s; ``6_final.def`` byte-equal to r15's (206b9887... as
+                MD5)
+==============  ============================================================
+
+``signoff run signoff/uwb_acq_eco2.toml --out build/signoff_eco2 --record``
+took 1,602 s and ended::
+
+    SIGNOFF PASS uwb_acq_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``--record`` wrote the 16 figures of ``uwb_acq_eco2``; ``runs/signoff.csv``
+stayed byte-equal to the committed file, since r15 wrote the same, and so
+did it after the sign-offs of releases 1.0 and 1.1. ``signoff/pending`` is
+empty.
+
+A scratch script (not in the tree) compared every figure and item text of
+this sign-off's ``report.json`` with r15's. Of 1,294 entries, 12 differ:
+the paths of the build folder in three item texts, the input digests of the
+two databases and the GDS, the RTL simulation time (3.383 s against 3.112
+s), and the control mutants. There, r15's sign-off set mutant 105 aside by
+rule, and r16's counted it as a survivor::
+
+    95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    survivor 105 (control): .../eco2/src/rtl/acq_coherent_buffer.sv:175: '~access_forward' stuck at 1, in the logic of u_front.u_buffer.prefetch_read
+
+The mutant, RTL and bench are the same in both runs. Sign-off's guide
+(``signoff help function``, section "mutants") says that its set-aside
+analysis (a RAM's pins while idle, reads that no output uses) may not
+finish on a large design, and the mutant then stays a survivor. r15's
+analysis finished and set it aside. r16's did not, with the sign-off
+running at make's default thread count. The mutant makes the coherent
+buffer read the macro even when the row is forwarded. In that cycle the
+prefetch register takes the forwarded word (``write_forward``), not the
+macro's output, so the extra read reaches no output. No test can catch it,
+and none was added. The bar (14 of 20) is met.
+
+
+Not yet done when this record was written: release 1.2's hand-off views
+and own checks in the second call, the release bars and the read-back of
+the views.

@@ -52,6 +52,9 @@ r14a3  2026-12-25  475e900   ECO route        +14.0     0.0         +5.7   0    
 r15    2026-12-25  818b976   ECO route        +14.0     0.0         +5.7   0         0    22,118  run_r15.rst
 r15    2026-12-25  cd13e1f   ECO sign-off     +14.0     0.0         +5.7   0         0    22,118  run_r15.rst
 r16    2026-12-25  29c8cac   detailed route   -9.7      -14.7       -10.3  0         0    22,101  run_r16.rst
+r16    2026-12-25  29c8cac   sign-off         +13.5     0.0         +5.7   0         0    22,101  run_r16.rst
+r16    2026-12-25  29c8cac   ECO sign-off     +13.8     0.0         +5.7   0         0    22,113  run_r16.rst
+r16    2026-12-25  29c8cac   ECO sign-off     +14.0     0.0         +5.7   0         0    22,118  run_r16.rst
 =====  ==========  ========  ===============  ========  ==========  =====  ========  ===  ======  ===================
 
 r10e is release 1.1's layout ECO on r10's build, by ``make eco1-signoff``;
@@ -72,7 +75,7 @@ stage); its figures are the route stage's after extraction, before any Vt
 swap. r12f is ``make eco1-signoff`` at 9371a77 on r12's build, with the
 route stage that took t13's method; its sign-off failed only on the pending
 row of the goal it met (257 nets rerouted) and on the missing record row. r13 is the run of record of release 1.1: one ``make signoff`` from an empty
-``build/`` at 704e994, with a row for each configuration. r14 rebuilt releases 1.0 and 1.1 for release 1.2's ECO (release 1.0's final DEF byte-equal to r13's, release 1.1's final placement digest r13's) and ran release 1.2's ECO stages three times on it (a1 to a3); a2's sign-off failed equivalence and parasitics on two faults of the stage, which a3 mends, and a3 passed sign-off's equiv and parasitics checks but had no full sign-off in the session. Those attempts laid out the first form of release 1.2's patch, which retired at the commit. r15 laid out release 1.2, the patch that retires at the new search's first accept, on r14's databases of releases 1.0 and 1.1 by its four ECO stages, and its sign-off passed; no ``make signoff`` from an empty ``build/`` has built release 1.2, so it has no run of record yet. r16 is that ``make signoff`` at 29c8cac from an empty ``build/``; its first call built release 1.0's layout (final DEF byte-equal to r13's) and was ended by the session's stop. r9 is the run of record of release 1.0.1: one ``make signoff`` from an empty
+``build/`` at 704e994, with a row for each configuration. r14 rebuilt releases 1.0 and 1.1 for release 1.2's ECO (release 1.0's final DEF byte-equal to r13's, release 1.1's final placement digest r13's) and ran release 1.2's ECO stages three times on it (a1 to a3); a2's sign-off failed equivalence and parasitics on two faults of the stage, which a3 mends, and a3 passed sign-off's equiv and parasitics checks but had no full sign-off in the session. Those attempts laid out the first form of release 1.2's patch, which retired at the commit. r15 laid out release 1.2, the patch that retires at the new search's first accept, on r14's databases of releases 1.0 and 1.1 by its four ECO stages, and its sign-off passed; no ``make signoff`` from an empty ``build/`` has built release 1.2, so it has no run of record yet. r16 is that ``make signoff`` at 29c8cac from an empty ``build/``; its first call built release 1.0's layout (final DEF byte-equal to r13's) and was ended by a session's stop, and its second call, in the same clone, built releases 1.1 and 1.2 on it (final DEFs byte-equal to r14's and r15's); its rows are release 1.0's sign-off and the ECO sign-offs of releases 1.1 and 1.2, in that order. r9 is the run of record of release 1.0.1: one ``make signoff`` from an empty
 ``build/`` at commit 0019162, which ended SIGNOFF PASS (``runs/run_r9.rst``).
 r8 is release 1.0's: its clone was brought from 9552d29 to 463dc0f during
 global placement; the two commits differ only in the sign-off configuration.
