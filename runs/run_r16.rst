@@ -1,5 +1,5 @@
-Run r16: release 1.2's make signoff from an empty build
-======================================================
+Run r16: the run of record of release 1.2
+=========================================
 
 Run r16 is ``make signoff SIGNOFF_ARGS=--record`` (eight threads, the
 flow's default) in a fresh clone of commit 29c8cac at ``/work/r16`` with an
@@ -21,17 +21,18 @@ same ``build/``:
   the first call had built them (through ``final``), and from there built
   the copies' syntheses and every stage of releases 1.1 and 1.2, and ran the
   three sign-offs, the hand-off views and the own checks of every level.
-  When this record was written (21:50 UTC) it had given SIGNOFF PASS at
-  all three levels and was writing release 1.2's hand-off views, with
-  release 1.2's own checks still to come.
+  It ended at 22:14 UTC with exit status 0 after 5 h 41 min, with a 42.3
+  GB peak in release 1.1's route stage.
 
-The second call is to be release 1.2's run of record if it ends with every
-own check passing; this record holds what it had done so far. Beside the first call ran only two runs of the model harness on
-r15's views (cores 9 to 12, the first minutes of synthesis) and ``signoff
-run --only lock,design`` on the main clone; beside the second, the pictures of release 1.2's final database (two
-threads, 21:36 UTC, during its sign-off) and, after that sign-off,
-``signoff run signoff/uwb_acq_eco2.toml --release -j 7 --out
-build/signoff_eco2_release`` in the same clone.
+The second call is the run of record of release 1.2: it gave SIGNOFF PASS
+at every level, and every own check passed, on stages of which the first
+call built those of release 1.0. Beside the first call ran only two runs of
+the model harness on r15's views (cores 9 to 12, the first minutes of
+synthesis) and ``signoff run --only lock,design`` on the main clone. Beside
+the second ran the pictures of release 1.2's final database (two threads,
+21:36 UTC, during its sign-off) and, after that sign-off, ``signoff run
+signoff/uwb_acq_eco2.toml --release -j 7 --out build/signoff_eco2_release``
+in the same clone and local CI on cores 8 to 14.
 
 On this machine every stage takes 1.4 to 1.9 times as long as in r13, as
 in r14 and r15.
@@ -162,14 +163,72 @@ The mutant, RTL and bench are the same in both runs. Sign-off's guide
 (``signoff help function``, section "mutants") says that its set-aside
 analysis (a RAM's pins while idle, reads that no output uses) may not
 finish on a large design, and the mutant then stays a survivor. r15's
-analysis finished and set it aside. r16's did not, with the sign-off
-running at make's default thread count. The mutant makes the coherent
-buffer read the macro even when the row is forwarded. In that cycle the
-prefetch register takes the forwarded word (``write_forward``), not the
-macro's output, so the extra read reaches no output. No test can catch it,
-and none was added. The bar (14 of 20) is met.
+analysis finished and set it aside (``-j 11``). r16's did not, with the
+sign-off at its default job count; r16's release bars did (below). The mutant makes the coherent buffer
+read the macro even when the row is forwarded. The capture after that read
+takes the forwarded word (``write_forward``), not the macro's output, so by
+the RTL (``acq_coherent_buffer.sv`` of the copy, lines 150 to 200, read for
+this record) the extra read reaches no output, and no test can catch it.
+None was added. The bar (14 of 20) is met.
 
+The hand-off views went to ``build/handoff_eco2``. Every view but the GDS
+and the three SPEF files is byte-equal to r15's. The GDS equals r15's with
+the dates of its 240 library and structure records left out (a scratch
+script, not in the tree, which gives a different digest for release 1.1's
+GDS). Each SPEF differs from r15's only in its ``*DATE`` line. The sizes in
+bytes are r15's: GDS 163,719,610, LEF 80,185, netlist 17,696,843, LVS
+netlist 32,014,071, SPEF 186,400,828 at each corner, SDC 221,648 and
+222,086, eight timing models of 406,257 to 407,713, scan chains 910,966.
 
-Not yet done when this record was written: release 1.2's hand-off views
-and own checks in the second call, the release bars and the read-back of
-the views.
+The own checks on ``build/flow/eco2_final/6_final.odb`` passed: placement
+digest 60459dbc... (288,048 instances, r15's), four-state (3,814 cycles, 9
+reports), scan through 32 chains of 17,283 flops, longest 546 (1,124
+cycles), skew 52.6 ps at SS and 41.5 ps at FF, SLVT share 14.12%, and the
+cone copy's stop on both bad inputs (``check-fail-eco2-cones: the cone copy
+stopped on a register without a twin and on a wrong patch``).
+
+The reports of this sign-off's timing, power, IR drop, parasitics and
+crossing checks (74 files: ``.rpt``, ``.tsv``, ``.txt`` and logs) are
+byte-equal to r15's with the build folder's path left out, so the
+figures of the integration notes, which r15's reports gave, are r16's too.
+The pictures that ``flow/scripts/layout_image.tcl`` and
+``eco2_image.tcl`` drew of r16's final database (two threads, by hand,
+outside make) are byte-equal to ``runs/layout_r15.png`` and
+``runs/eco2_r15_area.png``, which therefore stand for r16.
+
+Release bars and read-back
+--------------------------
+
+``signoff run signoff/uwb_acq_eco2.toml --release -j 7 --out
+build/signoff_eco2_release``, in r16's clone after its sign-off had written
+``runs/signoff.csv``, on cores 0 to 14 beside the end of r16's make and the
+read-back, took 2,495 s and ended::
+
+    SIGNOFF PASS uwb_acq_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+its record check passing (18 of 18 items) against the rows of
+``runs/signoff.csv`` that the sign-off of record had left as committed. Its
+report differs from r15's release bars in the same 12 kinds of entry as
+above, the mutants the other way round: here mutant 105 was set aside by
+rule (20 of 20 caught), and in r15's release bars it was a survivor (19 of
+20), which r15's record did not say. The verdict on that mutant thus
+changed from run to run on the same RTL and bench, in both directions.
+
+``make eco2-read-handoff HANDOFF_RUN_NAME=r16``, after make had ended, read
+every view back as stated (0 unannotated drivers, 0 unconstrained
+endpoints in either mode) and ended ``HARNESS on r16: PASS, 3820 arcs
+within -5 to +10 ps``, the model between 2.1 ps below and 2.0 ps above the
+netlist, as on r15's views. Local CI (``.ci/run`` in a fresh clone of
+e4bc59f, the first record of this run, with an empty HOME, on cores 8 to
+14 beside the release bars) was running when this record was committed. The commits after 29c8cac change only
+documents and run records.
+
+What was not done
+-----------------
+
+- The set-aside analysis of control mutant 105 was not run again on its
+  own to see whether it finishes with fewer jobs beside it.
+- Release 1.1's release bars were not run again; r13 ran them on a final
+  DEF byte-equal to r16's.
+- The eco2 stage's stop on a cell that leads both to tail_last's D and
+  elsewhere has still not been seen to fail on a bad input.
