@@ -16,18 +16,18 @@ release 1.2 mends (the README gives it). The pins and the outline are the
 same in every release: the ECOs of releases 1.1 and 1.2 keep release 1.0's
 ports, pins, pin order, outline and placement (their frozen tables).
 
-Figures come from run r15, which laid out release 1.2, and from its
-hand-off views, with a record in ``runs/`` ("Run r15: release 1.2's retire
-at the first accept, laid out on r14's build"). Its sign-off, ``signoff run
-signoff/uwb_acq_eco2.toml --record`` on its final database, ended SIGNOFF
-PASS. r15 laid the ECO out on run r14's databases of releases 1.0 and 1.1,
-and no ``make signoff`` from an empty build has built release 1.2, so it is
-not signed off (the README). Its views were written by ``make
-eco2-signoff`` from r15's final database and sign-off parasitics and read
-back with ``make eco2-read-handoff``. The timing models and the harness
-figures below are those views'. The figures on the models' ``clk`` slew and
-output load come from two more runs of the harness on r15's views (func,
-SS), one with a ``clk`` slew of 60 ps and one with 20 fF on every output.
+Figures come from run r16, release 1.2's run of record, and from its
+hand-off views, with a record in ``runs/`` ("Run r16: the run of record of
+release 1.2"). r16 is one ``make signoff`` from an empty build, which built
+releases 1.0, 1.1 and 1.2 and ended SIGNOFF PASS at every level. Its views
+were written by ``make eco2-signoff`` from r16's final database and
+sign-off parasitics and read back with ``make eco2-read-handoff``. The
+timing models and the harness figures below are those views'. The figures
+on the models' ``clk`` slew and output load come from two more runs of the
+harness (func, SS), one with a ``clk`` slew of 60 ps and one with 20 fF on
+every output, made on the views of run r15, which laid out release 1.2
+first; r16's final database and views are byte-equal to r15's (the record
+of r16).
 
 Placement and pins
 ------------------
@@ -130,10 +130,10 @@ Port timing
 
 Every port budget is the time outside the block. It counts from the mean
 arrival of the clock at the block's registers, not from the ``clk`` pin. In
-r15 that mean arrival is 458.1 ps after the edge at the ``clk`` pin at SS,
+r16 that mean arrival is 458.1 ps after the edge at the ``clk`` pin at SS,
 331.3 ps at TT and 261.0 ps at FF. Those figures include the BUFx2 that drives
 ``clk`` in sign-off, which adds 48 to 65 ps at SS and 20 to 33 ps at FF
-(early and late, from r15's sign-off path reports). For
+(early and late, from r16's sign-off path reports). For
 example, an rx word must reach the ``rx_data`` pins within 355 ps of the
 block's mean register clock edge that launches it, which leaves 534 ps inside
 the block.
@@ -157,7 +157,7 @@ BUFx2 and loads every output with 5 fF. ``rst_n`` has no budget, since it is
 asynchronous. Inside the block its wire to the synchronizer is bounded to
 889 ps.
 
-Sign-off measured these margins in r15 (worst slack of each group, setup and
+Sign-off measured these margins in r16 (worst slack of each group, setup and
 hold, in ps):
 
 =====================  ===============  ===============  ===============
@@ -172,33 +172,33 @@ scan_in                313.4 / 13.2     388.3 / 13.5     427.4 / 8.9
 scan_out               277.1 / 109.2    355.2 / 70.9     404.4 / 48.8
 =====================  ===============  ===============  ===============
 
-In r15's shift mode the setup slack of every group is above 6.4 ns, and hold
+In r16's shift mode the setup slack of every group is above 6.4 ns, and hold
 is the same as in func. ``scan_en``, timed in shift only, has 6,415.7 ps of
 setup at SS and 76.1 ps of hold at FF. ``rst_n`` has 843.3 ps of its 889 ps
-bound left at SS in r15.
+bound left at SS in r16.
 
 Clock
 -----
 
 The clock enters on the west edge and reaches 17,283 registers, the nine
-macros and the clock gates through a buffered tree on M4 to M7. In r15, from
+macros and the clock gates through a buffered tree on M4 to M7. In r16, from
 a rising edge at the ``clk`` pin with the slews of "Timing models", the
 registers' clock arrives 363.6 to 470.2 ps later at SS and 214.2 to 285.9 ps
 later at FF, early and late with the derates (the models' clock tree arcs),
 and 414.5 ps (SS) and 245.6 ps (FF) later on average. With the BUFx2 driver
 of sign-off, whose own delay comes on top, the mean arrival is the 458.1 ps
 (SS) and 261.0 ps (FF) given above. The skew is 47.9 ps over the registers, as
-r15's sign-off measures it. Over every register and macro clock pin it is
-52.6 ps at SS and 41.5 ps at FF (r15, ``make clock-skew``), against 80 ps
+r16's sign-off measures it. Over every register and macro clock pin it is
+52.6 ps at SS and 41.5 ps at FF (r16, ``make clock-skew``), against 80 ps
 allowed. The 478 registers on port paths of the func mode lie within 21.4 ps
 of the mean at SS, against the 44.5 ps that sign-off allows. Sign-off's port
-skew figure of 24.0 ps in r15 is that of the shift mode, which counts every
+skew figure of 24.0 ps in r16 is that of the shift mode, which counts every
 register as a port register and allows 500 ps.
 
-In r15 the ``clk`` pin loads its driver with 15.8 fF at SS (16.1 fF at FF).
+In r16 the ``clk`` pin loads its driver with 15.8 fF at SS (16.1 fF at FF).
 Sign-off's BUFx2 gives it a slew of 130 ps at SS and 58 ps at FF, and the
 timing models are written for these slews. At the register clock pins the
-worst slew is 55.4 ps at TT in r15, against a limit of 60.
+worst slew is 55.4 ps at TT in r16, against a limit of 60.
 
 Timing models
 -------------
@@ -209,7 +209,7 @@ latency for the block. It propagates its clock to the ``clk`` pin and times
 the model from that arrival. The chip's registers that talk to the block
 should get their clock edge where the budgets count from, which is the
 ``clk`` pin arrival plus the block's mean register latency (414.5 ps at SS
-and 245.6 ps at FF in r15). The two clock tree arcs of ``clk``
+and 245.6 ps at FF in r16). The two clock tree arcs of ``clk``
 (``min_clock_tree_path`` and ``max_clock_tree_path``) give the earliest and
 latest register arrival for a chip tree that balances against the block.
 
@@ -236,12 +236,12 @@ output load                  5 fF        5 fF
 ===========================  ==========  ==========
 
 Setup and hold are single values, so they do not follow the chip's ``clk``
-slew. In r15 at SS, a ``clk`` slew of 60 ps instead of 130 ps moved every arc
+slew. On r15's views at SS, a ``clk`` slew of 60 ps instead of 130 ps moved every arc
 by 5.6 to 9.7 ps, with input setup and output hold optimistic (477 of the
 harness's 954 func arcs failed). The chip's driver should
 therefore give ``clk`` about the slew in the table. The clock-to-output
 tables follow the load, and at 20 fF on every output they stay within 5.5 ps
-of the netlist in r15 (952 of 954 arcs passed, the worst ``scan_out[10]``
+of the netlist on r15's views (952 of 954 arcs passed, the worst ``scan_out[10]``
 setup at -5.5 ps).
 
 The shift mode has models of its own (``uwb_acq_shift_ss.lib`` and
@@ -255,7 +255,7 @@ bit of the block gets an ideal register outside it, clocked so that the
 specification's budget stands exactly at the pin. The harness is timed once
 with the models and once with the final netlist and sign-off's parasitics,
 at SS and FF, in func and shift. An arc passes when the model is within 5 ps
-of the netlist or pessimistic by at most 10 ps. In r15 all 3,820 arcs passed,
+of the netlist or pessimistic by at most 10 ps. In r16 all 3,820 arcs passed,
 with the model minus the netlist between -2.1 and +2.0 ps, so the chip needs
 no margin for the models beyond the port budgets.
 
@@ -287,7 +287,7 @@ Scan
 ----
 
 The block has full scan with mux-D flops in 32 chains, of 539 to 546 flops
-each in r15's netlist.
+each in r16's netlist.
 Chain i runs from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the
 east edge. The chains were stitched after placement, clock-gate group by
 group, so a chain is not a straight band of the core. The macros are in no
@@ -314,11 +314,11 @@ VDD straps at x = 8.596 + 10.8k um, for k = 0 to 19. The chip feeds each strap
 from above or with its own M9 straps at the same x.
 
 Each rail may drop 3% of the supply, 21 mV. Sign-off measured a static drop of
-13.2 mV (1.89%) on the worst rail in r15, with every strap fed as an ideal
+13.2 mV (1.89%) on the worst rail in r16, with every strap fed as an ideal
 source. That rail is VDD, at a buffer of bank A's clock, and VSS drops
 8.75 mV. The chip's own grid drop comes on top of that.
 
-The workload run of the testbench (889 ps, TT) takes 80.8 mW in r15: 11.0 mW
+The workload run of the testbench (889 ps, TT) takes 80.8 mW in r16: 11.0 mW
 in the clock tree, 16.3 mW in the registers, 23.3 mW in the other cells and
 30.2 mW in the macros. Leakage is 0.24 mW of the total. The macros' share is
 the 30 mW that the specification states for them (3 mW for each of the eight
@@ -331,7 +331,7 @@ Views
 
 ``make eco2-handoff`` writes release 1.2's views into ``build/handoff_eco2``
 from its final database, and ``make signoff`` runs it. It runs after
-sign-off, since it copies sign-off's parasitics. The record of run r15
+sign-off, since it copies sign-off's parasitics. The record of run r16
 gives how its views read back.
 
 .. list-table::

@@ -17,56 +17,60 @@ release 1.2 mends: in them, a search committed while an older search with
 the same 2-bit identifier still has a grid closed and not finished is lost,
 since its first grid is cancelled and every later block of it is skipped.
 The picture, the target table and the views below, and the figures of the
-integration notes (`doc/integration.rst`), are release 1.2's, from run r15
-(`runs/run_r15.rst`).
+integration notes (`doc/integration.rst`), are release 1.2's, from its run
+of record r16 (`runs/run_r16.rst`). The picture was drawn from run r15's
+final database; drawn from r16's, which has the same final DEF, it is
+byte-equal.
 
-Release 1.2 is **not signed off**. `signoff run signoff/uwb_acq_eco2.toml
---record` on r15's final database ended `SIGNOFF PASS uwb_acq_eco2: 29
-passed` with `signoff/pending` empty, the release bars passed, and every own
-check passed on that database. But r15 laid the ECO out on run r14's
-databases of releases 1.0 and 1.1, and no `make signoff` from an empty
-`build/` has built release 1.2, which is the run that the requirements sign
-off. Releases 1.0.1 and 1.1 are signed off, each by one `make signoff
-SIGNOFF_ARGS=--record` from an empty `build/` (runs r9 and r13).
+Release 1.2 is signed off by run r16: `make signoff SIGNOFF_ARGS=--record`
+from an empty `build/` in a fresh clone of commit 29c8cac. It built
+releases 1.0, 1.1 and 1.2 and ended `SIGNOFF PASS` at every level
+(`uwb_acq` 28 passed, `uwb_acq_eco1` 29, `uwb_acq_eco2` 29) with
+`signoff/pending` empty, and every own check of the three levels passed.
+It ran as two calls in that clone on the same `build/`: a session's stop
+ended the first after release 1.0's sign-off, and the second went on from
+release 1.0's final stage (the run record gives both). Releases 1.0.1 and
+1.1 are signed off each by one `make signoff SIGNOFF_ARGS=--record` from an
+empty `build/` (runs r9 and r13).
 
 ## Targets and results
 
-Figures of release 1.2 come from run r15: `signoff run
+Figures of release 1.2 come from run r16: `signoff run
 signoff/uwb_acq_eco2.toml --record` into `build/signoff_eco2` and the own
 checks on the ECO's final database. Utilization at the start of placement
 is release 1.0's, whose placement both ECOs keep.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS | 889 ps, at least +10 ps after the ECO | +14.0 ps (func SS); +184.7 TT, +248.2 FF; shift +843.3 | r15, signoff |
-| Hold at SS, TT and FF | at least +5 ps at FF after the ECO | +9.6 ps (SS), +11.3 (TT), +5.7 (FF), both modes | r15, signoff |
-| Slew, capacitance | Liberty and SDC limits | no miss; worst slew 291.1 ps at SS (`u_feedthrough.dout[63]`, D) and 272.2 ps at FF against 320 ps; worst load 17.6 fF of 23.0 | r15, signoff electrical |
-| ECO size | cells added at most 80, moved 0, nets rerouted at most 400 | 35 added, 0 moved; 49 fillers taken out; 86 nets rerouted | r15, signoff goals, frozen; eco2 and eco2_route stages |
-| Frozen | ports, pins, pin order, outline and placement of release 1.1 | 0 changes in each | r15, signoff frozen |
-| Cells | locked ceiling 100,000 planned, 150,000 synthesized | 116,265 synthesized (copy), 17,283 flops; 128,353 placed and routed (29,298 buffers and inverters, 2,049 clock buffers) | r15, signoff size, placement |
+| Clock, setup at SS | 889 ps, at least +10 ps after the ECO | +14.0 ps (func SS); +184.7 TT, +248.2 FF; shift +843.3 | r16, signoff |
+| Hold at SS, TT and FF | at least +5 ps at FF after the ECO | +9.6 ps (SS), +11.3 (TT), +5.7 (FF), both modes | r16, signoff |
+| Slew, capacitance | Liberty and SDC limits | no miss; worst slew 291.1 ps at SS (`u_feedthrough.dout[63]`, D) and 272.2 ps at FF against 320 ps; worst load 17.6 fF of 23.0 | r16, signoff electrical |
+| ECO size | cells added at most 80, moved 0, nets rerouted at most 400 | 35 added, 0 moved; 49 fillers taken out; 86 nets rerouted | r16, signoff goals, frozen; eco2 and eco2_route stages |
+| Frozen | ports, pins, pin order, outline and placement of release 1.1 | 0 changes in each | r16, signoff frozen |
+| Cells | locked ceiling 100,000 planned, 150,000 synthesized | 116,265 synthesized (copy), 17,283 flops; 128,353 placed and routed (29,298 buffers and inverters, 2,049 clock buffers) | r16, signoff size, placement |
 | Utilization at the start of placement | 52% | 52.68% | r13 (`make utilization`) |
-| Outline | rectangle, 1.2:1 east-west | core 218.376 x 181.980 um, die 220.968 x 184.140 um | r15, signoff goals, frozen |
-| SLVT share | at most 32% of cells | 14.12% of the routed cells | r15 (`make slvt-share`) |
-| Clock skew | at most 80 ps at SS and FF | 52.6 ps at SS, 41.5 ps at FF, extracted; 47.9 ps in sign-off's figure | r15 (`make clock-skew`), signoff |
-| Port skew | registers on port paths near the mean arrival | 24.0 ps | r15, signoff clocks |
-| Routing | M1 to M7 for signals, no marker | router markers 271, 21, 14, 0 by pass; no short, open or rule violation; 700,770 um, 1,234,773 vias | r15, signoff routing |
-| DRC, LVS | as release 1.0 | DRC: no marker outside the classes that stock blocks also break; LVS trace: no short, no open | r15, signoff drc, lvs |
-| Static IR drop | 3% per rail | 1.89% at worst (13.2 mV) | r15, signoff ir |
-| Clock slew | 60 ps at TT | 55.4 ps at worst | r15, signoff clocks |
-| Power | from the workload, with the locked macro powers | 80.8 mW at TT (macros 30.2 mW, clock 11.0 mW, leakage 0.24 mW) | r15, signoff power |
-| Equivalence, gate simulation | final netlist equal to the copy's synthesis and RTL; bench on both netlists | pass (17,286 registers' next states); 24 of 24 gate runs, the six reuse cases among them | r15, signoff equiv, rtl, gatesim |
-| Clock-domain crossings | every crossing listed with its scheme | the reset pin into its two-flop synchronizer, in both modes | r15, signoff crossings |
-| Scan | full scan, shift through every chain with its order and polarity | 32 chains, 17,283 flops, longest 546; shift simulation of the final netlist passes (1,124 cycles) | r15 (`make scan-sim`) |
-| Four-state | no control output unknown after reset | passes on `tests/cases/small` (3,814 cycles) | r15 (`make fourstate`) |
-| Bench | release 1.0's runs cycle for cycle, the new cases bit-exact | 15 of 15 bench items; pass 128, grid 1,024, feedthrough 2 cycles | r15, signoff bench |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r15, signoff mutants |
-| Coverage | 90% of lines and branches | 99.68% of lines, 99.26% of branches | r15, signoff coverage |
-| Constraints | as the locked limits | sdc, constrained and exceptions pass; the lock passes | r15, signoff |
+| Outline | rectangle, 1.2:1 east-west | core 218.376 x 181.980 um, die 220.968 x 184.140 um | r16, signoff goals, frozen |
+| SLVT share | at most 32% of cells | 14.12% of the routed cells | r16 (`make slvt-share`) |
+| Clock skew | at most 80 ps at SS and FF | 52.6 ps at SS, 41.5 ps at FF, extracted; 47.9 ps in sign-off's figure | r16 (`make clock-skew`), signoff |
+| Port skew | registers on port paths near the mean arrival | 24.0 ps | r16, signoff clocks |
+| Routing | M1 to M7 for signals, no marker | router markers 271, 21, 14, 0 by pass; no short, open or rule violation; 700,770 um, 1,234,773 vias | r16, signoff routing |
+| DRC, LVS | as release 1.0 | DRC: no marker outside the classes that stock blocks also break; LVS trace: no short, no open | r16, signoff drc, lvs |
+| Static IR drop | 3% per rail | 1.89% at worst (13.2 mV) | r16, signoff ir |
+| Clock slew | 60 ps at TT | 55.4 ps at worst | r16, signoff clocks |
+| Power | from the workload, with the locked macro powers | 80.8 mW at TT (macros 30.2 mW, clock 11.0 mW, leakage 0.24 mW) | r16, signoff power |
+| Equivalence, gate simulation | final netlist equal to the copy's synthesis and RTL; bench on both netlists | pass (17,286 registers' next states); 24 of 24 gate runs, the six reuse cases among them | r16, signoff equiv, rtl, gatesim |
+| Clock-domain crossings | every crossing listed with its scheme | the reset pin into its two-flop synchronizer, in both modes | r16, signoff crossings |
+| Scan | full scan, shift through every chain with its order and polarity | 32 chains, 17,283 flops, longest 546; shift simulation of the final netlist passes (1,124 cycles) | r16 (`make scan-sim`) |
+| Four-state | no control output unknown after reset | passes on `tests/cases/small` (3,814 cycles) | r16 (`make fourstate`) |
+| Bench | release 1.0's runs cycle for cycle, the new cases bit-exact | 15 of 15 bench items; pass 128, grid 1,024, feedthrough 2 cycles | r16, signoff bench |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20: control mutant 105 survives, since sign-off's analysis of reads that no output uses did not finish on it; the release bars' run set it aside and caught 20 of 20 (section "Known weaknesses") | r16, signoff mutants |
+| Coverage | 90% of lines and branches | 99.68% of lines, 99.26% of branches | r16, signoff coverage |
+| Constraints | as the locked limits | sdc, constrained and exceptions pass; the lock passes | r16, signoff |
 
 The ECO stages aim at +10 ps of setup at SS and +5 ps of hold at FF. The
 worst setup path lies in the detector (the drain index into the drained
 word), and the worst hold path runs from a lane's accumulator to its result
-register (r15, signoff slack).
+register (r16, signoff slack).
 
 The synthesized count is more than twice the plan's estimate. The lanes cause
 it: each holds 806 flops and 16 saturating 19-bit adders, which the fast
@@ -77,7 +81,7 @@ carry map of the flow builds from about 3,800 cells. The lane count stays at
 
 `make signoff` writes release 1.2's views into `build/handoff_eco2` from its
 final database and sign-off's extraction in `build/signoff_eco2`; `make
-eco2-handoff` writes them again on their own. Run r15's views, in bytes:
+eco2-handoff` writes them again on their own. Run r16's views, in bytes:
 
 | View | File | Size |
 |---|---|---|
@@ -98,7 +102,7 @@ arcs, and carries sign-off's 5% derates; its `_early` copy holds the early
 clock-to-output figures for the chip's hold analysis. `make
 eco2-read-handoff HANDOFF_RUN_NAME=...` reads the views back and times every
 port bit of the models against the final netlist and sign-off's parasitics
-in a chip-level harness, in both modes at SS and FF. On r15's views every
+in a chip-level harness, in both modes at SS and FF. On r16's views every
 view read as stated, and the harness passed all 3,820 arcs, with the model
 between 2.1 ps below and 2.0 ps above the netlist. The abstract blocks M1 to
 M8, not M1 to M7, since the block's own grid puts M8 straps over the macros
@@ -112,7 +116,7 @@ needs to place, connect, time, test and power the block.
 | 1.0 | 463dc0f (r8 started at 9552d29, which differs only in the sign-off configuration) | 6360bbc | r8 | SIGNOFF PASS, 28 passed; release bars 29 passed |
 | 1.0.1 | 0019162 | 3d48ace | r9 | SIGNOFF PASS, 28 passed; release bars 29 passed |
 | 1.1 | 704e994 (the ECO on release 1.0; `make signoff` builds both) | 8f10bf7 | r13 | SIGNOFF PASS for uwb_acq (28 passed) and uwb_acq_eco1 (29 passed); release bars on uwb_acq_eco1 30 passed |
-| 1.2 | cd13e1f (the ECO on release 1.1; `make signoff` builds all three) | 298eb51 | r15 | not signed off: SIGNOFF PASS for uwb_acq_eco2 (29 passed) and release bars 30 passed on r15's database, laid out on r14's databases of releases 1.0 and 1.1; no `make signoff` from an empty `build/` has built it |
+| 1.2 | 29c8cac (the ECO on release 1.1; `make signoff` builds all three) | 509bca2 | r16 | SIGNOFF PASS for uwb_acq (28 passed), uwb_acq_eco1 (29 passed) and uwb_acq_eco2 (29 passed); release bars on uwb_acq_eco2 30 passed |
 
 Each release is rebuilt by `git checkout` of its flow commit and `make
 signoff` from an empty `build/`. Releases 1.1 and 1.2 are ECOs: `make
@@ -169,7 +173,7 @@ with `signoff/uwb_acq_eco2.toml` (the same locked limits, a frozen table
 against release 1.1's final database, and goals on the ECO's size) into
 `build/signoff_eco2`, writes its hand-off views into `build/handoff_eco2`
 and runs the own checks on its database. `make signoff` runs it after
-release 1.1's. In r15 the eco2 stage added 35 cells (five flops, 23 cells
+release 1.1's. In r16 the eco2 stage added 35 cells (five flops, 23 cells
 of their input cones, the five gates of `~tail_live`, the copy of one load
 that stays on `tail_last`, and the OR2 of the grid request's drop term),
 took out 49 fillers and opened 76 nets; the route kept every other wire,
@@ -359,7 +363,7 @@ Found and left open:
 - Builds of release 1.0.1's commit repeat through the tree stage only; the
   router's pin access in global route chose one cell's pattern differently
   on four cores (r9b). With the split stage of commit e2ae434, the full
-  builds r13 and r14 gave final DEFs byte-equal to r12's, but their
+  builds r13, r14 and r16 gave final DEFs byte-equal to r12's, but their
   global-route databases differ from each other's in a few bytes, which
   were not looked into (`runs/run_r13.rst`, `runs/run_r14.rst`).
 - Release 1.1's route stage opens three nets that stopped earlier routes
@@ -389,6 +393,15 @@ Found and left open:
   lock and pending swap, or the grids in flight with their retire marks, are
   cleared, though the block clears them (design review F-1, F-2). The
   paragraph is release 1.0's and was left as it is.
+- In r16's sign-off of release 1.2, control mutant 105
+  (`~access_forward` stuck at 1 in `u_front.u_buffer.prefetch_read`) is a
+  survivor: sign-off's analysis of a RAM's idle pins and of reads that no
+  output uses did not finish on it. On the same RTL and bench, r15's
+  sign-off and r16's release bars set it aside, and r15's release bars
+  counted it as a survivor, so its verdict changes from run to run. The
+  mutant reads the macro for a forwarded row, whose prefetch register then
+  takes the forwarded word, so by the RTL no output can show it, and no
+  test was added. The bar (14 of 20) is met with 19.
 - Release 1.2's eco2 stage stops on a cell that leads both to tail_last's
   D and to other pins, but that stop has not been seen to fail on a bad
   input.
@@ -483,9 +496,9 @@ global placement 1,654 s, tree 483 s, global route 2,627 s, detailed route
 4,715 s (40.2 GB), ECO 200 s, final 213 s, release 1.1's stages 125 s,
 1,873 s (42.0 GB) and 181 s, and the whole `make signoff` with both
 sign-offs and both sets of own checks 4 h 53 min (`runs/run_r13.rst`). In
-r15, release 1.2's copy synthesis took 455 s, its stages 252 s, 3,486 s
-(42.6 GB), 188 s and 288 s, and its sign-off 1,818 s at eleven cores
-(`runs/run_r15.rst`). The detailed routes need up to 43 GB at eight
+r16, on a machine that ran every stage 1.4 to 1.9 times as long as in r13,
+release 1.2's copy synthesis took 384 s, its stages 216 s, 3,303 s (42.2
+GB), 193 s and 288 s, and its sign-off 1,602 s (`runs/run_r16.rst`). The detailed routes need up to 43 GB at eight
 threads, so nothing else large can run beside them on this machine.
 
 After release 1.0's sign-off and checks, `make signoff` goes on with
