@@ -220,7 +220,7 @@ endpoints in either mode) and ended ``HARNESS on r16: PASS, 3820 arcs
 within -5 to +10 ps``, the model between 2.1 ps below and 2.0 ps above the
 netlist, as on r15's views. Local CI (``.ci/run`` in a fresh clone of
 e4bc59f, the first record of this run, with an empty HOME, on cores 8 to
-14 beside the release bars) was running when this record was committed. The commits after 29c8cac change only
+14 beside the release bars and the read-back) exited 0 in 1,343 s. The commits after 29c8cac change only
 documents and run records.
 
 What was not done
