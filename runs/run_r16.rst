@@ -32,7 +32,7 @@ synthesis) and ``signoff run --only lock,design`` on the main clone. Beside
 the second ran the pictures of release 1.2's final database (two threads,
 21:36 UTC, during its sign-off) and, after that sign-off, ``signoff run
 signoff/uwb_acq_eco2.toml --release -j 7 --out build/signoff_eco2_release``
-in the same clone and local CI on cores 8 to 14.
+in the same clone. Local CI ran after the second call had ended.
 
 On this machine every stage takes 1.4 to 1.9 times as long as in r13, as
 in r14 and r15.
@@ -220,7 +220,7 @@ endpoints in either mode) and ended ``HARNESS on r16: PASS, 3820 arcs
 within -5 to +10 ps``, the model between 2.1 ps below and 2.0 ps above the
 netlist, as on r15's views. Local CI (``.ci/run`` in a fresh clone of
 e4bc59f, the first record of this run, with an empty HOME, on cores 8 to
-14 beside the release bars and the read-back) exited 0 in 1,343 s. The commits after 29c8cac change only
+14, beside the last minutes of the release bars) exited 0 in 1,343 s. The commits after 29c8cac change only
 documents and run records.
 
 What was not done
